@@ -1,0 +1,271 @@
+Dogfish-BEQ plan
+================
+
+Dogfish-BEQ acquires the equalizer taps of one upstream burst at a time for one PON port of a coherent OLT receiver. The OLT DSP carries eight instances, one per port. For each 25 GBd DP-QPSK burst the block captures the 256-symbol preamble into a ping-pong buffer, loads the stored taps of the burst's ONU, and replays the preamble up to eight times through a 2x2 butterfly of complex FIRs. Early passes run the constrained CMA of Zia and Chahabi (Constrained CMA for polarization demultiplexing, section 2), which keeps the y filters the time-reversed conjugates of the x filters so that both outputs cannot lock onto one polarization. Once the smoothed MSE of both outputs is below a programmed threshold, the equalizer switches to free four-filter CMA, and the last passes run decision-directed LMS against a blind fourth-power phase reference. The converged taps go to the payload equalizer on the east port and back to the tap store.
+
+The block is one flat level, ``dogfish_beq``, in ASAP7. The ports, packets, registers and results are specified in the Dogfish-BEQ interface note.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Contents
+   * - Capture, write side
+     - ``beq_capture``
+     - clk_cap
+     - port registers, beat counter, bank state, Gray bank and lost-preamble counters
+   * - Capture, read side
+     - ``beq_replay``
+     - clk_half
+     - pointer synchronizers, replay address, read mux, sample delay line
+   * - FIR array
+     - ``beq_fir_array``
+     - clk_fast
+     - ``TAPS`` lanes of two complex multipliers with x/y tap select, carry-save trees for I and Q
+   * - Error
+     - ``beq_error``
+     - clk_half
+     - modulus error, decision and phase reference, MSE smoothing, fourth-power sums, phase estimate
+   * - Tap update
+     - ``beq_tap_update``
+     - clk_half
+     - 4 x ``TAPS`` complex tap accumulators with sign-data update and constrained mirror
+   * - Pass sequencer
+     - ``beq_sequencer``
+     - clk_quarter
+     - time base, burst state machine, descriptor queue and pairing, pass counter, step lookup, mode, ONU valid bits and ages
+   * - Tap store
+     - ``beq_tap_store``
+     - clk_quarter
+     - three single-port macros, load and write-back
+   * - Packet parser
+     - ``beq_parser``
+     - clk_fast in, clk_quarter out
+     - north port registers, rate buffer, configuration registers
+   * - Tap output
+     - ``beq_tap_out``
+     - clk_fast
+     - header and four filter words to the east port
+   * - Clocks and resets
+     - ``beq_clocks``
+     - all
+     - divider gates, shift bypass, clk_cap mux, reset synchronizers
+   * - Wrappers
+     - ``beq_buffer_ram``, ``beq_tap_ram``, ``beq_clock_gate``, ``beq_clock_mux``, ``beq_sync``
+     -
+     - every macro, clock gate, clock mux and synchronizer is instantiated only through these
+
+``TAPS`` is the number of taps per filter. It must be odd (5, 7 or 9). With an even count the mirror lane of k always has the other sample parity, so the x and y outputs of the constrained equalizer cannot both sit on symbol centres and the MSE of one output stays high.
+
+Datapath arithmetic
+-------------------
+
+This section is the bit-exact definition that the reference model and the RTL both follow. All numbers are two's complement integers. ``a >>> n`` is an arithmetic right shift (floor division by 2^n). ``sat(v, n)`` clamps v to the n-bit signed range. ``sgn(v)`` is +1 for v >= 0 and -1 otherwise. A complex value has I and Q parts, and the operations act on each part unless written otherwise.
+
+Delay line
+~~~~~~~~~~
+
+A pass replays the 256 symbols of the bank in order. Symbol n of the pass carries samples s[2n] and s[2n+1] of each polarization. Before output n is computed, the delay line holds ``dx[k] = sx[2n+1-k]`` and ``dy[k] = sy[2n+1-k]`` for k = 0 to TAPS-1. The delay line is cleared at the start of every burst. In later passes it still holds the tail of the previous pass when a pass begins.
+
+Outputs n < SKIP, with SKIP = (TAPS-1)/2, reach outside the pass. They are computed but used for nothing: no update, no MSE and no phase sum. Outputs n = SKIP to 255 are the pass's counted outputs.
+
+FIR
+~~~
+
+Each complex tap has a 20-bit accumulator per part. The tap that the FIR uses is ``w = acc >>> 10`` (10 bits, 8 fraction bits, so 1.0 is 256).
+
+::
+
+    Sx = sum over k of  xx[k]*dx[k] + xy[k]*dy[k]      (complex products, exact)
+    Sy = sum over k of  yx[k]*dx[k] + yy[k]*dy[k]
+    zx = sat(Sx >>> 8, 10)                             (per part)
+    zy = sat(Sy >>> 8, 10)
+
+Samples have 7 fraction bits, so z has 7 fraction bits too.
+
+Phase reference
+~~~~~~~~~~~~~~~
+
+Each output p has a phase index ``t_p`` in -16 to 15, which stands for the angle 2*pi*t/128. Pass 0 of a burst uses t = 0 on both outputs. Every later pass uses the index computed from the previous pass (see "Phase estimate" below). The reference is ``r = c + j*s`` from this table, with ``c(-t) = c(t)`` and ``s(-t) = -s(t)``:
+
+===  ===  ===   ===  ===  ===   ===  ===  ===
+ t    c    s     t    c    s     t    c    s
+===  ===  ===   ===  ===  ===   ===  ===  ===
+ 0   127    0    6   122   37    12  106   71
+ 1   127    6    7   121   43    13  103   76
+ 2   127   13    8   118   49    14   99   81
+ 3   127   19    9   116   55    15   95   86
+ 4   126   25   10   113   60    16   91   91
+ 5   124   31   11   110   66
+===  ===  ===   ===  ===  ===   ===  ===  ===
+
+(c = min(127, round(128 cos a)) and s = round(128 sin a) for a = 2*pi*t/128. Index 16 only appears as -16.)
+
+Decision and decision error
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each output z with reference r (c, s) and the amplitude register A:
+
+::
+
+    uI  = zI*c + zQ*s                 (z times conj(r))
+    uQ  = zQ*c - zI*s
+    dI  = sgn(uI)      dQ = sgn(uQ)
+    drI = (A*(dI*c - dQ*s)) >>> 7     (the decided symbol, rotated back by r)
+    drQ = (A*(dI*s + dQ*c)) >>> 7
+    err = sat(z - dr, 10)             (per part)
+    err2 = errI*errI + errQ*errQ
+
+CMA error
+~~~~~~~~~
+
+With the modulus register R:
+
+::
+
+    m     = (zI*zI + zQ*zQ) >>> 7
+    rm    = sat(m - R, 10)
+    ecma  = sat((z*rm) >>> 7, 10)     (per part, rm real)
+
+The adaptation error is ``e = ecma`` in constrained and free CMA passes and ``e = err`` in decision-directed passes.
+
+MSE monitor
+~~~~~~~~~~~
+
+Each output has a 16-bit smoothed MSE. It is set to 65535 at the start of every pass. For each counted output, with the shift register b:
+
+::
+
+    inst = min(err2 >>> 4, 65535)
+    mse  = mse + ((inst - mse) >>> b)
+
+This is the recursion of the constrained CMA paper (section 3) with beta = 1 - 2^-b. The MSE that decides a switch, and the final MSE, are the values after the last counted output of the pass.
+
+Fourth-power sums
+~~~~~~~~~~~~~~~~~
+
+Each output has a complex 25-bit sum F, cleared at the start of every pass. For each counted output:
+
+::
+
+    q  = z >>> 4                           (per part, -32 to 31)
+    aI = (qI*qI - qQ*qQ) >>> 4             (q squared, scaled)
+    aQ = (2*qI*qQ) >>> 4
+    fI = aI*aI - aQ*aQ                     (q to the fourth)
+    fQ = 2*aI*aQ
+    F  = F + f
+
+Phase estimate
+~~~~~~~~~~~~~~
+
+After the last counted output of a pass, the phase index of the next pass is found from v = -F by an eight-step vectoring CORDIC on 28-bit values. ``ang`` counts in units of 2*pi/512.
+
+::
+
+    X, Y = -FI, -FQ
+    ang = 0
+    if X < 0:  X, Y = -X, -Y;  ang = 256
+    for i in 0..7:
+        if Y >= 0:  X, Y = X + (Y >>> i), Y - (X >>> i);  ang = ang + atan[i]
+        else:       X, Y = X - (Y >>> i), Y + (X >>> i);  ang = ang - atan[i]
+    atan = 64, 38, 20, 10, 5, 3, 1, 1
+    a9 = ang wrapped to 9-bit signed (-256 to 255)
+    t  = ((a9 + 8) >>> 4) wrapped to 5-bit signed (-16 to 15)
+
+The two updates of X and Y in one step use the old values of both. A quarter of the angle of v is the carrier phase of the QPSK output up to a multiple of pi/2, which the decision does not see.
+
+Tap update
+~~~~~~~~~~
+
+For a counted output n with errors ex and ey, let ``sx[k] = sgn(dxI[k]) + j*sgn(dxQ[k])`` and ``sy[k]`` likewise be the signs of the delay line samples used for that output, and ``conj`` the complex conjugate. The products below are exact (each is a sum or difference of the parts of e).
+
+Free CMA and decision-directed passes:
+
+::
+
+    Dxx[k] = ex * conj(sx[k])        Dxy[k] = ex * conj(sy[k])
+    Dyx[k] = ey * conj(sx[k])        Dyy[k] = ey * conj(sy[k])
+
+Constrained passes (the gradient of equations 5 and 6 of the constrained CMA paper, with the sign of the sample):
+
+::
+
+    Dxx[k] = ex * conj(sx[k]) + conj(ey) * sy[TAPS-1-k]
+    Dxy[k] = ex * conj(sy[k]) - conj(ey) * sx[TAPS-1-k]
+    Dyx, Dyy: none
+
+With the step code s of the pass (0 to 15), each updated accumulator part becomes
+
+::
+
+    acc = sat(acc - ((D << 11) >>> s), 20)
+
+In constrained passes every update of xx[k] and xy[k] is followed, in the same cycle, by the mirror writes
+
+::
+
+    yy[TAPS-1-k] = ( xx[k].I,  negsat(xx[k].Q) )
+    yx[TAPS-1-k] = ( negsat(xy[k].I),  xy[k].Q )
+
+on the accumulators, where ``negsat(v) = sat(-v, 20)``.
+
+Update latency
+~~~~~~~~~~~~~~
+
+The update is a delayed LMS with a fixed latency of 7 symbols. Output n of a pass is computed with the taps at the start of the pass plus the updates of the counted outputs SKIP to n-7 of that pass. Every update of a pass lands before any output of the next pass is computed.
+
+Burst sequence
+~~~~~~~~~~~~~~
+
+1. Tap load. If the ONU is valid, the taps come from its stored word (``acc = tap << 10``). Otherwise xx and yy hold 1.0 (256) at the centre tap (TAPS-1)/2 and every other tap is 0, as in the constrained CMA paper (section 4). The mirror writes above are then applied to every k, so that the y filters start as the mirror of the x filters.
+2. Starting step. If the ONU is not valid or its age is long, the gap class is 3. Otherwise the gap is the burst time less the stored time, modulo 2^24, and the class is the first of 0, 1, 2 whose limit is above the gap, else 3. The starting step code s0 is that class's code. Pass p uses ``s = min(s0 + p, 15)``, so the step halves every pass.
+3. Passes p = 0 to P-1, with P the passes register. The mode of pass 0 is constrained. After pass p (p >= 1) in constrained mode, the equalizer switches when the MSE of both outputs is below the threshold. The mode of every later pass is decision-directed if p >= P - dd_passes and free CMA otherwise. An equalizer that never switches stays constrained to the end.
+4. Result. The burst has converged when the final MSE of both outputs is below the threshold. The result goes to the east port. A converged burst writes back its taps (``acc >>> 10``), burst time and final MSE, and sets its ONU valid with age 0. A burst that did not converge leaves the stored word as it was and sets the age to long, so the next burst starts with the largest step from the last good taps.
+
+The MSE of pass 0 does not decide a switch because pass 0 runs without a phase estimate. A constant carrier phase would otherwise hold its MSE above the threshold and make the switch depend on the phase.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Setup / hold uncertainty
+     - Drives
+   * - clk_fast
+     - port ``clk_fast``
+     - 941.18 ps
+     - 28.24 / 8 ps
+     - FIR array, north and east port registers, parser input
+   * - clk_half
+     - clock gate on the root, open every second cycle
+     - 1882.35 ps
+     - 56.47 / 8 ps
+     - buffer read, replay, error, tap update
+   * - clk_quarter
+     - clock gate on the root, open every fourth cycle
+     - 3764.71 ps
+     - 112.94 / 8 ps
+     - sequencer, tap store, parser
+   * - clk_cap
+     - port ``clk_cap``, asynchronous
+     - 1280 ps
+     - 38.40 / 8 ps
+     - capture registers, buffer write
+   * - scan_clk
+     - port ``clk_fast`` in scan shift
+     - 10 ns
+     - 300 / 8 ps
+     - every register
+
+The dividers are integrated clock gates on the root, enabled from a 2-bit counter on clk_fast, so each divided clock is a pulse of the root and its rising edge is the root's edge through one gate cell. The fast branch passes through the same kind of gate, enabled by a register that reset sets, because the timer passes no clock edge through a gate whose enable is a constant. The divided clocks are generated clocks on the gate outputs.
+
+``rst_n`` is synchronized in clk_fast. The divider counter leaves reset first, and the clk_half and clk_quarter domains leave reset together on a common rising edge a few cycles later, so the divided clocks run throughout reset. ``cap_rst_n`` has its own synchronizer in clk_cap. Registers have synchronous resets because no ASAP7 scan flop has an asynchronous one. Every functional clock gate is forced open while its domain is in reset, so that the registers behind it see their reset. Each reset is also synchronized into the other side of the burst buffer.
