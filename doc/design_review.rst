@@ -1,0 +1,125 @@
+Dogfish-BEQ design review
+=========================
+
+The plan was reviewed against the requirements before any design work, by reviewers who had no part in it. Each finding below was worked through as a concrete failing case, and the plan was changed where the case held. A second reading of the plan and the requirements added the cases R1 to R6. The last column names the bench run (``+test=NAME``) or flow run that covers each row. A row whose run has not passed yet is listed in ``tb/pending`` or ``signoff/pending``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - In constrained passes nothing wrote the yx and yy accumulators, and the FIR read the mirror lane's x taps. At the switch to free CMA, or in a burst that never switches, stale stored y taps were used and sent. At 45 degrees of rotation with PDL, free CMA could then lock both outputs onto one polarization.
+     - high
+     - Every constrained update also writes yy[TAPS-1-k] = conj(xx[k]) and yx[TAPS-1-k] = -conj(xy[k]). The FIR reads a lane's own four taps. The mirror is also applied at tap load, so the y filters start as the mirror of the stored x filters. Mode changes only at a pass boundary.
+     - bench ``polarization`` (45 degrees, 3 dB PDL, stored y taps far from the mirror; a burst that never switches sends mirrored yx and yy)
+   * - O2
+     - A capture clock gate opened by the registered ``cap_valid`` opened one edge late, so bank address 0 got the last beat of the previous preamble.
+     - high
+     - The 258 capture port registers are never gated. Only the write stage behind them is.
+     - bench ``first_onu`` (distinctive first beat checked through the replay), also in gate simulation
+   * - O3
+     - Nothing cleared the sample delay line, so the first outputs of a pass used samples of the previous burst.
+     - medium
+     - The delay line is cleared at burst start. The first (TAPS-1)/2 outputs of every pass update nothing and count in no MSE or phase sum. The model does the same.
+     - bench ``back_to_back`` (the second burst equals the model run on it alone)
+   * - O4
+     - The FIR and error clock gates closed when reads stopped, so the last samples of a pass stayed in the pipeline and their updates landed in the next burst.
+     - medium
+     - Gates stay open while any valid sample is in flight, and every update of a pass lands before the next pass or the result.
+     - bench ``back_to_back`` with gating active
+   * - O5
+     - The MSE that ends constrained mode had no phase-corrected decision, so a constant carrier phase held it above the threshold.
+     - medium
+     - The MSE monitor decides against the fourth-power phase reference in every pass. The phase index of a pass comes from the previous pass, so the MSE of pass 0 never decides a switch.
+     - bench ``phase`` (carrier phases 0 and 30 degrees switch in the same pass)
+   * - L1
+     - A reset of one domain alone left the other side's pointer as it was, so stale banks were replayed or both banks looked full.
+     - high
+     - Each reset is synchronized into the other side, both pointer pairs return to zero together, and neither side uses the other's pointer until it has seen the other's reset released.
+     - bench ``reset_fast`` and ``reset_cap`` (each reset alone while one bank replays and one is queued, with an access in the first cycle after release)
+   * - L2
+     - Pairing descriptors with preambles by order put every later burst out of step after one lost preamble or silent ONU.
+     - high
+     - Pairing by time against a time base set from the MAC. Missed descriptors and unmatched banks are discarded and counted.
+     - bench ``pairing`` (three preambles 1 us apart, a truncated preamble, a descriptor with no preamble)
+   * - L3
+     - A gate with its enable tied high passes no edge in the timer, so clk_fast registers were unclocked, and with scan_mode held at 1 the chains were too.
+     - high
+     - The fast gate's enable comes from a register that reset sets. The flow reads one SDC with scan_en and scan_mode free, and the sign-off modes hold them by case analysis.
+     - CI flow run (no unconstrained endpoint after placement) and ``signoff run --early`` in both modes
+   * - L4
+     - ONU valid bits in the tap-store macro powered up with any content, so a first burst loaded garbage taps.
+     - medium
+     - 64 valid bits in flip-flops reset by ``rst_n``.
+     - bench ``first_onu``, and gate simulation from all ones and random starts
+   * - B1
+     - The core was sized with a repair allowance, so the floorplan started at 49% against the required 53%.
+     - medium
+     - Starting utilization is the scan-inserted netlist, taps and macros over the core less the keep-out, with no allowance, measured by our own script.
+     - CI floorplan check
+   * - B2
+     - A tree meeting 80 ps of skew put port registers 48 ps from the mean, beyond sign-off's 47 ps.
+     - medium
+     - Port registers within 30 ps of their clock's mean at SS and FF, on a clk_fast branch of their own.
+     - clock tree stage and ``signoff run --only timing`` (not run yet)
+   * - B3
+     - The burst spacing bound given to the top level was wrong.
+     - medium
+     - The bound follows from throughput alone and is stated in the integration notes. R5 below corrects it again for sustained traffic.
+     - bench ``workload`` and ``back_to_back``
+   * - B4
+     - Changing TAPS after the outline was derived would have pushed utilization to 57%.
+     - medium
+     - Synthesize once at TAPS = 7, choose TAPS, then derive outline and lanes and keep TAPS fixed.
+     - runs table, first synthesis
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A descriptor left the queue only when a bank paired with it or a newer one. Descriptors of silent ONUs filled the queue, ``mac_ready`` stayed low, and every later burst and configuration packet was lost until ``rst_n``.
+     - high
+     - Banks pair when they are published, and the head of the queue expires, counted as missed, once the time base is past its window plus the capture latency.
+     - bench ``pairing`` (a run of silent-ONU descriptors, then a live ONU)
+   * - R2
+     - Clock gates closed outside passes kept the synchronous reset from the FIR array and error unit, so lane x/y selects could power up out of step and stay so.
+     - high
+     - Every functional clock gate is forced open while its domain is in reset. Each lane's x/y select is derived from the divider count, not a free toggle.
+     - bench runs on netlists from random and all-ones starts (sign-off gate simulation), and the four-state reset check
+   * - R3
+     - With an even TAPS the mirror lane of k has the other sample parity, so the two constrained outputs cannot both sit on symbol centres and the switch never happens.
+     - medium
+     - TAPS is odd (5, 7 or 9). The cell-count rule chooses among these only.
+     - runs table (TAPS choice)
+   * - R4
+     - The 24-bit burst time wraps after 63 ms, so an ONU idle for just over a wrap got the step of a recent burst.
+     - medium
+     - A 2-bit age per ONU in flip-flops, cleared at write-back and advanced at each half-wrap of the time base. At "long" the largest step is used. A time base set makes every age long.
+     - bench ``config`` (time base set), model self-test
+   * - R5
+     - The spacing given to the top level held only for a pair of bursts from an idle engine. Under sustained traffic each burst adds the difference to the next one's latency, so the third burst missed 4.5 us and later ones were dropped.
+     - high
+     - The integration notes give the engine's service time as the minimum sustained spacing, and the closer bound only for a pair that starts with the engine idle. The workload runs at the sustained spacing.
+     - bench ``workload`` (FIGURE preamble_to_taps_ns)
+   * - R6
+     - A failed acquisition overwrote good taps with a fresh burst time, so the next burst got a small step from useless taps and the ONU could stay locked out.
+     - medium
+     - Only a converged burst writes back. A failure leaves the word as it was, shows converged = 0 in the header, and makes the ONU's age long so that its next burst starts with the largest step from the last good taps.
+     - bench ``failure``
