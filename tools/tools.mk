@@ -1,0 +1,16 @@
+# TOOL COMMANDS
+# The rest of the build names no tool: it calls the variables below.
+SYNTH_EXE   ?= $(shell command -v gatesyn)
+PNR_EXE     ?= $(shell command -v laypnr)
+EQCHECK_EXE ?= $(shell command -v eqcheck)
+
+# synthesis script, settings from the environment
+SYNTH_RUN    = $(SYNTH_EXE) tools/synth.tcl
+
+# a Tcl script in the router, in batch
+PNR_RUN      = $(PNR_EXE) -no_splash -no_init -threads $(THREADS) -exit
+
+# equivalence of the last flow netlist against the RTL
+EQCHECK_RUN  = tools/eqcheck.sh
+
+export SYNTH_EXE PNR_EXE EQCHECK_EXE
