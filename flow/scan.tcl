@@ -1,0 +1,216 @@
+# SCAN SWAP AND STITCH
+# Every flop becomes its scan twin (SDFH for DFFHQN, SDFL for DFFLQN), keeping
+# its name and nets. The twins have only QN, so a shifted bit is inverted at
+# every stage; the chain file gives each register's polarity.
+
+proc scan_twin { master } {
+  if { [regexp {^DFF([HL])QNx(\d)(_ASAP7_75t_\w+)$} [$master getName] -> edge drive vt] } {
+    return [[ord::get_db] findMaster SDF${edge}x${drive}${vt}]
+  }
+  return NULL
+}
+
+proc scan_enable_net { block } {
+  set net [[$block findBTerm scan_en] getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create $block scan_en]
+    [$block findBTerm scan_en] connect $net
+  }
+  return $net
+}
+
+proc scan_swap_flops {} {
+  set block [ord::get_db_block]
+  set enable [scan_enable_net $block]
+  set swapped 0
+  set left {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![string match DFF* [$master getName]] } { continue }
+    set twin [scan_twin $master]
+    if { $twin eq "NULL" } {
+      lappend left "[$inst getName] ([$master getName])"
+      continue
+    }
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] in { POWER GROUND } } { continue }
+      if { [$iterm getNet] ne "NULL" } { dict set nets [[$iterm getMTerm] getName] [$iterm getNet] }
+    }
+    set location [$inst getLocation]
+    set status [$inst getPlacementStatus]
+    odb::dbInst_destroy $inst
+    set new [odb::dbInst_create $block $twin $name]
+    dict for { pin net } $nets { [$new findITerm $pin] connect $net }
+    [$new findITerm SE] connect $enable
+    if { $status ne "NONE" } {
+      $new setLocation {*}$location
+      $new setPlacementStatus $status
+    }
+    incr swapped
+  }
+  if { [llength $left] } {
+    utl::error FLW 901 "Flops without a scan twin: [join [lrange $left 0 9] {, }]"
+  }
+
+  # clock gates: the test enable must be scan_en
+  foreach inst [$block getInsts] {
+    if { ![string match ICG* [[$inst getMaster] getName]] } { continue }
+    set pin [$inst findITerm SE]
+    if { [$pin getNet] eq "NULL" } {
+      $pin connect $enable
+    } elseif { [$pin getNet] ne $enable } {
+      utl::warn FLW 902 "Clock gate [$inst getName] has SE on [[$pin getNet] getName], not scan_en"
+    }
+  }
+  utl::info FLW 903 "Scan swap: $swapped flops"
+  return $swapped
+}
+
+# CLOCK DOMAINS
+proc scan_clocks { inst } {
+  set pin [sta::find_pin "[$inst getName]/CLK"]
+  if { $pin eq "NULL" || $pin eq "" } { return {} }
+  return [lsort -unique [lmap clock [get_property $pin clocks] { get_name $clock }]]
+}
+
+# A first synchronizer stage reads an input port or a register of the other domain.
+proc scan_first_stage { inst domain_of } {
+  set net [[$inst findITerm D] getNet]
+  if { $net eq "NULL" } { return 0 }
+  if { [llength [$net getBTerms]] } { return 1 }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } { continue }
+    set driver [[$iterm getInst] getName]
+    if { [dict exists $domain_of $driver] && [dict get $domain_of $driver] ne [dict get $domain_of [$inst getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Serpentine order in bands about as high as the mean spacing of the flops,
+# so that neighbours on a chain are neighbours on the die.
+proc scan_order { insts } {
+  if { [llength $insts] == 0 } { return {} }
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set area [expr { double([$core dx]) * [$core dy] }]
+  set band [expr { max(1, int(sqrt($area / [llength $insts]) * 4)) }]
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr { $y / $band }]
+    set along [expr { $row % 2 ? -$x : $x }]
+    lappend keyed [list $row $along $inst]
+  }
+  return [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $item 2 }]
+}
+
+proc scan_net_of { block iterm } {
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create $block "scan_[[$iterm getInst] getName]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Remove a net that nothing reads any more, with the cells that only drove it.
+proc scan_remove_dead { net } {
+  if { [llength [$net getBTerms]] } { return }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } { return }
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    foreach pin [$driver getITerms] {
+      if { [$pin isInputSignal] && [$pin getNet] ne "NULL" } { lappend inputs [$pin getNet] }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] { scan_remove_dead $input }
+}
+
+proc scan_stitch { chain_count chain_file { capture_clock clk_cap } } {
+  set block [ord::get_db_block]
+  set capture {}
+  set core {}
+  set domain_of {}
+  foreach inst [$block getInsts] {
+    if { ![string match SDF* [[$inst getMaster] getName]] } { continue }
+    set clocks [scan_clocks $inst]
+    if { [llength $clocks] == 0 } {
+      utl::error FLW 904 "Scan flop [$inst getName] has no clock"
+    }
+    if { $capture_clock in $clocks } {
+      lappend capture $inst
+      dict set domain_of [$inst getName] capture
+    } else {
+      lappend core $inst
+      dict set domain_of [$inst getName] core
+    }
+  }
+
+  # chain 0 takes the capture clock alone, the others share the rest evenly
+  set chains [list [scan_order $capture]]
+  set ordered [scan_order $core]
+  set others [expr { $chain_count - 1 }]
+  set total [llength $ordered]
+  for { set i 0 } { $i < $others } { incr i } {
+    set first [expr { $i * $total / $others }]
+    set last [expr { ($i + 1) * $total / $others - 1 }]
+    lappend chains [lrange $ordered $first $last]
+  }
+
+  # Rising-edge flops go first, so a falling-edge flop never feeds a rising one
+  # and no lockup latch is needed. A chain must not end on a first synchronizer stage.
+  set out [open $chain_file w]
+  puts $out "# chain position register invert clock"
+  for { set c 0 } { $c < $chain_count } { incr c } {
+    set chain [lindex $chains $c]
+    set rising {}
+    set falling {}
+    foreach inst $chain {
+      if { [string match SDFL* [[$inst getMaster] getName]] } { lappend falling $inst } else { lappend rising $inst }
+    }
+    set chain [concat $rising $falling]
+    set length [llength $chain]
+    for { set k [expr { $length - 1 }] } { $k > 0 && [scan_first_stage [lindex $chain $k] $domain_of] } { incr k -1 } {}
+    if { $k != $length - 1 } {
+      set chain [concat [lrange $chain 0 [expr { $k - 1 }]] [lrange $chain [expr { $k + 1 }] end] [list [lindex $chain $k]]]
+    }
+    if { $length == 0 } { utl::error FLW 905 "Scan chain $c is empty" }
+
+    set input [$block findBTerm "scan_in\[$c\]"]
+    set output [$block findBTerm "scan_out\[$c\]"]
+    set previous [$input getNet]
+    if { $previous eq "NULL" } {
+      set previous [odb::dbNet_create $block "scan_in\[$c\]"]
+      $input connect $previous
+    }
+    set position 0
+    foreach inst $chain {
+      set si [$inst findITerm SI]
+      if { [$si getNet] ne "NULL" } { $si disconnect }
+      $si connect $previous
+      set previous [scan_net_of $block [$inst findITerm QN]]
+      puts $out "$c $position [$inst getName] [expr { $position % 2 }] [join [scan_clocks $inst] ,]"
+      incr position
+    }
+
+    # the RTL ties scan_out low: drop the tie and drive the port from the chain
+    set tied [$output getNet]
+    if { $tied ne "NULL" } {
+      $output disconnect
+      scan_remove_dead $tied
+    }
+    $output connect $previous
+    puts $out "$c end scan_out\[$c\] [expr { $length % 2 }] -"
+    utl::info FLW 906 "Scan chain $c: $length flops"
+  }
+  close $out
+}
