@@ -1,0 +1,19 @@
+# CROSSINGS WITH CLK_CAP
+# Only the buffer macros, the Gray-coded bank and drop pointers and the two
+# resets cross between clk_cap and the synchronous clocks, each into the first
+# flop of a two-flop synchronizer. Each such path is bounded by 1280 ps, the
+# clk_cap period, which is the shorter period on every crossing: a Gray word then
+# has at most one bit in flight, and a reset edge lands within a cycle of either
+# side. Hold between unrelated clocks means nothing, so it is not checked.
+set into_half [get_pins {u_replay.u_sync_write_bank.stage1*/D u_replay.u_sync_drop.stage1*/D u_replay.u_sync_cap_reset.stage1*/D}]
+set into_cap [get_pins {u_capture.u_sync_read_bank.stage1*/D u_capture.u_sync_reset.stage1*/D}]
+
+# Bank and drop pointers and the capture reset, clk_cap into clk_half
+set_max_delay -ignore_clock_latency 1280 -from [get_clocks clk_cap] -to $into_half
+# no hold check across unrelated clocks
+set_false_path -hold -from [get_clocks clk_cap] -to $into_half
+
+# Release pointer from clk_half and rst_n, timed on clk_fast, into clk_cap
+set_max_delay -ignore_clock_latency 1280 -from [get_clocks {clk_fast clk_half}] -to $into_cap
+# no hold check across unrelated clocks
+set_false_path -hold -from [get_clocks {clk_fast clk_half}] -to $into_cap
