@@ -15,6 +15,11 @@ ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              WORK_HOME=$(ORFS_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
              SDC_FILE=$(abspath $(FLOW_SDC))
 
+SIGNOFF_CONFIG := signoff/dogfish_beq.toml
+
+.PHONY: all
+all: ci-flow eqcheck check-floorplan
+
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
 # reruns on a change of content and never on a change of date alone.
@@ -34,7 +39,7 @@ $(BUILD)/floorplan.stamp: FORCE
 	$(call stamp,$(BUILD)/synth.v flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/scan.tcl flow/pdn.tcl $(FLOW_SDC),)
 
 $(BUILD)/place.stamp: FORCE
-	$(call stamp,$(BUILD)/floorplan.odb flow/config.mk flow/scan.tcl flow/stitch.tcl flow/pins.tcl,)
+	$(call stamp,$(BUILD)/floorplan.odb flow/config.mk flow/scan.tcl flow/stitch.tcl flow/chains.tcl flow/pins.tcl,)
 
 # SYNTHESIS
 .PHONY: synth
@@ -69,3 +74,59 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp $(BUILD)/floorplan.odb
 	cp $(RESULTS)/3_place.odb $@
 	ODB_FILE=$(BUILD)/scan.odb DEF_FILE=$(BUILD)/scan.def $(PNR_RUN) flow/write_def.tcl > $(BUILD)/scan_def.log 2>&1
 	ODB_FILE=$@ DEF_FILE=$(BUILD)/place.def $(PNR_RUN) flow/write_def.tcl > $(BUILD)/place_def.log 2>&1
+	ODB_FILE=$@ NETLIST_FILE=$(BUILD)/place.v $(PNR_RUN) flow/write_netlist.tcl > $(BUILD)/place_netlist.log 2>&1
+
+# FLOW CHECKS
+# Unmatched constraints, unconstrained endpoints, illegal macros and open
+# supply pins fail the flow.
+.PHONY: ci-flow flow-checks
+ci-flow: flow-checks
+
+flow-checks: $(BUILD)/place.odb
+	ODB_FILE=$(BUILD)/place.odb SDC_FILE=$(FLOW_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR_RUN) flow/checks.tcl > $(BUILD)/checks.log 2>&1 || { grep -E "^FAIL|Error" $(BUILD)/checks.log; exit 1; }
+	@grep -E "^FAIL|Flow checks" $(BUILD)/checks.log
+
+# EQUIVALENCE
+# The placed netlist, scan and repair included, against the RTL with scan_en low.
+.PHONY: eqcheck
+eqcheck: $(BUILD)/place.odb
+	THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) SYNTH_STAGES=$(BUILD)/stages \
+	  $(EQCHECK_RUN) $(BUILD)/place.v $(BUILD)/eqcheck dogfish_beq "TAPS=$(TAPS)" $(RTL_FILES)
+
+# FLOORPLAN AND SCAN CHECK
+CHECK_FLOORPLAN = FLOW_HOME=$(FLOW_HOME) FLOORPLAN_DEF=$(BUILD)/floorplan.def PLACED_DEF=$(BUILD)/place.def \
+                  CHAIN_FILE=$(BUILD)/chains.txt SDC_FILE=$(FLOW_SDC) \
+                  openroad -no_splash -exit scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(BUILD)/place.odb check-floorplan-bad
+	FLOW_CONFIG=flow/config.mk $(CHECK_FLOORPLAN) > $(BUILD)/check_floorplan.log 2>&1 || { grep -E "^FAIL|Error" $(BUILD)/check_floorplan.log; exit 1; }
+	@grep -E "^(pass|FAIL)|check" $(BUILD)/check_floorplan.log
+
+# The bad case routes signals on M8: the check must fail, on that rule.
+check-floorplan-bad: $(BUILD)/place.odb
+	@if FLOW_CONFIG=tests/cases/floorplan_bad/config.mk $(CHECK_FLOORPLAN) > $(BUILD)/check_floorplan_bad.log 2>&1; then \
+	  echo "floorplan check passed a bad input"; exit 1; fi
+	@grep -q "^FAIL  flow top signal layer M8" $(BUILD)/check_floorplan_bad.log || \
+	  { echo "floorplan check failed on the bad input for another reason"; tail -5 $(BUILD)/check_floorplan_bad.log; exit 1; }
+	@echo "floorplan check fails on the bad input, as it must"
+
+# EARLY SIGN-OFF
+.PHONY: early
+early: $(BUILD)/place.odb
+	@test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci ci-function
+ci-function:
+	@test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-function
+
+ci:
+	$(MAKE) ci-function
+	$(MAKE) ci-flow
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check-floorplan

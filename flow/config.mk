@@ -52,6 +52,7 @@ export SKIP_LAST_GASP      = 1
 export SCAN_CHAINS                    = 16
 export SCAN_CHAIN_FILE                = $(BUILD_DIR)/chains.txt
 export POST_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/stitch.tcl
+export POST_DETAIL_PLACE_TCL          = $(FLOW_SCRIPTS)/chains.tcl
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/pins.tcl

@@ -135,7 +135,7 @@ proc scan_remove_dead { net } {
   foreach input [lsort -unique $inputs] { scan_remove_dead $input }
 }
 
-proc scan_stitch { chain_count chain_file { capture_clock clk_cap } } {
+proc scan_stitch { chain_count { capture_clock clk_cap } } {
   set block [ord::get_db_block]
   set capture {}
   set core {}
@@ -168,8 +168,6 @@ proc scan_stitch { chain_count chain_file { capture_clock clk_cap } } {
 
   # Rising-edge flops go first, so a falling-edge flop never feeds a rising one
   # and no lockup latch is needed. A chain must not end on a first synchronizer stage.
-  set out [open $chain_file w]
-  puts $out "# chain position register invert clock"
   for { set c 0 } { $c < $chain_count } { incr c } {
     set chain [lindex $chains $c]
     set rising {}
@@ -198,7 +196,6 @@ proc scan_stitch { chain_count chain_file { capture_clock clk_cap } } {
       if { [$si getNet] ne "NULL" } { $si disconnect }
       $si connect $previous
       set previous [scan_net_of $block [$inst findITerm QN]]
-      puts $out "$c $position [$inst getName] [expr { $position % 2 }] [join [scan_clocks $inst] ,]"
       incr position
     }
 
@@ -209,8 +206,55 @@ proc scan_stitch { chain_count chain_file { capture_clock clk_cap } } {
       scan_remove_dead $tied
     }
     $output connect $previous
-    puts $out "$c end scan_out\[$c\] [expr { $length % 2 }] -"
     utl::info FLW 906 "Scan chain $c: $length flops"
+  }
+}
+
+# CHAIN LIST
+# Traced on the final netlist, through the buffers and inverters that repair
+# put in. The invert column tells whether the register holds the complement
+# of the bit shifted in at scan_in.
+proc scan_next { net } {
+  set found {}
+  set inverted 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [[$iterm getMTerm] getName] eq "SI" } {
+      lappend found [list $inst 0]
+    } elseif { [regexp {^(BUF|INV|HB)} $master] } {
+      set output [[$inst getFirstOutput] getNet]
+      if { $output eq "NULL" } { continue }
+      foreach item [scan_next $output] {
+        lassign $item next flips
+        lappend found [list $next [expr { $flips + [string match INV* $master] }]]
+      }
+    }
+  }
+  return $found
+}
+
+proc scan_write_chains { chain_count chain_file } {
+  set block [ord::get_db_block]
+  set out [open $chain_file w]
+  puts $out "# chain position register invert clock"
+  for { set c 0 } { $c < $chain_count } { incr c } {
+    set net [[$block findBTerm "scan_in\[$c\]"] getNet]
+    set flips 0
+    set position 0
+    while { 1 } {
+      set next [scan_next $net]
+      if { [llength $next] != 1 } { break }
+      lassign [lindex $next 0] inst more
+      set flips [expr { $flips + $more }]
+      # the register holds the complement of QN, and QN passes on the inverse of SI
+      puts $out "$c $position [string map {\\ {}} [$inst getName]] [expr { $flips % 2 }] [join [scan_clocks $inst] ,]"
+      set flips [expr { $flips + 1 }]
+      set net [[$inst findITerm QN] getNet]
+      incr position
+    }
+    puts $out "$c $position scan_out\[$c\] [expr { $flips % 2 }] -"
   }
   close $out
 }

@@ -1,3 +1,3 @@
 source $::env(FLOW_SCRIPTS)/scan.tcl
 
-scan_stitch $::env(SCAN_CHAINS) $::env(SCAN_CHAIN_FILE)
+scan_stitch $::env(SCAN_CHAINS)
