@@ -2,6 +2,7 @@
 module beq_capture (
   input  logic         clk,             // capture clock
   input  logic         rst,             // rst_cap
+  input  logic         cap_rst_n,       // port, for the assertion
   input  logic         scan_en,
   input  logic         read_reset,      // rst_half, from the read side
   input  logic [255:0] cap_data,
@@ -73,14 +74,15 @@ module beq_capture (
   );
 
   // RESETS
-  // The port stops at once. The publish pointer and lost count are cleared
+  // The port stops at the first edge with cap_rst_n low, since the pin is
+  // timed to this clock. The publish pointer and lost count are cleared
   // only after rst_cap has been high for POINTER_HOLD cycles, so the read
   // side has seen the reset before their Gray codes jump to zero.
   always_ff @(posedge clk) begin
     reset_age <= {reset_age[POINTER_HOLD-2:0], rst};
   end
 
-  assign port_reset    = rst | read_reset_seen;
+  assign port_reset    = rst | ~cap_rst_n | read_reset_seen;
   assign pointer_reset = (rst & reset_age[POINTER_HOLD-1]) | read_reset_seen;
 
   // BANK STATE

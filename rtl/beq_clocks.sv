@@ -70,9 +70,10 @@ module beq_clocks (
 
   // FAST BRANCH ENABLE
   // A register rather than a tie, so the timer passes clock edges through
-  // the fast gate.
+  // the fast gate. It is set straight from rst_n, so the port registers on
+  // the fast branch are clocked from the second edge after power-up.
   always_ff @(posedge clk_fast) begin
-    if (!released) begin
+    if (!rst_n | !released) begin
       fast_enable <= 1'b1;
     end
   end

@@ -2,6 +2,7 @@
 module beq_parser (
   input  logic        clk_fast,             // gated root branch
   input  logic        rst_fast,
+  input  logic        rst_n,                // port, for the assertion
   input  logic        clk_quarter,
   input  logic        rst_quarter,
   input  logic [63:0] mac_data,
@@ -34,6 +35,7 @@ module beq_parser (
 
   logic [35:0] port_data;                   // type, address, data
   logic        port_valid;
+  logic        port_reset;
   logic [35:0] entry [4];
   logic [2:0]  write_pointer;
   logic [2:0]  read_pointer;
@@ -48,6 +50,12 @@ module beq_parser (
   logic [7:0]  command_address;
   logic [23:0] command_data;
 
+  // PORT RESET
+  // The port pin asserts the reset at the next edge and the synchronized
+  // reset holds it through the release, so mac_ready is low in every cycle
+  // that rst_n is.
+  assign port_reset = rst_fast | ~rst_n;
+
   // NORTH PORT
   // Only the packet fields that some packet type uses are registered. A
   // transfer at an edge is written into the buffer at the following edge.
@@ -56,7 +64,7 @@ module beq_parser (
   end
 
   always_ff @(posedge clk_fast) begin
-    if (rst_fast) begin
+    if (port_reset) begin
       port_valid <= 1'b0;
     end else begin
       port_valid <= mac_valid & mac_ready;
@@ -86,7 +94,7 @@ module beq_parser (
   assign next_ready = (occupancy + {2'd0, mac_valid & mac_ready}) < 3'd4;
 
   always_ff @(posedge clk_fast) begin
-    if (rst_fast) begin
+    if (port_reset) begin
       mac_ready <= 1'b0;
     end else begin
       mac_ready <= next_ready;

@@ -4,6 +4,7 @@ module beq_tap_out #(
 ) (
   input  logic                clk,              // gated root branch
   input  logic                rst,              // rst_fast
+  input  logic                rst_n,            // port, for the assertion
   input  logic                result_toggle,
   input  logic [79:0]         result_header,
   input  logic [7:0]          lost_count,
@@ -16,6 +17,7 @@ module beq_tap_out #(
 
   localparam int FILTER_BITS = 20 * TAPS;
 
+  logic         port_reset;
   logic         result_copy;
   logic         request;
   logic [2:0]   word;
@@ -36,12 +38,17 @@ module beq_tap_out #(
     endcase
   end
 
+  // PORT RESET
+  // The port pin stops a result at the next edge, the synchronized reset
+  // holds the port idle through the release.
+  assign port_reset = rst | ~rst_n;
+
   // SEQUENCE
   // Word 5 is the idle cycle that separates two results.
   assign request = result_toggle ^ result_copy;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_reset) begin
       result_copy <= 1'b0;
       word        <= 3'd0;
       tap_valid   <= 1'b0;

@@ -137,6 +137,7 @@ module dogfish_beq #(
   beq_capture u_capture (
     .clk           (clk_capture),
     .rst           (rst_cap),
+    .cap_rst_n     (cap_rst_n),
     .scan_en       (scan_en),
     .read_reset    (rst_half),
     .cap_data      (cap_data),
@@ -361,6 +362,7 @@ module dogfish_beq #(
   beq_parser u_parser (
     .clk_fast               (clk_fast_gated),
     .rst_fast               (rst_fast),
+    .rst_n                  (rst_n),
     .clk_quarter            (clk_quarter),
     .rst_quarter            (rst_quarter),
     .mac_data               (mac_data),
@@ -392,6 +394,7 @@ module dogfish_beq #(
   ) u_tap_out (
     .clk             (clk_fast_gated),
     .rst             (rst_fast),
+    .rst_n           (rst_n),
     .result_toggle   (result_toggle),
     .result_header   (result_header),
     .lost_count      (lost_count),
