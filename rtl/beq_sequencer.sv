@@ -74,15 +74,15 @@ module beq_sequencer (
   // TIME BASE
   logic [23:0] time_base;
   logic [23:0] time_next;
+  logic [23:0] time_base_next;
   logic        age_tick;
 
   // DESCRIPTOR QUEUE
   logic [5:0]  queue_onu [4];
   logic [23:0] queue_time [4];
-  logic [23:0] estimate;
-  logic [24:0] window_low;
-  logic [24:0] window_high;
-  logic [24:0] expiry_limit;
+  logic [23:0] window_base;       // t - L - W of the present cycle
+  logic [16:0] window_span;       // 2W
+  logic [16:0] expiry_limit;      // W + L
   logic [23:0] offset [4];
   logic [3:0]  in_window;
   logic        any_match;
@@ -146,33 +146,33 @@ module beq_sequencer (
   logic [15:0] final_mse_y;
 
   // TIME BASE
-  assign time_next = time_base + 24'd1;
-  assign age_tick  = ~time_command & (time_next[22:0] == 23'd0);
+  assign time_next      = time_base + 24'd1;
+  assign time_base_next = time_command ? command_time : time_next;
+  assign age_tick       = ~time_command & (time_next[22:0] == 23'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       time_base <= 24'd0;
-    end else if (time_command) begin
-      time_base <= command_time;
     end else begin
-      time_base <= time_next;
+      time_base <= time_base_next;
     end
   end
 
-  // PAIRING
-  // All comparisons are on signed 24-bit differences, widened by one bit so
-  // that the window bounds cannot wrap.
-  assign estimate     = time_base - {16'd0, config_capture_latency};
-  assign window_high  = {9'd0, config_window};
-  assign window_low   = -window_high;
-  assign expiry_limit = {9'd0, config_window} + {17'd0, config_capture_latency};
+  // WINDOW BOUNDS
+  // Computed a cycle ahead from the next time base. The test |e - T| <= W on
+  // the signed difference equals (T - (e - W)) mod 2^24 <= 2W, because 2W is
+  // below 2^23, so each entry needs one subtraction and one compare.
+  always_ff @(posedge clk) begin
+    window_base  <= time_base_next - {16'd0, config_capture_latency} - {8'd0, config_window};
+    window_span  <= {config_window, 1'b0};
+    expiry_limit <= {1'b0, config_window} + {9'd0, config_capture_latency};
+  end
 
+  // PAIRING
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      offset[i]    = estimate - queue_time[i];
-      in_window[i] = (3'(i) < queue_count)
-                   & ($signed({offset[i][23], offset[i]}) <= $signed(window_high))
-                   & ($signed({offset[i][23], offset[i]}) >= $signed(window_low));
+      offset[i]    = queue_time[i] - window_base;
+      in_window[i] = (3'(i) < queue_count) & (offset[i] <= {7'd0, window_span});
     end
   end
 
@@ -185,7 +185,7 @@ module beq_sequencer (
   assign new_bank = (publish_count != seen_count) & ~cap_reset_seen;
   assign pairing  = new_bank & any_match;
   assign expire   = ~pairing & (queue_count != 3'd0)
-                  & ($signed({head_age[23], head_age}) > $signed(expiry_limit));
+                  & ($signed({head_age[23], head_age}) > $signed({8'd0, expiry_limit}));
 
   always_comb begin
     if (pairing) begin
