@@ -37,29 +37,26 @@ class Run:
         self.rng = np.random.default_rng(seed)
         self.events = []
         self.preambles = []
-        self.time_reference = None
+        self.time_references = []
         self.config = model.Config()
+        self.reset_end = None
+        self.checks = []
 
     # stimulus
 
     def add(self, time, kind, argument=0, data=0):
-        time = int(time)
-        if self.events and time < self.events[-1].time:
-            raise ValueError(f"{self.name}: event at {time} before {self.events[-1].time}")
-        self.events.append(model.Event(time, kind, argument, data))
+        self.events.append(model.Event(int(time), kind, argument, data))
 
     def mac(self, time, packet):
         self.add(time, model.KIND_MAC, 0, packet)
 
     def set_time(self, time, value):
         self.mac(time, model.packet_time(value))
-        self.time_reference = (time, value)
+        self.time_references.append((time + model.NOMINAL.mac_latency, value))
 
     def write(self, time, name, value):
         self.mac(time, model.packet_config(model.REGISTER_ADDRESS[name], value))
-        if name == "passes":
-            self.config.write(0x03, value)
-        else:
+        if name in ("window", "capture_latency"):
             setattr(self.config, name, value)
 
     def descriptor(self, time, onu, start):
@@ -74,15 +71,36 @@ class Run:
         self.add(time, kind, index | (beats << 8) | (idle << 16))
         return index
 
-    def burst(self, time, link, symbols=None):
-        samples, _ = channel.burst(link, self.rng, symbols)
-        return self.preamble(time, samples)
+    def samples(self, link, seed=None):
+        rng = self.rng if seed is None else np.random.default_rng(seed)
+        samples, _ = channel.burst(link, rng)
+        return samples
+
+    def burst(self, time, onu, link, lead=800, offset=None, samples=None, kind=model.KIND_PREAMBLE):
+        """Preamble at `time` and its descriptor `lead` cycles before, inside the window."""
+        if samples is None:
+            samples = self.samples(link)
+        margin = self.config.window - 2 * model.TIME_MARGIN
+        if offset is None:
+            offset = int(self.rng.integers(-margin, margin + 1))
+        start = self.estimate(time) + offset & model.TIME_MASK
+        self.descriptor(time - lead, onu, start)
+        return self.preamble(time, samples, kind=kind), start
 
     def reset(self, time, cycles=RESET_CYCLES):
         self.add(time, model.KIND_RESET, cycles)
+        self.reset_end = time + cycles
 
     def cap_reset(self, time, cycles=CAP_RESET_CYCLES):
         self.add(time, model.KIND_CAP_RESET, cycles)
+        edge = model.first_cap_edge_at_or_after(time) + cycles + 6
+        return int(model.cap_edge_time(edge)), edge
+
+    def mac_after_reset(self, packet):
+        self.add(self.reset_end, model.KIND_MAC_AFTER_RESET, 0, packet)
+        if packet >> 60 == 3:
+            self.time_references.append((self.reset_end + model.NOMINAL.ready_delay + model.NOMINAL.mac_latency,
+                                         packet & model.TIME_MASK))
 
     def end(self, time):
         self.add(time, model.KIND_END)
@@ -90,36 +108,45 @@ class Run:
     # nominal time base
 
     def count_at(self, time):
-        reference, value = self.time_reference
-        return value + (time - reference - model.NOMINAL.mac_latency) / 4
+        reference, value = max((r for r in self.time_references if r[0] <= time), default=(0, 0))
+        return value + (time - reference) / 4
 
-    def estimate(self, time):
+    def estimate(self, time, edge=None):
         """Nominal estimated start time of a preamble whose event is at `time`."""
-        edge = model.first_cap_edge_at_or_after(time)
+        if edge is None:
+            edge = model.first_cap_edge_at_or_after(time)
         seen = model.cap_edge_time(edge + 63) + HALF * model.NOMINAL.publish
         return int(round(self.count_at(seen))) - self.config.capture_latency & model.TIME_MASK
 
     # expectations
 
+    def ordered(self):
+        return sorted(self.events, key=lambda event: event.time)
+
     def simulate(self):
+        events = self.ordered()
         cache = {}
         outcomes = []
         for timing in [model.NOMINAL] + model.CORNERS:
-            system = model.System(self.events, self.preambles, timing, self.taps, cache)
+            system = model.System(events, self.preambles, timing, self.taps, cache)
             results = system.run()
             outcomes.append((timing.name, [r.words() for r in results], system))
         reference = outcomes[0][1]
-        for name, words, _ in outcomes[1:]:
+        for name, words, system in outcomes[1:]:
             if words != reference:
-                raise model.Ambiguous(f"{self.name}: corner {name} gives another outcome")
+                raise model.Ambiguous(f"{self.name}: corner {name} gives another outcome\n"
+                                      + summary(outcomes[0][2]) + "\n" + summary(system))
+        for check in self.checks:
+            check(outcomes[0][2])
         return outcomes[0][2]
 
     def write_files(self, folder):
         system = self.simulate()
+        events = self.ordered()
         folder.mkdir(parents=True, exist_ok=True)
-        lines = [f"{len(self.events):08x}", f"{len(self.preambles):08x}", f"{len(system.results):08x}"]
+        lines = [f"{len(events):08x}", f"{len(self.preambles):08x}", f"{len(system.results):08x}"]
         (folder / "counts.hex").write_text("\n".join(lines) + "\n")
-        (folder / "events.hex").write_text("".join(f"{e.word():080x}\n" for e in self.events))
+        (folder / "events.hex").write_text("".join(f"{e.word():080x}\n" for e in events))
         beats = []
         for samples in self.preambles:
             beats.extend(channel.beat_words(samples))
@@ -137,20 +164,54 @@ def summary(system):
         a = result.acquisition
         lines.append(f"  onu {result.onu:2d} time {result.burst_time:06x} step {result.start_step:2d}"
                      f" stored {int(result.stored_used)} conv {int(result.converged)}"
-                     f" switched {int(a.switched)} cma {a.constrained_passes}"
-                     f" mse {a.mse_x:5d} {a.mse_y:5d} at {result.time / HALF:8.0f}")
+                     f" passes {a.passes} switched {int(a.switched)} cma {a.constrained_passes}"
+                     f" mse {a.mse_x:5d} {a.mse_y:5d} counts {result.header >> 80 & 0xFF}"
+                     f" {result.header >> 88 & 0xFF} {result.header >> 96 & 0xFF} at {result.time / HALF:6.0f}")
     return "\n".join(lines)
 
 
 # RUNS
 
+def expect(condition, message):
+    if not condition:
+        raise AssertionError(message)
+
+
+def mirrored(taps):
+    """Mirror relation on 10-bit taps. The mirror is exact on the accumulators, so a negated
+    part reads -w or -w - 1 after the shift, depending on the dropped fraction bits."""
+    size = len(taps[0])
+    for k in range(size):
+        other = size - 1 - k
+        if taps[3][other][0] != taps[0][k][0] or taps[2][other][1] != taps[1][k][1]:
+            return False
+        if taps[3][other][1] not in (-taps[0][k][1], -taps[0][k][1] - 1):
+            return False
+        if taps[2][other][0] not in (-taps[1][k][0], -taps[1][k][0] - 1):
+            return False
+    return True
+
+
+def mirror_distance(taps):
+    size = len(taps[0])
+    worst = 0
+    for k in range(size):
+        other = size - 1 - k
+        worst = max(worst, abs(taps[3][other][0] - taps[0][k][0]), abs(taps[3][other][1] + taps[0][k][1]),
+                    abs(taps[2][other][0] + taps[1][k][0]), abs(taps[2][other][1] - taps[1][k][1]))
+    return worst
+
+
+SERVICE_FAST = SUSTAINED_SPACING * HALF
+
+
 def onus(rng, numbers):
     table = {}
     for number in numbers:
         link = channel.Channel(alpha=float(rng.uniform(0, 90)), phi=float(rng.uniform(-180, 180)),
-                               dgd=float(rng.uniform(5, 20)), pdl=float(rng.uniform(0, 2)),
+                               dgd=float(rng.uniform(5, 20)), pdl=float(rng.uniform(0, 1.5)),
                                cd=float(rng.uniform(-100, 100)), snr=20.0)
-        table[number] = Onu(number, link)
+        table[number] = link
     return table
 
 
@@ -158,31 +219,324 @@ def with_phase(link, rng):
     return dataclasses.replace(link, phase=float(rng.uniform(-180, 180)))
 
 
+def next_edge_time(edge):
+    """Event time whose first clk_cap edge is `edge`."""
+    return int(model.cap_edge_time(edge))
+
+
+def back_to_back_time(time):
+    """Event time of a preamble that starts on the edge after the last beat of one at `time`."""
+    return next_edge_time(model.first_cap_edge_at_or_after(time) + 64)
+
+
 def workload():
     run = Run("workload", seed=101)
     stations = onus(run.rng, (3, 17, 42, 60))
     run.set_time(0, 0x100000)
-    order = [3, 17, 42, 3, 60, 17, 42, 3]
     time = 2000
-    for onu in order:
-        start = run.estimate(time)
-        run.descriptor(time - 600, onu, start + int(run.rng.integers(-30, 30)))
-        run.burst(time, with_phase(stations[onu].link, run.rng))
-        time += SUSTAINED_SPACING * HALF
+    for onu in (3, 17, 42, 3, 60, 17, 42, 3):
+        run.burst(time, onu, with_phase(stations[onu], run.rng))
+        time += SERVICE_FAST
 
     # close pair with the engine idle before it
     time += 600 * HALF
-    for onu, spacing in ((17, CLOSE_SPACING), (60, 0)):
-        start = run.estimate(time)
-        run.descriptor(time - 600, onu, start + int(run.rng.integers(-30, 30)))
-        run.burst(time, with_phase(stations[onu].link, run.rng))
-        time += spacing * HALF
-    run.end(time + 2 * SUSTAINED_SPACING * HALF + 2000)
+    run.burst(time, 17, with_phase(stations[17], run.rng))
+    run.burst(time + CLOSE_SPACING * HALF, 60, with_phase(stations[60], run.rng))
+    run.end(time + CLOSE_SPACING * HALF + SERVICE_FAST * 2)
+    return run
+
+
+def reset_fast():
+    run = Run("reset_fast", seed=202)
+    stations = onus(run.rng, (5, 9, 12))
+    run.set_time(0, 0x200000)
+    run.burst(2000, 5, with_phase(stations[5], run.rng))
+    run.burst(3000, 9, with_phase(stations[9], run.rng))
+    # a third preamble finds both banks full, so the lost count is 1 before the reset
+    run.preamble(3400, run.samples(with_phase(stations[12], run.rng)))
+    run.reset(4600)
+    run.mac_after_reset(model.packet_time(0x300000))
+
+    # both stale banks must be gone: results only for the new bursts, counts from zero
+    time = run.reset_end + 1500
+    run.burst(time, 9, with_phase(stations[9], run.rng), lead=600)
+    run.burst(time + SERVICE_FAST, 12, with_phase(stations[12], run.rng))
+    run.end(time + 2 * SERVICE_FAST + 400)
+    return run
+
+
+def reset_cap():
+    run = Run("reset_cap", seed=303)
+    stations = onus(run.rng, (6, 10, 13))
+    run.set_time(0, 0x400000)
+    # a descriptor without a preamble gives a missed count that the reset keeps
+    run.descriptor(300, 44, run.estimate(600))
+    run.burst(2000, 6, with_phase(stations[6], run.rng))
+    run.burst(3000, 10, with_phase(stations[10], run.rng))
+    run.preamble(3400, run.samples(with_phase(stations[13], run.rng)))
+
+    # queued before the reset, paired with the preamble at the sixth clk_cap edge after it
+    time, edge = run.cap_reset(4600)
+    samples = run.samples(with_phase(stations[13], run.rng))
+    run.descriptor(4200, 13, run.estimate(time, edge) + 10 & model.TIME_MASK)
+    run.preamble(4600 + 48, samples, kind=model.KIND_PREAMBLE_AFTER_CAP_RESET)
+
+    # ONU 6 keeps its state: no write-back happened, so it is still first-seen
+    time = 4600 + SERVICE_FAST
+    run.burst(time, 6, with_phase(stations[6], run.rng))
+    run.end(time + SERVICE_FAST + 400)
+    return run
+
+
+def back_to_back():
+    run = Run("back_to_back", seed=404)
+    stations = onus(run.rng, (11, 12, 14, 15, 16, 18))
+    run.set_time(0, 0x500000)
+    # back-to-back preambles start 22 counts apart, so the window must be narrower than that
+    run.write(0, "window", 11)
+    first = 2000
+    second = back_to_back_time(first)
+    third = back_to_back_time(second)
+    run.burst(first, 11, with_phase(stations[11], run.rng), offset=0)
+    run.burst(second, 12, with_phase(stations[12], run.rng), lead=700, offset=0)
+    # dropped at the port, so its descriptor expires as missed
+    run.descriptor(1200, 14, run.estimate(third))
+    run.preamble(third, run.samples(with_phase(stations[14], run.rng)))
+
+    def alone(system):
+        result = system.results[1]
+        single = model.acquire(run.preambles[1], None, model.Config().step_code(3), model.Config(), run.taps)
+        expect(result.onu == 12 and result.acquisition.taps == single.taps, "second burst differs from itself alone")
+    run.checks.append(alone)
+
+    # closer pair than the sustained spacing, then a preamble while both banks are full
+    time = first + 3 * SERVICE_FAST
+    run.write(time - 2000, "window", 64)
+    run.burst(time, 15, with_phase(stations[15], run.rng))
+    run.burst(time + 1200 * HALF, 16, with_phase(stations[16], run.rng))
+    run.descriptor(time + 1300 * HALF, 18, run.estimate(time + 1600 * HALF))
+    run.preamble(time + 1600 * HALF, run.samples(with_phase(stations[18], run.rng)))
+    run.end(time + 1200 * HALF + 2 * SERVICE_FAST)
+    return run
+
+
+def pairing():
+    run = Run("pairing", seed=505)
+    stations = onus(run.rng, range(20, 32))
+    run.set_time(0, 0x600000)
+    microsecond = 1062.5
+    first = 2000
+    second = first + int(microsecond)
+    third = first + int(2 * microsecond)
+    run.burst(first, 20, with_phase(stations[20], run.rng))
+    # a future descriptor ahead of the second one leaves as missed when the second pairs
+    run.descriptor(first + 100, 21, run.estimate(second) + run.config.window + 40 & model.TIME_MASK)
+    run.burst(second, 22, with_phase(stations[22], run.rng), lead=500)
+    run.descriptor(first + 700, 23, run.estimate(third) + 5 & model.TIME_MASK)
+    run.preamble(third, run.samples(with_phase(stations[23], run.rng)))
+
+    # truncated preamble, abandoned by the next cap_start into the same bank
+    time = first + 2 * SERVICE_FAST + 600
+    run.preamble(time, run.samples(with_phase(stations[24], run.rng)), beats=40, idle=1)
+    run.burst(time + 400, 24, with_phase(stations[24], run.rng))
+
+    # descriptor with no preamble, and a preamble with no descriptor
+    time += SERVICE_FAST
+    run.descriptor(time, 25, run.estimate(time + 200))
+    time += 1200
+    run.preamble(time, run.samples(with_phase(stations[26], run.rng)))
+
+    # silent ONUs fill the queue; the live descriptor waits behind them until they expire
+    time += 1200
+    for onu in (27, 28, 29, 30):
+        run.descriptor(time, onu, run.estimate(time + 100))
+    live = time + 2400
+    run.burst(live, 31, with_phase(stations[31], run.rng), lead=2400 - 8)
+    run.end(live + SERVICE_FAST + 400)
+    return run
+
+
+def distinctive(samples, value):
+    samples = list(samples)
+    for n in range(4):
+        samples[n] = tuple(value if i % 2 == 0 else -value for i in range(8))
+    return samples
+
+
+def first_onu():
+    run = Run("first_onu", seed=606)
+    stations = onus(run.rng, (33, 34))
+    run.set_time(0, 0x700000)
+    other = run.samples(with_phase(stations[34], run.rng))
+    other = other[:-4] + [tuple(-90 if i % 2 == 0 else 90 for i in range(8))] * 4
+    run.burst(2000, 34, stations[34], samples=other)
+
+    samples = distinctive(run.samples(with_phase(stations[33], run.rng)), 85)
+    time = back_to_back_time(2000)
+    run.burst(time, 33, stations[33], samples=samples)
+    time = 2000 + 2 * SERVICE_FAST
+    run.burst(time, 33, with_phase(stations[33], run.rng))
+    run.end(time + SERVICE_FAST + 400)
+    return run
+
+
+def config():
+    run = Run("config", seed=707)
+    stations = onus(run.rng, (36, 37, 38))
+    run.set_time(0, 0x080000)
+    time = 2000
+    run.burst(time, 36, with_phase(stations[36], run.rng))
+
+    # written during the first acquisition, seen from the second burst on
+    middle = time + SERVICE_FAST // 2
+    run.write(middle, "passes", 0x16)
+    run.write(middle, "mse_shift", 4)
+    run.write(middle, "step_codes", 0x5678)
+    run.write(middle, "gap_limit0", 0x000200)
+    run.write(middle, "gap_limit1", 0x000600)
+    run.write(middle, "modulus", 66)
+    time += SERVICE_FAST
+    run.burst(time, 37, with_phase(stations[37], run.rng))
+
+    # gap class 1 for ONU 36 with the new limits
+    time += SERVICE_FAST
+    run.burst(time, 36, with_phase(stations[36], run.rng))
+
+    # invalidate during an acquisition of ONU 37 cancels its write-back
+    time += SERVICE_FAST
+    run.burst(time, 37, with_phase(stations[37], run.rng))
+    run.invalidate(time + SERVICE_FAST // 2, 37)
+    time += SERVICE_FAST
+    run.burst(time, 37, with_phase(stations[37], run.rng))
+
+    # time base set: every age long, so ONU 36 starts from its taps with the largest step
+    run.set_time(time + SERVICE_FAST // 2, 0x0A0000)
+    time += SERVICE_FAST
+    run.burst(time, 36, with_phase(stations[36], run.rng))
+    run.end(time + SERVICE_FAST + 400)
+    return run
+
+
+def backpressure():
+    run = Run("backpressure", seed=808)
+    stations = onus(run.rng, range(40, 46))
+    run.set_time(0, 0x900000)
+    first = 2000
+    run.burst(first, 40, with_phase(stations[40], run.rng))
+
+    # one packet per clk_fast cycle while the first burst runs; the fifth descriptor
+    # finds the queue full and holds the packets behind it in the rate buffer
+    burst_time = first + 800
+    times = [burst_time + k * SERVICE_FAST for k in range(5)]
+    packets = [model.packet_descriptor(41 + k, run.estimate(times[k]) + int(run.rng.integers(-40, 40)))
+               for k in range(4)]
+    packets.append(model.packet_config(0x04, 4))
+    packets.append(model.packet_descriptor(45, run.estimate(times[4])))
+    packets.append(model.packet_config(0x03, 0x17))
+    packets.append(model.packet_config(0x01, 60))
+    packets.append(model.packet_config(0x00, 58))
+    packets.append(model.packet_config(0x03, 0x26))
+    for packet in packets:
+        run.mac(first + 200, packet)
+    for k, onu in enumerate(range(41, 46)):
+        run.preamble(times[k], run.samples(with_phase(stations[onu], run.rng)))
+    run.end(times[-1] + SERVICE_FAST + 400)
+    return run
+
+
+def polarization():
+    run = Run("polarization", seed=909)
+    run.set_time(0, 0xA00000)
+    start = channel.Channel(alpha=20, phi=40, dgd=15, pdl=2.0, cd=80, snr=20.0)
+    turned = channel.Channel(alpha=45, phi=40, dgd=15, pdl=3.0, cd=80, snr=20.0)
+    time = 2000
+    run.burst(time, 50, with_phase(start, run.rng))
+
+    # the time base set after the write-back makes the age long, so the turned burst
+    # starts from the stored taps with the largest step
+    time += SERVICE_FAST + 700
+    run.set_time(time, 0xA10000)
+    time += 900
+    run.burst(time, 50, with_phase(turned, run.rng))
+
+    # never leaves constrained CMA, so yx and yy leave as the mirrors of xy and xx
+    stuck = channel.Channel(alpha=45, phi=30, dgd=20, pdl=3.0, cd=200, snr=16.0)
+    time += SERVICE_FAST
+    run.burst(time, 51, with_phase(stuck, run.rng))
+    run.end(time + SERVICE_FAST + 400)
+
+    def properties(system):
+        first, turned_result, stuck_result = system.results
+        expect(first.converged and first.acquisition.switched, "first burst of ONU 50 must converge")
+        expect(mirror_distance(first.acquisition.taps) >= 8, "stored y taps too close to the mirror")
+        expect(turned_result.stored_used and turned_result.start_step == model.Config().step_code(3),
+               "turned burst must start from stored taps with the largest step")
+        expect(not stuck_result.acquisition.switched and mirrored(stuck_result.acquisition.taps),
+               "burst that never switches must send mirrored y filters")
+    run.checks.append(properties)
+    return run
+
+
+def phase():
+    run = Run("phase", seed=1010)
+    run.set_time(0, 0xB00000)
+    time = 2000
+    for onu, degrees in ((52, 0.0), (53, 30.0)):
+        link = channel.Channel(alpha=30, phi=60, dgd=20, snr=20.0, phase=degrees)
+        run.burst(time, onu, link, samples=run.samples(link, seed=77))
+        time += SERVICE_FAST
+    run.end(time + 400)
+
+    def same_switch(system):
+        passes = [r.acquisition.constrained_passes for r in system.results]
+        expect(all(r.acquisition.switched for r in system.results) and passes[0] == passes[1],
+               "both phases must switch after the same pass")
+    run.checks.append(same_switch)
+    return run
+
+
+def failure():
+    run = Run("failure", seed=1111)
+    link = channel.Channel(alpha=25, phi=-60, dgd=12, pdl=1.0, cd=50, snr=20.0)
+    run.set_time(0, 0xC00000)
+    time = 2000
+    run.burst(time, 55, with_phase(link, run.rng))
+
+    # a collision of two ONUs: the sum of two bursts does not converge
+    time += SERVICE_FAST
+    other = channel.Channel(alpha=70, phi=10, dgd=5, snr=20.0)
+    first = np.array(run.samples(with_phase(link, run.rng)))
+    second = np.array(run.samples(with_phase(other, run.rng)))
+    collided = np.clip(first + second, -128, 127)
+    run.burst(time, 55, link, samples=[tuple(int(v) for v in row) for row in collided])
+
+    time += SERVICE_FAST
+    run.burst(time, 55, with_phase(link, run.rng))
+    run.end(time + SERVICE_FAST + 400)
+
+    def recovery(system):
+        good, bad, after = system.results
+        expect(good.converged and not bad.converged, "collision must not converge")
+        expect(after.stored_used and after.start_step == model.Config().step_code(3), "largest step after failure")
+        word = model.StoreWord(good.acquisition.taps, good.burst_time, 0)
+        again = model.acquire(run.preambles[2], word, after.start_step, model.Config(), run.taps)
+        expect(again.taps == after.acquisition.taps, "third burst must start from the first burst's taps")
+    run.checks.append(recovery)
     return run
 
 
 RUNS = {
     "workload": workload,
+    "reset_fast": reset_fast,
+    "reset_cap": reset_cap,
+    "back_to_back": back_to_back,
+    "pairing": pairing,
+    "first_onu": first_onu,
+    "config": config,
+    "backpressure": backpressure,
+    "polarization": polarization,
+    "phase": phase,
+    "failure": failure,
 }
 
 
