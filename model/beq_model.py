@@ -574,6 +574,7 @@ class System:
         self.results = []
         self.trace = []
         self.store = {}
+        self.window_margins = []
 
     # bench side
 
@@ -758,6 +759,8 @@ class System:
                     paired = True
                     estimate = (compared - config.capture_latency) & TIME_MASK
                     match = None
+                    for onu, start in queue:
+                        self.window_margins.append(abs(config.window - abs(wrap(estimate - start, 24))))
                     for position, (onu, start) in enumerate(queue):
                         if abs(wrap(estimate - start, 24)) <= config.window:
                             match = position

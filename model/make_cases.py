@@ -136,6 +136,9 @@ class Run:
             if words != reference:
                 raise model.Ambiguous(f"{self.name}: corner {name} gives another outcome\n"
                                       + summary(outcomes[0][2]) + "\n" + summary(system))
+        closest = min(outcomes[0][2].window_margins, default=model.TIME_MARGIN + 2)
+        if closest < model.TIME_MARGIN + 2:
+            raise model.Ambiguous(f"{self.name}: a descriptor lies {closest} counts from its window edge")
         for check in self.checks:
             check(outcomes[0][2])
         return outcomes[0][2]
