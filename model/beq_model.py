@@ -497,7 +497,7 @@ class Timing:
         return replay, replay + self.pass_gap + self.result
 
 
-NOMINAL = Timing("nominal", publish=5, release_sync=3, tap_load=6, pass_gap=10, result=4,
+NOMINAL = Timing("nominal", publish=4, release_sync=3, tap_load=6, pass_gap=10, result=4,
                  service_margin=0, mac_latency=8, ready_delay=8, reset_sync=6, time_bias=0)
 
 # Corners that every generated run must agree on: the fastest and slowest engine
