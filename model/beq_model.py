@@ -295,9 +295,8 @@ def acquire(preamble, word, start_step, config, taps=TAPS, start_free=False, kee
     modulus = config.modulus
     amplitude = config.amplitude
     phase_x = phase_y = 0
-    mode = MODE_CONSTRAINED
-    if start_free:
-        mode = MODE_DD if passes <= config.dd_passes else MODE_FREE
+    switch_after = -1 if start_free else None
+    mode = pass_modes(config, switch_after)[0]
     switched = False
     constrained_passes = 0
     log = []
@@ -412,14 +411,13 @@ def acquire(preamble, word, start_step, config, taps=TAPS, start_free=False, kee
         phase_x = cordic_phase(sum_xi, sum_xq)
         phase_y = cordic_phase(sum_yi, sum_yq)
 
+        # no switch after the last pass, so a burst that ends below the threshold
+        # in constrained CMA reports switched = 0
         if p < passes - 1:
-            next_pass = p + 1
-            if mode == MODE_CONSTRAINED:
-                if p >= 1 and mse_x < threshold and mse_y < threshold:
-                    switched = True
-                    mode = MODE_DD if next_pass >= passes - config.dd_passes else MODE_FREE
-            elif next_pass >= passes - config.dd_passes:
-                mode = MODE_DD
+            if mode == MODE_CONSTRAINED and p >= 1 and mse_x < threshold and mse_y < threshold:
+                switched = True
+                switch_after = p
+            mode = pass_modes(config, switch_after)[p + 1]
 
     return Acquisition(
         taps=equalizer.tap_list(),

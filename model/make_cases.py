@@ -17,17 +17,10 @@ CASES = ROOT / "tests" / "cases"
 COMMAND = "python3 model/make_cases.py"
 
 HALF = 2                        # clk_fast cycles per clk_half cycle
-PREAMBLE_FAST = 64 * model.CAP_RATIO_NUM / model.CAP_RATIO_DEN
 RESET_CYCLES = 64
 CAP_RESET_CYCLES = 32
 SUSTAINED_SPACING = 2300        # clk_half cycles between preamble ends
 CLOSE_SPACING = 1890
-
-
-@dataclasses.dataclass
-class Onu:
-    number: int
-    link: channel.Channel
 
 
 class Run:
