@@ -39,7 +39,7 @@ $(BUILD)/floorplan.stamp: FORCE
 	$(call stamp,$(BUILD)/synth.v flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/scan.tcl flow/pdn.tcl $(FLOW_SDC),)
 
 $(BUILD)/place.stamp: FORCE
-	$(call stamp,$(BUILD)/floorplan.odb flow/config.mk flow/scan.tcl flow/stitch.tcl flow/chains.tcl flow/pins.tcl,)
+	$(call stamp,$(BUILD)/floorplan.odb flow/config.mk flow/scan.tcl flow/stitch.tcl flow/chains.tcl flow/pins.tcl flow/report_timing.tcl,)
 
 # SYNTHESIS
 .PHONY: synth
@@ -75,6 +75,8 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp $(BUILD)/floorplan.odb
 	ODB_FILE=$(BUILD)/scan.odb DEF_FILE=$(BUILD)/scan.def $(PNR_RUN) flow/write_def.tcl > $(BUILD)/scan_def.log 2>&1
 	ODB_FILE=$@ DEF_FILE=$(BUILD)/place.def $(PNR_RUN) flow/write_def.tcl > $(BUILD)/place_def.log 2>&1
 	ODB_FILE=$@ NETLIST_FILE=$(BUILD)/place.v $(PNR_RUN) flow/write_netlist.tcl > $(BUILD)/place_netlist.log 2>&1
+	ODB_FILE=$@ SDC_FILE=$(FLOW_SDC) FLOW_HOME=$(FLOW_HOME) $(PNR_RUN) flow/report_timing.tcl > $(BUILD)/place_timing.txt 2>&1
+	@sed -n '/^clock /,/^clk_cap/p' $(BUILD)/place_timing.txt
 
 # FLOW CHECKS
 # Unmatched constraints, unconstrained endpoints, illegal macros and open

@@ -1,0 +1,33 @@
+Runs
+====
+
+One row for each run that decided something. Slack is setup at SS with
+placement parasitics and ideal clocks unless the record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `first_synthesis <first_synthesis.rst>`_
+     - synthesis, TAPS 5, 7 and 9
+     - estimate met
+     - 0
+     - not run
+     - not run
+     - not run
+     - 46,734 cells at TAPS = 7
+   * - `first_placement <first_placement.rst>`_
+     - detailed placement, TAPS = 7
+     - +48.2 (clk_fast)
+     - 0
+     - not run
+     - 44 gcell edges, all with free tracks
+     - not run
+     - 51,882 cells, 7,087 um2; die 185.7 x 142.8 um
