@@ -203,7 +203,7 @@ Preambles are paired with descriptors by time, when the read side sees the bank 
 
 The missed and unmatched counts are 8 bits wide and wrap. The arrival of a bank is seen through a clock-domain crossing, so ``t`` can vary by one count from one run to another. Tests place descriptors at least two counts inside or outside their windows.
 
-Paired bursts are served in the order of their banks. A burst that finds the engine busy waits in its bank.
+Pairing takes place when the bank is published, whether or not the engine is busy. A cycle in which a bank is found unmatched counts as a pairing cycle, so no descriptor expires in it. Paired bursts are served in the order of their banks, and a burst that finds the engine busy waits in its bank. Banks are released in order, so an unmatched bank that follows a bank in acquisition is released together with it.
 
 Configuration registers
 -----------------------
@@ -245,7 +245,7 @@ Configuration registers
      - 3:0
      - ``mse_shift``
      - 5
-     - Smoothing shift b, so beta = 1 - 2^-b. Value 0 means 1.
+     - Smoothing shift b, so beta = 1 - 2^-b. Value 0 means 1. The MSE restarts at 65535 in every pass, so values above 5 leave it far from settled after 253 outputs.
    * - 0x05
      - 15:0
      - ``window``
@@ -296,7 +296,7 @@ The block keeps two things for each of the 64 ONUs in flip-flops: a valid bit an
    * - Burst that did not converge
      - unchanged
      - long (2)
-   * - The time base passes a multiple of 2^23
+   * - The time base counts across a multiple of 2^23 (a set packet does not count)
      - unchanged
      - +1, saturating at long (2)
    * - Time base set packet
@@ -304,6 +304,12 @@ The block keeps two things for each of the 64 ONUs in flip-flops: a valid bit an
      - long (2) for every ONU
    * - ONU invalidate packet
      - cleared
+     - unchanged
+   * - Write-back cancelled by an invalidate
+     - stays cleared
+     - long (2)
+   * - Burst abandoned by a reset
+     - unchanged
      - unchanged
 
 An age of 0 or 1 means that fewer than 2^24 counts have passed since the last write-back, so the 24-bit gap is exact. An age of long means the gap is unknown and treated as longest.

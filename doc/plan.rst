@@ -224,8 +224,10 @@ Burst sequence
 
 1. Tap load. If the ONU is valid, the taps come from its stored word (``acc = tap << 10``). Otherwise xx and yy hold 1.0 (256) at the centre tap (TAPS-1)/2 and every other tap is 0, as in the constrained CMA paper (section 4). The mirror writes above are then applied to every k, so that the y filters start as the mirror of the x filters.
 2. Starting step. If the ONU is not valid or its age is long, the gap class is 3. Otherwise the gap is the burst time less the stored time, modulo 2^24, and the class is the first of 0, 1, 2 whose limit is above the gap, else 3. The starting step code s0 is that class's code. Pass p uses ``s = min(s0 + p, 15)``, so the step halves every pass.
-3. Passes p = 0 to P-1, with P the passes register. The mode of pass 0 is constrained. After pass p (p >= 1) in constrained mode, the equalizer switches when the MSE of both outputs is below the threshold. The mode of every later pass is decision-directed if p >= P - dd_passes and free CMA otherwise. An equalizer that never switches stays constrained to the end.
-4. Result. The burst has converged when the final MSE of both outputs is below the threshold. The result goes to the east port. A converged burst writes back its taps (``acc >>> 10``), burst time and final MSE, and sets its ONU valid with age 0. A burst that did not converge leaves the stored word as it was and sets the age to long, so the next burst starts with the largest step from the last good taps.
+3. Passes p = 0 to P-1, with P the passes register. The mode of pass 0 is constrained. After pass p (p >= 1, p < P-1) in constrained mode, the equalizer switches when the MSE of both outputs is below the threshold (strictly less). No switch is made after the last pass. The mode of every later pass is decision-directed if p >= P - dd_passes and free CMA otherwise. An equalizer that never switches stays constrained to the end.
+4. Result. The burst has converged when the final MSE of both outputs is below the threshold (strictly less), in whatever mode the last pass ran. The result goes to the east port. A converged burst writes back its taps (``acc >>> 10``), burst time and final MSE, and sets its ONU valid with age 0. A burst that did not converge leaves the stored word as it was and sets the age to long, so the next burst starts with the largest step from the last good taps.
+
+Because the mirror is applied at every tap load, the stored y filters are never used by the next burst. The store keeps them so that it holds the whole result, as sent on the east port. The mirror is exact on the 20-bit accumulators, so a negated 10-bit tap reads -w or -w-1.
 
 The MSE of pass 0 does not decide a switch because pass 0 runs without a phase estimate. A constant carrier phase would otherwise hold its MSE above the threshold and make the switch depend on the phase.
 
