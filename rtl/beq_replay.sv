@@ -15,6 +15,8 @@ module beq_replay #(
   input  logic                 pass_go_toggle,
   input  logic                 pass_bank,
   input  logic                 pass_first,
+  input  logic                 pass_more,
+  input  logic                 pass_done_toggle,
   output logic [3:0]           read_enable,
   output logic [6:0]           read_address,
   input  logic [255:0]         read_data,        // macro m at [64m+63:64m]
@@ -34,6 +36,8 @@ module beq_replay #(
   logic [7:0]  lost_binary;
   logic        go_copy;
   logic        go_pending;
+  logic        done_copy;
+  logic        next_pass;
   logic        running;
   logic        read_now;
   logic [7:0]  symbol;
@@ -97,12 +101,26 @@ module beq_replay #(
     end
   end
 
-  // REPLAY ADDRESS
-  // The symbol counter rests at zero between passes, so the first read goes
-  // out at the edge that sees the go toggle.
+  // PASS START
+  // The go toggle starts the first pass of a burst. A later pass starts at
+  // the first edge that sees the done toggle, while pass_more is set. The
+  // sequencer sees the same toggle at most one edge later and sets mode and
+  // step no later than the edge that registers the first line. The symbol
+  // counter rests at zero between passes, so the first read goes out at the
+  // starting edge.
   assign go_pending = pass_go_toggle ^ go_copy;
-  assign read_now   = running | go_pending;
+  assign next_pass  = (pass_done_toggle ^ done_copy) & pass_more;
+  assign read_now   = running | go_pending | next_pass;
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_copy <= 1'b0;
+    end else begin
+      done_copy <= pass_done_toggle;
+    end
+  end
+
+  // REPLAY ADDRESS
   always_ff @(posedge clk) begin
     if (rst) begin
       go_copy <= 1'b0;

@@ -49,6 +49,7 @@ module beq_sequencer (
   output logic        pass_go_toggle,
   output logic        pass_bank,
   output logic        pass_first,
+  output logic        pass_more,
   input  logic        pass_done_toggle,
   input  logic [15:0] mse_x,
   input  logic [15:0] mse_y,
@@ -64,12 +65,10 @@ module beq_sequencer (
   localparam logic [1:0] MODE_FREE        = 2'd1;
   localparam logic [1:0] MODE_DECISION    = 2'd2;
 
-  localparam logic [2:0] STATE_IDLE   = 3'd0;
-  localparam logic [2:0] STATE_STEP   = 3'd1;
-  localparam logic [2:0] STATE_LOAD   = 3'd2;
-  localparam logic [2:0] STATE_RUN    = 3'd3;
-  localparam logic [2:0] STATE_RESULT = 3'd4;
-  localparam logic [2:0] STATE_DRAIN  = 3'd5;
+  localparam logic [1:0] STATE_IDLE  = 2'd0;
+  localparam logic [1:0] STATE_STEP  = 2'd1;
+  localparam logic [1:0] STATE_RUN   = 2'd2;
+  localparam logic [1:0] STATE_DRAIN = 2'd3;
 
   // TIME BASE
   logic [23:0] time_base;
@@ -109,7 +108,7 @@ module beq_sequencer (
   logic [1:0]  onu_age [64];
 
   // BURST
-  logic [2:0]  state;
+  logic [1:0]  state;
   logic        start_burst;
   logic        release_unused;
   logic [5:0]  burst_onu;
@@ -140,10 +139,8 @@ module beq_sequencer (
   logic        pass_done;
   logic        mse_below;
   logic        last_pass;
-  logic        converged;
+  logic        result_now;
   logic        write_back;
-  logic [15:0] final_mse_x;
-  logic [15:0] final_mse_y;
 
   // TIME BASE
   assign time_next      = time_base + 24'd1;
@@ -247,7 +244,7 @@ module beq_sequencer (
   // Banks leave in the order they were published, so an unmatched bank is
   // released only when it reaches the front.
   assign bank_push = new_bank;
-  assign bank_pop  = release_unused | ((state == STATE_RESULT) & ~cap_reset_seen);
+  assign bank_pop  = release_unused | result_now;
   assign bank_kept = bank_count - {1'b0, bank_pop};
 
   always_ff @(posedge clk) begin
@@ -355,7 +352,8 @@ module beq_sequencer (
   // A write-back is cancelled by an invalidate of the same ONU at any time
   // after the tap load, including the cycle of the write-back itself.
   assign cancel_now = invalidate_command & (command_onu == burst_onu);
-  assign write_back = (state == STATE_RESULT) & ~cap_reset_seen & converged & ~cancelled & ~cancel_now;
+  assign result_now = (state == STATE_RUN) & pass_done & last_pass & ~cap_reset_seen;
+  assign write_back = result_now & mse_below & ~cancelled & ~cancel_now;
 
   always_comb begin
     if (write_back) begin
@@ -370,7 +368,7 @@ module beq_sequencer (
   end
 
   assign store_time = burst_time;
-  assign store_mse  = (final_mse_x > final_mse_y) ? final_mse_x : final_mse_y;
+  assign store_mse  = (mse_x > mse_y) ? mse_x : mse_y;
 
   // BURST STATE MACHINE
   always_ff @(posedge clk) begin
@@ -385,8 +383,8 @@ module beq_sequencer (
       pass_index     <= 3'd0;
       start_step     <= 4'd0;
       switched       <= 1'b0;
+      pass_more      <= 1'b0;
       cancelled      <= 1'b0;
-      converged      <= 1'b0;
       result_toggle  <= 1'b0;
     end else begin
       if ((state != STATE_IDLE) & cancel_now) begin
@@ -401,51 +399,49 @@ module beq_sequencer (
           end
         end
 
+        // The taps load and the first pass starts at the same edge. The tap
+        // update loads its accumulators at the first clk_half edge after it,
+        // the edge of the first read, well ahead of the first line.
         STATE_STEP: begin
           if (cap_reset_seen) begin
             state <= STATE_IDLE;
           end else begin
-            state       <= STATE_LOAD;
-            start_step  <= start_step_next;
-            load_init   <= ~stored_used;
-            load_toggle <= ~load_toggle;
-          end
-        end
-
-        STATE_LOAD: begin
-          if (cap_reset_seen) begin
-            state <= STATE_IDLE;
-          end else begin
             state              <= STATE_RUN;
+            start_step         <= start_step_next;
+            load_init          <= ~stored_used;
+            load_toggle        <= ~load_toggle;
             pass_index         <= 3'd0;
             pass_mode          <= MODE_CONSTRAINED;
-            pass_step          <= start_step;
+            pass_step          <= start_step_next;
             pass_first         <= 1'b1;
+            pass_more          <= (shadow_passes != 4'd1);
             pass_go_toggle     <= ~pass_go_toggle;
             switched           <= 1'b0;
             constrained_passes <= 4'd0;
           end
         end
 
+        // Later passes of a burst start in the replay from the done toggle
+        // while pass_more is set, at this edge or one clk_half cycle earlier,
+        // so mode and step change no later than the edge of the first line.
         STATE_RUN: begin
           if (pass_done) begin
             if (cap_reset_seen) begin
-              state <= STATE_IDLE;
+              state     <= pass_more ? STATE_DRAIN : STATE_IDLE;
+              pass_more <= 1'b0;
             end else begin
               switched <= switched_next;
               if (pass_mode == MODE_CONSTRAINED) begin
                 constrained_passes <= constrained_passes + 4'd1;
               end
               if (last_pass) begin
-                state       <= STATE_RESULT;
-                converged   <= mse_below;
-                final_mse_x <= mse_x;
-                final_mse_y <= mse_y;
+                state         <= STATE_IDLE;
+                result_toggle <= ~result_toggle;
               end else begin
-                pass_index     <= next_index[2:0];
-                pass_first     <= 1'b0;
-                pass_step      <= next_step_sum[4] ? 4'd15 : next_step_sum[3:0];
-                pass_go_toggle <= ~pass_go_toggle;
+                pass_index <= next_index[2:0];
+                pass_first <= 1'b0;
+                pass_more  <= ({1'b0, next_index} + 5'd1 < {1'b0, shadow_passes});
+                pass_step  <= next_step_sum[4] ? 4'd15 : next_step_sum[3:0];
                 if (~switched_next) begin
                   pass_mode <= MODE_CONSTRAINED;
                 end else if ({1'b0, next_index} + {1'b0, shadow_dd_passes} >= {1'b0, shadow_passes}) begin
@@ -456,14 +452,8 @@ module beq_sequencer (
               end
             end
           end else if (cap_reset_seen) begin
-            state <= STATE_DRAIN;
-          end
-        end
-
-        STATE_RESULT: begin
-          state <= STATE_IDLE;
-          if (~cap_reset_seen) begin
-            result_toggle <= ~result_toggle;
+            state     <= STATE_DRAIN;
+            pass_more <= 1'b0;
           end
         end
 
@@ -473,26 +463,23 @@ module beq_sequencer (
           end
         end
 
-        default: begin
-          state <= STATE_IDLE;
-        end
       endcase
     end
   end
 
   // RESULT HEADER
   always_ff @(posedge clk) begin
-    if (state == STATE_RESULT) begin
+    if (result_now) begin
       result_header[5:0]   <= burst_onu;
       result_header[6]     <= write_back;
-      result_header[7]     <= switched;
-      result_header[11:8]  <= constrained_passes;
+      result_header[7]     <= switched_next;
+      result_header[11:8]  <= constrained_passes + {3'd0, pass_mode == MODE_CONSTRAINED};
       result_header[15:12] <= shadow_passes;
       result_header[16]    <= stored_used;
       result_header[20:17] <= start_step;
       result_header[23:21] <= 3'd0;
-      result_header[39:24] <= final_mse_x;
-      result_header[55:40] <= final_mse_y;
+      result_header[39:24] <= mse_x;
+      result_header[55:40] <= mse_y;
       result_header[79:56] <= burst_time;
     end
   end
@@ -514,7 +501,7 @@ module beq_sequencer (
 
         if (time_command) begin
           onu_age[onu] <= 2'd2;
-        end else if ((state == STATE_RESULT) & ~cap_reset_seen & (burst_onu == 6'(onu))) begin
+        end else if (result_now & (burst_onu == 6'(onu))) begin
           onu_age[onu] <= write_back ? 2'd0 : 2'd2;
         end else if (age_tick & (onu_age[onu] != 2'd2)) begin
           onu_age[onu] <= onu_age[onu] + 2'd1;

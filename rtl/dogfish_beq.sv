@@ -102,6 +102,7 @@ module dogfish_beq #(
   logic               pass_go_toggle;
   logic               pass_bank;
   logic               pass_first;
+  logic               pass_more;
   logic               pass_done_toggle;
   logic [15:0]        mse_x;
   logic [15:0]        mse_y;
@@ -200,28 +201,30 @@ module dogfish_beq #(
   beq_replay #(
     .TAPS (TAPS)
   ) u_replay (
-    .clk            (clk_half),
-    .rst            (rst_half),
-    .cap_reset      (rst_cap),
-    .publish_gray   (publish_gray),
-    .lost_gray      (lost_gray),
-    .release_count  (release_count),
-    .release_gray   (release_gray),
-    .publish_count  (publish_count),
-    .lost_count     (lost_count),
-    .cap_reset_seen (cap_reset_seen),
-    .pass_go_toggle (pass_go_toggle),
-    .pass_bank      (pass_bank),
-    .pass_first     (pass_first),
-    .read_enable    (buffer_read_enable),
-    .read_address   (buffer_read_address),
-    .read_data      (buffer_read_data),
-    .line_x         (line_x),
-    .line_y         (line_y),
-    .line_valid     (line_valid),
-    .line_counted   (line_counted),
-    .line_first     (line_first),
-    .line_last      (line_last)
+    .clk              (clk_half),
+    .rst              (rst_half),
+    .cap_reset        (rst_cap),
+    .publish_gray     (publish_gray),
+    .lost_gray        (lost_gray),
+    .release_count    (release_count),
+    .release_gray     (release_gray),
+    .publish_count    (publish_count),
+    .lost_count       (lost_count),
+    .cap_reset_seen   (cap_reset_seen),
+    .pass_go_toggle   (pass_go_toggle),
+    .pass_bank        (pass_bank),
+    .pass_first       (pass_first),
+    .pass_more        (pass_more),
+    .pass_done_toggle (pass_done_toggle),
+    .read_enable      (buffer_read_enable),
+    .read_address     (buffer_read_address),
+    .read_data        (buffer_read_data),
+    .line_x           (line_x),
+    .line_y           (line_y),
+    .line_valid       (line_valid),
+    .line_counted     (line_counted),
+    .line_first       (line_first),
+    .line_last        (line_last)
   );
 
   // FIR ARRAY
@@ -334,6 +337,7 @@ module dogfish_beq #(
     .pass_go_toggle         (pass_go_toggle),
     .pass_bank              (pass_bank),
     .pass_first             (pass_first),
+    .pass_more              (pass_more),
     .pass_done_toggle       (pass_done_toggle),
     .mse_x                  (mse_x),
     .mse_y                  (mse_y),
