@@ -13,7 +13,7 @@ source $constraints/derates.sdc
 # clock gate has a constant test enable. The clk_cap mux then passes clk_fast as
 # well. Stop it there: chain 0 shifts through the same tree below the mux, and
 # clk_cap registers clocked by both would meet clk_cap data on clk_fast edges.
-set_sense -type clock -stop_propagation -clocks [get_clocks clk_fast] [get_pins u_clocks.u_cap_mux.u_cell/A]
+set_sense -type clock -stop_propagation -clocks [get_clocks clk_fast] [get_pins u_clocks.u_cap_mux.u_cell/B1]
 
 source $constraints/boundary.sdc
 source $constraints/interfaces.sdc
