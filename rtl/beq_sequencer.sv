@@ -181,7 +181,10 @@ module beq_sequencer (
   assign head_age = time_base - queue_time[0];
   assign new_bank = (publish_count != seen_count) & ~cap_reset_seen;
   assign pairing  = new_bank & any_match;
-  assign expire   = ~pairing & (queue_count != 3'd0)
+
+  // A cycle with a new bank counts as a pairing cycle even when the bank is
+  // unmatched, so no descriptor expires in it.
+  assign expire   = ~new_bank & (queue_count != 3'd0)
                   & ($signed({head_age[23], head_age}) > $signed({8'd0, expiry_limit}));
 
   always_comb begin
@@ -334,7 +337,7 @@ module beq_sequencer (
   // PASS SCHEDULE
   assign pass_done     = pass_done_toggle ^ done_copy;
   assign mse_below     = (mse_x < shadow_threshold) & (mse_y < shadow_threshold);
-  assign switch_now    = (pass_mode == MODE_CONSTRAINED) & (pass_index != 3'd0) & mse_below;
+  assign switch_now    = (pass_mode == MODE_CONSTRAINED) & (pass_index != 3'd0) & ~last_pass & mse_below;
   assign switched_next = switched | switch_now;
   assign next_index    = {1'b0, pass_index} + 4'd1;
   assign last_pass     = (next_index == shadow_passes);
