@@ -486,6 +486,8 @@ module beq_tb;
         fail($sformatf("result %0d ends before its preamble", results_seen));
       if (latency > worst_latency)
         worst_latency = latency;
+      $display("result %0d: ONU %0d, %0.3f ns from the last beat of its preamble", results_seen,
+               frame[0][5:0], ns(latency));
     end
     results_seen++;
   endtask
