@@ -44,6 +44,7 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/pdn_done.tcl
 export MAX_ROUTING_LAYER   = M7
 export REMOVE_ABC_BUFFERS  = 0
 export SKIP_LAST_GASP      = 1

@@ -13,19 +13,38 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Fed from both sides, a rail drops j * R * p^2 / 8, which stays under 3 mV up
 # to p = 19 um. We take 10.8 um for the M5 straps (1 mV). Each M5 strap then
 # carries 47 uA/um over 3.9 ohm/um; M6 straps at 10.8 um hold that to 2.6 mV.
-# The M8/M9 mesh over it is wide and fed from its own M9 pins.
+# The M8/M9 mesh over it is wide and fed from its own M9 pins, and M6 joins
+# it through short M7 straps every 21.6 um.
 set m5_pitch 10.8
 set m6_pitch 10.8
 set mesh_pitch 21.6
+set m6_offset 0.513
+set m8_offset [expr { $m6_offset + 1.0 }]
+
+# SHORT M7 STRAPS
+# M7 carries signals, so its straps only bridge M6 to M8. Temporary M7
+# obstructions between the junctions cut the straps into short pieces that
+# span one M6 pair and the M8 pair above it; pdn_done.tcl removes them.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set m7 [[[ord::get_db] getTech] findLayer M7]
+set ::m7_bands {}
+set junction_low [ord::microns_to_dbu [expr { $m6_offset - 0.3 }]]
+set junction_high [ord::microns_to_dbu [expr { $m8_offset + 3.6 + 0.3 }]]
+set pitch [ord::microns_to_dbu $mesh_pitch]
+for { set y [$core yMin] } { $y < [$core yMax] } { incr y $pitch } {
+  set top [expr { min($y + $pitch + $junction_low, [$core yMax]) }]
+  lappend ::m7_bands [odb::dbObstruction_create $block $m7 [$core xMin] [expr { $y + $junction_high }] [$core xMax] $top]
+}
 
 # CORE GRID
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch $mesh_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch $mesh_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch $mesh_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
