@@ -75,17 +75,29 @@ proc scan_clocks { inst } {
   return [lsort -unique [lmap clock [get_property $pin clocks] { get_name $clock }]]
 }
 
-# A first synchronizer stage reads an input port or a register of the other domain.
-proc scan_first_stage { inst domain_of } {
-  set net [[$inst findITerm D] getNet]
-  if { $net eq "NULL" } { return 0 }
-  if { [llength [$net getBTerms]] } { return 1 }
+# A first synchronizer stage reads, through a few gates at most (its reset
+# or enable), a register of the other clock domain.
+proc scan_cone_registers { net depth } {
+  set found {}
+  if { $net eq "NULL" || $depth < 0 } { return $found }
   foreach iterm [$net getITerms] {
     if { ![$iterm isOutputSignal] } { continue }
-    set driver [[$iterm getInst] getName]
-    if { [dict exists $domain_of $driver] && [dict get $domain_of $driver] ne [dict get $domain_of [$inst getName]] } {
-      return 1
+    set driver [$iterm getInst]
+    if { [regexp {^(SDF|DFF)} [[$driver getMaster] getName]] } {
+      lappend found [$driver getName]
+    } else {
+      foreach pin [$driver getITerms] {
+        if { [$pin isInputSignal] } { lappend found {*}[scan_cone_registers [$pin getNet] [expr { $depth - 1 }]] }
+      }
     }
+  }
+  return $found
+}
+
+proc scan_first_stage { inst domain_of } {
+  set own [dict get $domain_of [$inst getName]]
+  foreach driver [scan_cone_registers [[$inst findITerm D] getNet] 3] {
+    if { [dict exists $domain_of $driver] && [dict get $domain_of $driver] ne $own } { return 1 }
   }
   return 0
 }
@@ -223,7 +235,7 @@ proc scan_next { net } {
     set master [[$inst getMaster] getName]
     if { [[$iterm getMTerm] getName] eq "SI" } {
       lappend found [list $inst 0]
-    } elseif { [regexp {^(BUF|INV|HB)} $master] } {
+    } elseif { [regexp {^(CK)?(BUF|INV)|^HB} $master] } {
       set output [[$inst getFirstOutput] getNet]
       if { $output eq "NULL" } { continue }
       foreach item [scan_next $output] {
@@ -233,6 +245,18 @@ proc scan_next { net } {
     }
   }
   return $found
+}
+
+proc scan_reaches { net target } {
+  if { $net eq $target } { return 1 }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [regexp {^(CK)?(BUF|INV)|^HB} [[$inst getMaster] getName]] } {
+      set output [[$inst getFirstOutput] getNet]
+      if { $output ne "NULL" && [scan_reaches $output $target] } { return 1 }
+    }
+  }
+  return 0
 }
 
 proc scan_write_chains { chain_count chain_file } {
@@ -253,6 +277,10 @@ proc scan_write_chains { chain_count chain_file } {
       set flips [expr { $flips + 1 }]
       set net [[$inst findITerm QN] getNet]
       incr position
+    }
+    if { ![scan_reaches $net [[$block findBTerm "scan_out\[$c\]"] getNet]] } {
+      close $out
+      utl::error FLW 907 "Scan chain $c breaks after position $position"
     }
     puts $out "$c $position scan_out\[$c\] [expr { $flips % 2 }] -"
   }

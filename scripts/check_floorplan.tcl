@@ -235,7 +235,7 @@ proc next_on_chain { net } {
     set inst [$iterm getInst]
     if { [[$iterm getMTerm] getName] eq "SI" } {
       lappend found $inst
-    } elseif { [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [[$inst getFirstOutput] getNet] ne "NULL" } {
+    } elseif { [regexp {^(CK)?(BUF|INV)|^HB} [[$inst getMaster] getName]] && [[$inst getFirstOutput] getNet] ne "NULL" } {
       lappend found {*}[next_on_chain [[$inst getFirstOutput] getNet]]
     }
   }
@@ -245,7 +245,7 @@ proc reaches { net target } {
   if { $net eq $target } { return 1 }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+    if { [$iterm isInputSignal] && [regexp {^(CK)?(BUF|INV)|^HB} [[$inst getMaster] getName]] } {
       if { [[$inst getFirstOutput] getNet] ne "NULL" && [reaches [[$inst getFirstOutput] getNet] $target] } { return 1 }
     }
   }
@@ -261,6 +261,32 @@ if { [file exists $::env(CHAIN_FILE)] } {
   }
   close $text
 }
+# A first synchronizer stage reads a register of the other domain through a
+# few gates at most.
+proc cone_registers { net depth } {
+  set found {}
+  if { $net eq "NULL" || $depth < 0 } { return $found }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } { continue }
+    set driver [$iterm getInst]
+    if { [regexp {^(SDF|DFF)} [[$driver getMaster] getName]] } {
+      lappend found $driver
+    } else {
+      foreach pin [$driver getITerms] {
+        if { [$pin isInputSignal] } { lappend found {*}[cone_registers [$pin getNet] [expr { $depth - 1 }]] }
+      }
+    }
+  }
+  return $found
+}
+proc first_stage { inst } {
+  set own [expr { "clk_cap" in [clocks_of $inst] }]
+  foreach driver [cone_registers [[$inst findITerm D] getNet] 3] {
+    if { ("clk_cap" in [clocks_of $driver]) != $own } { return 1 }
+  }
+  return 0
+}
+set ends_on_sync {}
 set lengths {}
 set chain_ok 1
 set capture_ok 1
@@ -285,9 +311,12 @@ for { set c 0 } { $c < $target_chains } { incr c } {
     if { ![dict exists $listed $c $length] || [dict get $listed $c $length] ne [string map {\\ {}} $name] } { set list_ok 0 }
     incr length
     set net [[$next findITerm QN] getNet]
+    set last $next
   }
+  if { $length && [first_stage $last] } { lappend ends_on_sync "$c ([$last getName])" }
   lappend lengths $length
 }
+check { [llength $ends_on_sync] == 0 } "no chain ends on a first synchronizer stage ([join $ends_on_sync {, }])"
 set unchained [llength [lsearch -all [dict values $flops] 0]]
 check $chain_ok "$target_chains chains traced from scan_in to scan_out (lengths $lengths)"
 check { $unchained == 0 } "every flop on a chain ($unchained left off)"
