@@ -31,3 +31,11 @@ placement parasitics and ideal clocks unless the record says otherwise.
      - 44 gcell edges, all with free tracks
      - not run
      - 51,882 cells, 7,087 um2; die 185.7 x 142.8 um
+   * - `second_placement <second_placement.rst>`_
+     - detailed placement, TAPS = 7
+     - -6.4 (clk_fast, 1 endpoint)
+     - -6.4
+     - not run
+     - not run
+     - not run
+     - 51,301 cells, 7,043 um2; die 185.7 x 142.8 um

@@ -19,8 +19,8 @@ The clock mux is an AO22x2 whose clk_fast input is B1, so the
 ``set_sense -stop_propagation`` in the flow constraints matches nothing.
 clk_fast then reaches every clk_cap register, and the capture paths are timed
 between clk_fast and clk_cap, which have no common period (1,434 clk_fast and
-1,099 clk_cap endpoints failing, worst -632 ps). The constraints are not ours
-to change; the runs below used a private copy with ``B1`` in place of ``A``.
+1,099 clk_cap endpoints failing, worst -632 ps). The runs below used a private copy with ``B1`` in place of ``A``;
+the committed constraints were corrected afterwards.
 
 Results with the corrected pin
 ------------------------------
