@@ -47,7 +47,7 @@ to short pieces at the M6 to M8 junctions.
      - +422.0
      - +469.7
    * - Chains ending on a first stage
-     - 1
+     - 1 (seen by the sign-off)
      - 0
 
 The one failing endpoint is in the FIR compression tree
