@@ -1,6 +1,4 @@
 #!/bin/bash
-# Proves the placed netlist equal to the RTL in functional mode.
-# Usage: tools/eqcheck.sh NETLIST WORK_DIR TOP PARAMS RTL_FILES...
 set -euo pipefail
 
 netlist=$1

@@ -1,4 +1,3 @@
-# Run as: gatesyn tools/synth.tcl, with the settings below in the environment.
 proc setting { name { default "" } } {
   if { [info exists ::env($name)] && $::env($name) ne "" } { return $::env($name) }
   if { $default eq "" } { error "synthesis needs $name" }
