@@ -1,5 +1,3 @@
-# Checks on the placed design: every constraint matches, every endpoint is
-# constrained, macros are legal and every supply pin is connected.
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach vt { LVT RVT SLVT } {
   foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*] { read_liberty $file }

@@ -1,4 +1,3 @@
-# Setup slack per clock at placement, SS corner, placement parasitics.
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach vt { LVT RVT SLVT } {
   foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*] { read_liberty $file }

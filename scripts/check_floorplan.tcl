@@ -1,6 +1,3 @@
-# Holds the placed design and the flow settings to the floorplan and scan
-# targets of the specification. Run in openroad with FLOW_CONFIG, FLOORPLAN_DEF,
-# PLACED_DEF, CHAIN_FILE and SDC_FILE set; exits 1 on any miss.
 set platform $::env(FLOW_HOME)/platforms/asap7
 suppress_message STA 1212
 read_lef $platform/lef/asap7_tech_1x_201209.lef
