@@ -11,6 +11,6 @@ SYNTH_RUN    = $(SYNTH_EXE) tools/synth.tcl
 PNR_RUN      = $(PNR_EXE) -no_splash -no_init -threads $(THREADS) -exit
 
 # equivalence of the last flow netlist against the RTL
-EQCHECK_RUN  = tools/eqcheck.sh
+EQUIV_RUN  = tools/eqcheck.sh
 
 export SYNTH_EXE PNR_EXE EQCHECK_EXE
