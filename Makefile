@@ -94,7 +94,7 @@ flow-checks: $(BUILD)/place.odb
 .PHONY: eqcheck
 eqcheck: $(BUILD)/place.odb
 	THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) SYNTH_STAGES=$(BUILD)/stages \
-	  $(EQCHECK_RUN) $(BUILD)/place.v $(BUILD)/eqcheck dogfish_beq "TAPS=$(TAPS)" $(RTL_FILES)
+	  $(EQUIV_RUN) $(BUILD)/place.v $(BUILD)/equiv dogfish_beq "TAPS=$(TAPS)" $(RTL_FILES)
 
 # FLOORPLAN AND SCAN CHECK
 CHECK_FLOORPLAN = FLOW_HOME=$(FLOW_HOME) FLOORPLAN_DEF=$(BUILD)/floorplan.def PLACED_DEF=$(BUILD)/place.def \
