@@ -114,14 +114,24 @@ module beq_tb;
     return real'(femtoseconds) / 1.0e6;
   endfunction
 
+  // The verdict is printed by the final block, so that it stays the last line
+  // whatever the processes still print in the time step of $finish.
+  bit passed;
+
   task automatic fail(input string message);
     if (!finished) begin
       finished = 1'b1;
       $display("ERROR at %0.3f ns (cycle %0d): %s", ns($time), fast_cycle(), message);
-      $display("BENCH FAIL");
       $finish;
     end
   endtask
+
+  final begin
+    if (passed)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+  end
 
   // CHANNELS
   // Each channel takes its own events in file order, so a packet that waits
@@ -257,6 +267,7 @@ module beq_tb;
   // CLOCKS AND FIRST RESET
   initial begin
     finished = 1'b0;
+    passed = 1'b0;
     started = 1'b0;
     clk_fast = 1'b0;
     clk_cap = 1'b0;
@@ -450,6 +461,8 @@ module beq_tb;
     missed = int'(header[95:88]);
     unmatched = int'(header[103:96]);
     done = results_seen + 1;
+    $display("result %0d: %0d lost, %0d missed, %0d unmatched after %0d preambles and %0d descriptors",
+             results_seen, lost, missed, unmatched, starts_sent, descriptors_taken);
     if (done + lost + unmatched > starts_sent)
       fail($sformatf("header counts %0d lost and %0d unmatched with %0d results after %0d preambles",
                      lost, unmatched, done, starts_sent));
@@ -634,24 +647,26 @@ module beq_tb;
   endtask
 
   task automatic end_run();
-    if (after_preamble_pending)
-      fail($sformatf("event %0d: the preamble after reset gave no result", after_preamble_event));
-    if (in_frame)
-      fail($sformatf("result %0d still on the port at the end", results_seen));
-    if (results_seen != result_count)
-      fail($sformatf("%0d of %0d results seen by the end", results_seen, result_count));
     $display("packets offered %0d, taken %0d, stalled cycles %0d", mac_total, packets_taken,
              stall_cycles);
-    if (packets_taken != mac_total)
+    if (after_preamble_pending)
+      fail($sformatf("event %0d: the preamble after reset gave no result", after_preamble_event));
+    else if (in_frame)
+      fail($sformatf("result %0d still on the port at the end", results_seen));
+    else if (results_seen != result_count)
+      fail($sformatf("%0d of %0d results seen by the end", results_seen, result_count));
+    else if (packets_taken != mac_total)
       fail($sformatf("%0d of %0d packets taken by the end", packets_taken, mac_total));
-    if (test_name == "backpressure" && stall_cycles == 0)
+    else if (test_name == "backpressure" && stall_cycles == 0)
       fail("mac_ready never held a packet off");
+    if (finished)
+      return;
     if (test_name == "workload")
       $display("FIGURE preamble_to_taps_ns %0.3f", ns(worst_latency));
     $display("FIGURE cycles %0d", longint'($time) / fast_period + 1);
     $display("%0d results checked", results_seen);
     finished = 1'b1;
-    $display("BENCH PASS");
+    passed = 1'b1;
     $finish;
   endtask
 
