@@ -1,11 +1,15 @@
 # CLK_FAST
 create_clock -name clk_fast -period 941.176 [get_ports clk_fast]
 
-# The dividers are clock gates on the root that open on every second and every
-# fourth edge, so each divided clock is a 470.6 ps pulse of clk_fast and rises
-# with it. The clocks sit on the gate outputs, after the enable registers.
+# DIVIDED CLOCKS
+# The dividers are clock gates on the root, so each divided clock is a 470.6 ps
+# pulse of clk_fast that rises with it. The clocks sit on the gate outputs,
+# after the enable registers.
+
+# clk_half: gate open on every second edge of clk_fast
 create_generated_clock -name clk_half -source [get_ports clk_fast] -master_clock clk_fast \
     -edges {1 2 5} [get_pins u_clocks.u_gate_half.u_cell/GCLK]
+# clk_quarter: gate open on every fourth edge of clk_fast
 create_generated_clock -name clk_quarter -source [get_ports clk_fast] -master_clock clk_fast \
     -edges {1 2 9} [get_pins u_clocks.u_gate_quarter.u_cell/GCLK]
 
