@@ -24,5 +24,5 @@ set scan_controls [get_ports {scan_en scan_mode}]
 # The scan controls reach clk_cap flops and clock gates. They are static in both
 # modes, so one clk_cap period bounds them like any other crossing.
 set_max_delay -ignore_clock_latency 1280 -from $scan_controls -to [get_clocks clk_cap]
-# no hold check across unrelated clocks
+# No hold check between unrelated clocks
 set_false_path -hold -from $scan_controls -to [get_clocks clk_cap]

@@ -11,7 +11,7 @@ source $constraints/derates.sdc
 # scan_mode opens the divider gates through their test enables and turns the
 # clk_cap mux to the clk_fast pin, so every register shifts on scan_clk.
 set_case_analysis 1 [get_ports scan_mode]
-# Scan enable on: every flop takes its scan input and every clock gate is open.
+# With scan_en high every flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
 
 source $constraints/boundary.sdc

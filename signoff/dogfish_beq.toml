@@ -35,21 +35,21 @@ reason = "the scan flops are swapped in after the floorplan and stitched by loca
 
 # CROSSINGS
 # Only the Gray pointers and the two domain resets cross between clk_cap and
-# clk_half; the burst data crosses inside the buffer macros. The reset pins are
-# timed to their own clocks at the port, so they are no crossing.
+# clk_half, and the burst data crosses inside the buffer macros. The reset pins
+# are timed to their own clocks at the port and are no crossing.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_capture.publish_gray", "u_capture.lost_gray"]
 to = ["u_replay.u_sync_write_bank.stage1", "u_replay.u_sync_drop.stage1"]
 gated_by = ["u_clocks.rst_half", "u_replay.u_sync_cap_reset.q"]
-reason = "Gray-coded bank pointer and drop count from clk_cap into clk_half; one bit changes per step, and a bank is read only after its pointer has passed the synchronizer. The second stage is cleared by the read side's reset or by the capture reset once seen"
+reason = "Gray-coded bank pointer and drop count from clk_cap into clk_half. One bit changes per step, and a bank is read only after its pointer has passed the synchronizer. The second stage is cleared by the read side's reset or by the capture reset once seen"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_replay.release_gray"]
 to = ["u_capture.u_sync_read_bank.stage1"]
 gated_by = ["u_clocks.rst_cap", "u_capture.u_sync_reset.q"]
-reason = "Gray-coded release pointer from clk_half back into clk_cap; one bit changes per release. The second stage is cleared by the capture reset or by the read side's reset once seen"
+reason = "Gray-coded release pointer from clk_half back into clk_cap. One bit changes per release. The second stage is cleared by the capture reset or by the read side's reset once seen"
 
 [[crossing]]
 scheme = "synchroniser"
