@@ -333,7 +333,7 @@ module beq_tb;
   int     starts_sent;
   int     full_sent;
   longint full_end          [0:MAX_EVENTS-1];
-  longint sixth_edge_pending;
+  longint sixth_edge;
   bit     after_preamble_pending;
   longint after_preamble_end;
   int     after_preamble_event;
@@ -347,7 +347,6 @@ module beq_tb;
   int     results_seen;
   logic [179:0] frame [0:4];
   longint worst_latency;
-  longint frame_start;
 
   initial begin
     mac_position = 0;
@@ -375,7 +374,7 @@ module beq_tb;
     gap_left = 0;
     starts_sent = 0;
     full_sent = 0;
-    sixth_edge_pending = -1;
+    sixth_edge = -1;
     after_preamble_pending = 1'b0;
     after_preamble_end = NEVER;
     after_preamble_event = -1;
@@ -387,7 +386,6 @@ module beq_tb;
     valid_seen = 1'b0;
     results_seen = 0;
     worst_latency = 0;
-    frame_start = 0;
   end
 
   // RESULT CHECKS
@@ -546,11 +544,13 @@ module beq_tb;
               fail("result before any burst could have finished");
             if (!any_reset_pulse)
               check_counts(tap_data);
-            if (after_preamble_pending && $time > after_preamble_end)
+            if (after_preamble_pending && $time > after_preamble_end) begin
+              $display("event %0d: the preamble after reset gave result %0d", after_preamble_event,
+                       results_seen);
               after_preamble_pending = 1'b0;
+            end
             in_frame = 1'b1;
             frame_word = 0;
-            frame_start = $time;
           end
           frame[frame_word] = tap_data;
           frame_word++;
@@ -613,6 +613,9 @@ module beq_tb;
           i = (reset_current < 0) ? after_packet_initial : after_packet[reset_current];
           if (i >= 0 && !(mac_offering && mac_position == i))
             fail("the packet after reset is not offered in the first cycle of mac_ready");
+          else if (i >= 0)
+            $display("event %0d: taken in the first cycle of mac_ready, %0d cycles after rst_n rose",
+                     mac_list[i], ($time - reset_release) / fast_period + 1);
         end else if ($time - reset_release >= READY_CYCLES * fast_period) begin
           fail($sformatf("mac_ready still low %0d cycles after rst_n rose", READY_CYCLES));
         end
@@ -671,6 +674,8 @@ module beq_tb;
   endtask
 
   // CLK_CAP FALLING EDGE
+  // Between beats and between preambles cap_data carries words that must not
+  // be captured: the inverse of the last beat, or all ones.
   always @(negedge clk_cap) begin
     longint next_edge;
     longint next_time;
@@ -705,11 +710,11 @@ module beq_tb;
         if (event_kind(i) == KIND_PREAMBLE_AFTER) begin
           if (pulse_end_time(pulse_of[i]) != NEVER) begin
             // sixth rising edge after the end of the pulse
-            sixth_edge_pending = pulse_end_time(pulse_of[i]) / CAP_PERIOD + 6;
-            if (next_edge > sixth_edge_pending)
+            sixth_edge = pulse_end_time(pulse_of[i]) / CAP_PERIOD + 6;
+            if (next_edge > sixth_edge)
               fail($sformatf("event %0d: the preamble after reset cannot start at the sixth edge",
                              i));
-            if (next_edge == sixth_edge_pending) begin
+            if (next_edge == sixth_edge) begin
               sending = 1'b1;
               after_preamble_pending = 1'b1;
               after_preamble_event = i;
@@ -759,7 +764,7 @@ module beq_tb;
       end else begin
         cap_valid = 1'b0;
         cap_start = 1'b0;
-        cap_data = '0;
+        cap_data = '1;
       end
     end
   end
