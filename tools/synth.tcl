@@ -49,7 +49,9 @@ set_design_rules -same_polarity -keep_cells -keep_macros
 set read_args [list -top $top]
 foreach param $params { lappend read_args -parameter $param }
 read_rtl {*}$read_args {*}$sources
-read_sdc $sdc
+# The constraints source the sign-off helper for port budgets, so its folder
+# must be readable.
+read_sdc -read_dir /opt/signoff $sdc
 
 # The divider gates stay as instantiated, including the always-open fast one.
 set_dont_touch [get_cells -hierarchical *u_cell]
