@@ -163,11 +163,14 @@ module beq_tb;
     longint previous;
 
     if (!$value$plusargs("test=%s", test_name))
-      fail("no +test=NAME given");
+      test_name = "";
     case (test_name)
       "workload", "reset_fast", "reset_cap", "back_to_back", "pairing", "first_onu",
       "config", "backpressure", "polarization", "phase", "failure": ;
-      default: fail($sformatf("unknown run %s", test_name));
+      default: begin
+        fail($sformatf("no run named '%s'", test_name));
+        return;
+      end
     endcase
 
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -179,15 +182,19 @@ module beq_tb;
     for (int i = 0; i < 3; i++)
       counts[i] = '1;
     $readmemh({folder, "counts.hex"}, counts);
-    if (counts[0] == '1 || counts[1] == '1 || counts[2] == '1)
+    if (counts[0] == '1 || counts[1] == '1 || counts[2] == '1) begin
       fail($sformatf("cannot read %scounts.hex", folder));
+      return;
+    end
     event_count = int'(counts[0]);
     preamble_count = int'(counts[1]);
     result_count = int'(counts[2]);
     if (event_count < 1 || event_count > MAX_EVENTS || preamble_count > MAX_PREAMBLES
-        || result_count > MAX_RESULTS)
+        || result_count > MAX_RESULTS) begin
       fail($sformatf("case sizes %0d events, %0d preambles, %0d results exceed the bench",
                      event_count, preamble_count, result_count));
+      return;
+    end
     $readmemh({folder, "events.hex"}, events, 0, event_count - 1);
     if (preamble_count > 0)
       $readmemh({folder, "preambles.hex"}, preambles, 0, preamble_count * 64 - 1);
@@ -260,6 +267,8 @@ module beq_tb;
     if (end_cycle < 0)
       fail("the events have no end");
     first_release = NEVER;
+    if (finished)
+      return;
     $display("run %s: %0d events, %0d preambles, %0d results, end at cycle %0d, clk_fast %0d fs",
              test_name, event_count, preamble_count, result_count, end_cycle, fast_period);
   endtask
@@ -282,8 +291,8 @@ module beq_tb;
     mac_data = MAC_IDLE;
     mac_valid = 1'b0;
     load_cases();
-    started = 1'b1;
-    fork
+    started = !finished;
+    if (started) fork
       forever begin
         clk_fast = 1'b1;
         #(fast_high);
