@@ -15,7 +15,8 @@ module beq_tb;
   localparam longint WATCHDOG      = 2000;          // clk_fast cycles past the end event
 
   // Idle MAC word: a configuration write that sets one pass. A port that takes
-  // it without mac_valid changes every later result.
+  // it without mac_valid changes every later result. scan_in is held at all
+  // ones for the same reason.
   localparam logic [63:0] MAC_IDLE = 64'h2003_0000_0000_0011;
 
   // EVENT KINDS
@@ -284,7 +285,7 @@ module beq_tb;
     cap_rst_n = 1'b0;
     scan_en = 1'b0;
     scan_mode = 1'b0;
-    scan_in = '0;
+    scan_in = '1;
     cap_data = '0;
     cap_valid = 1'b0;
     cap_start = 1'b0;
