@@ -51,9 +51,10 @@ module beq_tap_update #(
   assign lanes_enable = update_valid | load_now | rst_half;
 
   // LANE RESULTS SHARED WITH THE MIRROR LANE
-  logic [3:0]  sample_signs [TAPS];   // {yQ, yI, xQ, xI}, 1 for negative
-  logic [39:0] updated_xx [TAPS];
-  logic [39:0] updated_xy [TAPS];
+  logic [23:0] gradient_yx [TAPS];    // {Q, I}
+  logic [23:0] gradient_yy [TAPS];
+  logic [19:0] negated_xx_imag [TAPS];
+  logic [19:0] negated_xy_real [TAPS];
   logic [39:0] loaded_xx [TAPS];
   logic [39:0] loaded_xy [TAPS];
 
@@ -61,8 +62,8 @@ module beq_tap_update #(
   for (genvar k = 0; k < TAPS; k++) begin : gen_lane
     localparam int MIRROR = TAPS - 1 - k;
 
-    logic              clk_lane;
-    logic [3:0]        sign_delay [SIGN_DELAY];
+    logic               clk_lane;
+    logic [3:0]         sign_delay [SIGN_DELAY];
     logic signed [19:0] acc_xx_real;
     logic signed [19:0] acc_xx_imag;
     logic signed [19:0] acc_xy_real;
@@ -80,49 +81,47 @@ module beq_tap_update #(
       end
     end
 
-    assign sample_signs[k] = sign_delay[SIGN_DELAY-1];
-
     // SIGN-DATA PRODUCTS
-    // e * conj(sgn(d)) for the own lane, and conj(ey) * sgn(d) of the mirror
-    // lane in constrained passes.
+    // e * conj(sgn(d)) for each filter. In constrained passes conj(ey) * sy
+    // and conj(ey) * sx of the mirror lane are the conjugates of that lane's
+    // yy and yx products, which are not used for its own update then.
     logic               x_real_negative;
     logic               x_imag_negative;
     logic               y_real_negative;
     logic               y_imag_negative;
-    logic               mirror_x_real_negative;
-    logic               mirror_x_imag_negative;
-    logic               mirror_y_real_negative;
-    logic               mirror_y_imag_negative;
+    logic signed [11:0] own_xx_real;
+    logic signed [11:0] own_xx_imag;
+    logic signed [11:0] own_xy_real;
+    logic signed [11:0] own_xy_imag;
+    logic signed [11:0] mirror_yx_real;
+    logic signed [11:0] mirror_yx_imag;
+    logic signed [11:0] mirror_yy_real;
+    logic signed [11:0] mirror_yy_imag;
     logic signed [12:0] gradient_xx_real;
     logic signed [12:0] gradient_xx_imag;
     logic signed [12:0] gradient_xy_real;
     logic signed [12:0] gradient_xy_imag;
-    logic signed [12:0] gradient_yx_real;
-    logic signed [12:0] gradient_yx_imag;
-    logic signed [12:0] gradient_yy_real;
-    logic signed [12:0] gradient_yy_imag;
-    logic signed [12:0] mirror_xx_real;
-    logic signed [12:0] mirror_xx_imag;
-    logic signed [12:0] mirror_xy_real;
-    logic signed [12:0] mirror_xy_imag;
 
-    assign {y_imag_negative, y_real_negative, x_imag_negative, x_real_negative} = sample_signs[k];
-    assign {mirror_y_imag_negative, mirror_y_real_negative, mirror_x_imag_negative, mirror_x_real_negative} = sample_signs[MIRROR];
+    assign {y_imag_negative, y_real_negative, x_imag_negative, x_real_negative} = sign_delay[SIGN_DELAY-1];
 
-    assign gradient_yx_real = term(error_y[9:0], x_real_negative) + term(error_y[19:10], x_imag_negative);
-    assign gradient_yx_imag = term(error_y[19:10], x_real_negative) + term(error_y[9:0], ~x_imag_negative);
-    assign gradient_yy_real = term(error_y[9:0], y_real_negative) + term(error_y[19:10], y_imag_negative);
-    assign gradient_yy_imag = term(error_y[19:10], y_real_negative) + term(error_y[9:0], ~y_imag_negative);
+    assign own_xx_real = term(error_x[9:0], x_real_negative) + term(error_x[19:10], x_imag_negative);
+    assign own_xx_imag = term(error_x[19:10], x_real_negative) + term(error_x[9:0], ~x_imag_negative);
+    assign own_xy_real = term(error_x[9:0], y_real_negative) + term(error_x[19:10], y_imag_negative);
+    assign own_xy_imag = term(error_x[19:10], y_real_negative) + term(error_x[9:0], ~y_imag_negative);
+    assign gradient_yx[k][11:0] = term(error_y[9:0], x_real_negative) + term(error_y[19:10], x_imag_negative);
+    assign gradient_yx[k][23:12] = term(error_y[19:10], x_real_negative) + term(error_y[9:0], ~x_imag_negative);
+    assign gradient_yy[k][11:0] = term(error_y[9:0], y_real_negative) + term(error_y[19:10], y_imag_negative);
+    assign gradient_yy[k][23:12] = term(error_y[19:10], y_real_negative) + term(error_y[9:0], ~y_imag_negative);
 
-    assign mirror_xx_real = constrained ? term(error_y[9:0], mirror_y_real_negative) + term(error_y[19:10], mirror_y_imag_negative) : '0;
-    assign mirror_xx_imag = constrained ? term(error_y[9:0], mirror_y_imag_negative) + term(error_y[19:10], ~mirror_y_real_negative) : '0;
-    assign mirror_xy_real = constrained ? term(error_y[9:0], ~mirror_x_real_negative) + term(error_y[19:10], ~mirror_x_imag_negative) : '0;
-    assign mirror_xy_imag = constrained ? term(error_y[9:0], ~mirror_x_imag_negative) + term(error_y[19:10], mirror_x_real_negative) : '0;
+    assign mirror_yx_real = constrained ? gradient_yx[MIRROR][11:0] : '0;
+    assign mirror_yx_imag = constrained ? gradient_yx[MIRROR][23:12] : '0;
+    assign mirror_yy_real = constrained ? gradient_yy[MIRROR][11:0] : '0;
+    assign mirror_yy_imag = constrained ? gradient_yy[MIRROR][23:12] : '0;
 
-    assign gradient_xx_real = term(error_x[9:0], x_real_negative) + term(error_x[19:10], x_imag_negative) + mirror_xx_real;
-    assign gradient_xx_imag = term(error_x[19:10], x_real_negative) + term(error_x[9:0], ~x_imag_negative) + mirror_xx_imag;
-    assign gradient_xy_real = term(error_x[9:0], y_real_negative) + term(error_x[19:10], y_imag_negative) + mirror_xy_real;
-    assign gradient_xy_imag = term(error_x[19:10], y_real_negative) + term(error_x[9:0], ~y_imag_negative) + mirror_xy_imag;
+    assign gradient_xx_real = 13'(own_xx_real) + 13'(mirror_yy_real);
+    assign gradient_xx_imag = 13'(own_xx_imag) - 13'(mirror_yy_imag);
+    assign gradient_xy_real = 13'(own_xy_real) - 13'(mirror_yx_real);
+    assign gradient_xy_imag = 13'(own_xy_imag) + 13'(mirror_yx_imag);
 
     // ACCUMULATE
     logic signed [19:0] next_xx_real;
@@ -138,13 +137,15 @@ module beq_tap_update #(
     assign next_xx_imag = accumulate(acc_xx_imag, gradient_xx_imag, pass_step);
     assign next_xy_real = accumulate(acc_xy_real, gradient_xy_real, pass_step);
     assign next_xy_imag = accumulate(acc_xy_imag, gradient_xy_imag, pass_step);
-    assign next_yx_real = accumulate(acc_yx_real, gradient_yx_real, pass_step);
-    assign next_yx_imag = accumulate(acc_yx_imag, gradient_yx_imag, pass_step);
-    assign next_yy_real = accumulate(acc_yy_real, gradient_yy_real, pass_step);
-    assign next_yy_imag = accumulate(acc_yy_imag, gradient_yy_imag, pass_step);
+    assign next_yx_real = accumulate(acc_yx_real, 13'($signed(gradient_yx[k][11:0])), pass_step);
+    assign next_yx_imag = accumulate(acc_yx_imag, 13'($signed(gradient_yx[k][23:12])), pass_step);
+    assign next_yy_real = accumulate(acc_yy_real, 13'($signed(gradient_yy[k][11:0])), pass_step);
+    assign next_yy_imag = accumulate(acc_yy_imag, 13'($signed(gradient_yy[k][23:12])), pass_step);
 
-    assign updated_xx[k] = {next_xx_imag, next_xx_real};
-    assign updated_xy[k] = {next_xy_imag, next_xy_real};
+    // The mirror lane takes -xx.Q and -xy.I. They come from a subtraction of
+    // their own beside the update, to keep a negation out of the update path.
+    assign negated_xx_imag[k] = accumulate_negated(acc_xx_imag, gradient_xx_imag, pass_step);
+    assign negated_xy_real[k] = accumulate_negated(acc_xy_real, gradient_xy_real, pass_step);
 
     // LOAD
     logic [19:0] stored_xx;
@@ -164,8 +165,8 @@ module beq_tap_update #(
     logic [39:0] mirror_load_yy;
     logic [39:0] mirror_load_yx;
 
-    assign mirror_update_yy = {negate_saturate(updated_xx[MIRROR][39:20]), updated_xx[MIRROR][19:0]};
-    assign mirror_update_yx = {updated_xy[MIRROR][39:20], negate_saturate(updated_xy[MIRROR][19:0])};
+    assign mirror_update_yy = {negated_xx_imag[MIRROR], gen_lane[MIRROR].next_xx_real};
+    assign mirror_update_yx = {gen_lane[MIRROR].next_xy_imag, negated_xy_real[MIRROR]};
     assign mirror_load_yy = {negate_saturate(loaded_xx[MIRROR][39:20]), loaded_xx[MIRROR][19:0]};
     assign mirror_load_yx = {loaded_xy[MIRROR][39:20], negate_saturate(loaded_xy[MIRROR][19:0])};
 
@@ -191,13 +192,13 @@ module beq_tap_update #(
         {acc_yx_imag, acc_yx_real} <= mirror_load_yx;
         {acc_yy_imag, acc_yy_real} <= mirror_load_yy;
       end else if (constrained) begin
-        {acc_xx_imag, acc_xx_real} <= updated_xx[k];
-        {acc_xy_imag, acc_xy_real} <= updated_xy[k];
+        {acc_xx_imag, acc_xx_real} <= {next_xx_imag, next_xx_real};
+        {acc_xy_imag, acc_xy_real} <= {next_xy_imag, next_xy_real};
         {acc_yx_imag, acc_yx_real} <= mirror_update_yx;
         {acc_yy_imag, acc_yy_real} <= mirror_update_yy;
       end else begin
-        {acc_xx_imag, acc_xx_real} <= updated_xx[k];
-        {acc_xy_imag, acc_xy_real} <= updated_xy[k];
+        {acc_xx_imag, acc_xx_real} <= {next_xx_imag, next_xx_real};
+        {acc_xy_imag, acc_xy_real} <= {next_xy_imag, next_xy_real};
         {acc_yx_imag, acc_yx_real} <= {next_yx_imag, next_yx_real};
         {acc_yy_imag, acc_yy_real} <= {next_yy_imag, next_yy_real};
       end
@@ -212,22 +213,40 @@ module beq_tap_update #(
 
   // HELPERS
   // One part of the error with the sign of a sample applied.
-  function automatic logic signed [12:0] term(input logic signed [9:0] value, input logic negative);
-    return negative ? -13'(value) : 13'(value);
+  function automatic logic signed [11:0] term(input logic signed [9:0] value, input logic negative);
+    return negative ? -12'(value) : 12'(value);
+  endfunction
+
+  // (D << 11) >>> step
+  function automatic logic signed [23:0] scale(input logic signed [12:0] gradient, input logic [3:0] step);
+    logic signed [23:0] scaled;
+    scaled = {gradient, 11'd0};
+    return scaled >>> step;
   endfunction
 
   // acc - ((D << 11) >>> step), saturated to 20 bits.
   function automatic logic signed [19:0] accumulate(input logic signed [19:0] acc, input logic signed [12:0] gradient, input logic [3:0] step);
-    logic signed [23:0] scaled;
     logic signed [24:0] difference;
-    scaled = {gradient, 11'd0};
-    scaled = scaled >>> step;
-    difference = 25'(acc) - 25'(scaled);
+    difference = 25'(acc) - 25'(scale(gradient, step));
     if (difference > 25'sd524287) begin
       return 20'h7ffff;
     end
     if (difference < -25'sd524288) begin
       return 20'h80000;
+    end
+    return difference[19:0];
+  endfunction
+
+  // The negated update, saturated to +-(2^19 - 1) as the negation of the
+  // saturated update would be.
+  function automatic logic signed [19:0] accumulate_negated(input logic signed [19:0] acc, input logic signed [12:0] gradient, input logic [3:0] step);
+    logic signed [24:0] difference;
+    difference = 25'(scale(gradient, step)) - 25'(acc);
+    if (difference > 25'sd524287) begin
+      return 20'h7ffff;
+    end
+    if (difference < -25'sd524287) begin
+      return 20'h80001;
     end
     return difference[19:0];
   endfunction
