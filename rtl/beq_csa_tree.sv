@@ -3,8 +3,8 @@ module beq_csa_tree #(
   parameter int PRODUCTS      = 28,
   parameter int SUM_WIDTH     = 22,
   parameter int DROP          = 8,
-  parameter int STAGE1_LEVELS = 4,
-  parameter int STAGE2_LEVELS = 5
+  parameter int STAGE1_LEVELS = 4,         // after the partial products
+  parameter int STAGE3_LEVELS = 2          // before the carry-propagate add
 ) (
   input  logic                      clk,
   input  logic [44*PRODUCTS-1:0]    partial,  // row of digit d, product p at [11*(d*PRODUCTS+p) +: 11]
@@ -100,7 +100,7 @@ module beq_csa_tree #(
 
   localparam int LEVELS = level_count();
   localparam int STAGE2_START = STAGE1_LEVELS;
-  localparam int STAGE3_START = STAGE1_LEVELS + STAGE2_LEVELS;
+  localparam int STAGE3_START = LEVELS - STAGE3_LEVELS;
   localparam logic [SUM_WIDTH-1:0] SIGN_CONSTANT = sign_constant();
 
   // LEVELS
