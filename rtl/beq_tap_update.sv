@@ -28,7 +28,6 @@ module beq_tap_update #(
   logic        update_valid;
   logic [19:0] error_x;
   logic [19:0] error_y;
-  logic        constrained;
   logic        lanes_enable;
 
   always_ff @(posedge clk_half) begin
@@ -47,7 +46,6 @@ module beq_tap_update #(
   end
 
   assign load_now = load_toggle ^ load_seen;
-  assign constrained = pass_mode == 2'd0;
   assign lanes_enable = update_valid | load_now | rst_half;
 
   // LANE RESULTS SHARED WITH THE MIRROR LANE
@@ -72,6 +70,18 @@ module beq_tap_update #(
     logic signed [19:0] acc_yx_imag;
     logic signed [19:0] acc_yy_real;
     logic signed [19:0] acc_yy_imag;
+
+    // PASS SETTINGS
+    // Each lane keeps its own copy so that the shifter and mode selects are
+    // buffered inside the lane. The sequencer changes them by the first line
+    // of a pass, at least eight cycles before its first update.
+    logic [3:0] step;
+    logic       constrained;
+
+    always_ff @(posedge clk_half) begin
+      step <= pass_step;
+      constrained <= pass_mode == 2'd0;
+    end
 
     // SAMPLE SIGNS
     always_ff @(posedge clk_half) begin
@@ -133,19 +143,19 @@ module beq_tap_update #(
     logic signed [19:0] next_yy_real;
     logic signed [19:0] next_yy_imag;
 
-    assign next_xx_real = accumulate(acc_xx_real, gradient_xx_real, pass_step);
-    assign next_xx_imag = accumulate(acc_xx_imag, gradient_xx_imag, pass_step);
-    assign next_xy_real = accumulate(acc_xy_real, gradient_xy_real, pass_step);
-    assign next_xy_imag = accumulate(acc_xy_imag, gradient_xy_imag, pass_step);
-    assign next_yx_real = accumulate(acc_yx_real, 13'($signed(gradient_yx[k][11:0])), pass_step);
-    assign next_yx_imag = accumulate(acc_yx_imag, 13'($signed(gradient_yx[k][23:12])), pass_step);
-    assign next_yy_real = accumulate(acc_yy_real, 13'($signed(gradient_yy[k][11:0])), pass_step);
-    assign next_yy_imag = accumulate(acc_yy_imag, 13'($signed(gradient_yy[k][23:12])), pass_step);
+    assign next_xx_real = accumulate(acc_xx_real, gradient_xx_real, step);
+    assign next_xx_imag = accumulate(acc_xx_imag, gradient_xx_imag, step);
+    assign next_xy_real = accumulate(acc_xy_real, gradient_xy_real, step);
+    assign next_xy_imag = accumulate(acc_xy_imag, gradient_xy_imag, step);
+    assign next_yx_real = accumulate(acc_yx_real, 13'($signed(gradient_yx[k][11:0])), step);
+    assign next_yx_imag = accumulate(acc_yx_imag, 13'($signed(gradient_yx[k][23:12])), step);
+    assign next_yy_real = accumulate(acc_yy_real, 13'($signed(gradient_yy[k][11:0])), step);
+    assign next_yy_imag = accumulate(acc_yy_imag, 13'($signed(gradient_yy[k][23:12])), step);
 
     // The mirror lane takes -xx.Q and -xy.I. They come from a subtraction of
     // their own beside the update, to keep a negation out of the update path.
-    assign negated_xx_imag[k] = accumulate_negated(acc_xx_imag, gradient_xx_imag, pass_step);
-    assign negated_xy_real[k] = accumulate_negated(acc_xy_real, gradient_xy_real, pass_step);
+    assign negated_xx_imag[k] = accumulate_negated(acc_xx_imag, gradient_xx_imag, step);
+    assign negated_xy_real[k] = accumulate_negated(acc_xy_real, gradient_xy_real, step);
 
     // LOAD
     logic [19:0] stored_xx;
