@@ -1,4 +1,6 @@
 import dataclasses
+import fractions
+import math
 
 TAPS = 7
 SYMBOLS = 256
@@ -475,6 +477,14 @@ def first_cap_edge_at_or_after(time):
     return -((-time * CAP_RATIO_DEN) // CAP_RATIO_NUM)
 
 
+def first_cap_edge_after(time):
+    return math.floor(fractions.Fraction(time) * CAP_RATIO_DEN / CAP_RATIO_NUM) + 1
+
+
+def sixth_edge_after(time):
+    return first_cap_edge_after(time) + 5
+
+
 @dataclasses.dataclass(frozen=True)
 class Timing:
     """Engine and crossing delays; clk_half cycles unless named otherwise."""
@@ -583,16 +593,19 @@ class System:
         cap_resets = []
         offers = []
         last_fast_end = None
-        last_cap_end_edge = None
+        last_pulse_end = None
         for event in self.events:
+            # A pulse ends at the falling edge of its clock before the first
+            # rising edge with the reset high.
             if event.kind == KIND_RESET:
                 resets.append((event.time, event.time + event.argument))
                 last_fast_end = event.time + event.argument
-                last_cap_end_edge = first_cap_edge_at_or_after(last_fast_end)
+                last_pulse_end = fractions.Fraction(2 * last_fast_end - 1, 2)
             elif event.kind == KIND_CAP_RESET:
                 start_edge = first_cap_edge_at_or_after(event.time)
                 cap_resets.append((cap_edge_time(start_edge), cap_edge_time(start_edge + event.argument)))
-                last_cap_end_edge = start_edge + event.argument + 1
+                last_pulse_end = fractions.Fraction(CAP_RATIO_NUM * (2 * (start_edge + event.argument) - 1),
+                                                    2 * CAP_RATIO_DEN)
             elif event.kind == KIND_MAC:
                 offers.append((event.time, event.data & ((1 << 64) - 1)))
             elif event.kind == KIND_MAC_AFTER_RESET:
@@ -604,7 +617,7 @@ class System:
                 if event.kind == KIND_PREAMBLE:
                     edge = first_cap_edge_at_or_after(event.time)
                 else:
-                    edge = last_cap_end_edge + 5
+                    edge = sixth_edge_after(last_pulse_end)
                 for beat in range(count):
                     beats.append((cap_edge_time(edge), index, beat))
                     edge += 1 + idle

@@ -86,7 +86,8 @@ class Run:
 
     def cap_reset(self, time, cycles=CAP_RESET_CYCLES):
         self.add(time, model.KIND_CAP_RESET, cycles)
-        edge = model.first_cap_edge_at_or_after(time) + cycles + 6
+        # sixth rising edge after the pulse: the first one with cap_rst_n high is start + cycles
+        edge = model.first_cap_edge_at_or_after(time) + cycles + 5
         return int(model.cap_edge_time(edge)), edge
 
     def mac_after_reset(self, packet):

@@ -152,6 +152,27 @@ def pass_schedule():
     assert model.Config(passes_field=0).passes == 8 and model.Config(passes_field=12).passes == 8
 
 
+@check
+def preamble_after_reset():
+    # cap_rst_n low at edges 10 to 41, so edge 42 is the first with it high
+    # and edge 47 the sixth after the pulse
+    idle = [[0] * 8 for _ in range(model.SYMBOLS)]
+    first = model.first_cap_edge_at_or_after(13)
+    events = [model.Event(13, model.KIND_CAP_RESET, 32),
+              model.Event(20, model.KIND_PREAMBLE_AFTER_CAP_RESET, 1 << 8),
+              model.Event(2000, model.KIND_END)]
+    beats = model.System(events, [idle], model.NOMINAL).expand()[0]
+    assert first == 10 and beats[0][0] == model.cap_edge_time(47), beats[0]
+
+    # rst_n rises at the falling clk_fast edge half a cycle before cycle 164;
+    # the first clk_cap edge after it is edge 121 at cycle 164.56
+    events = [model.Event(100, model.KIND_RESET, 64),
+              model.Event(120, model.KIND_PREAMBLE_AFTER_CAP_RESET, 1 << 8),
+              model.Event(2000, model.KIND_END)]
+    beats = model.System(events, [idle], model.NOMINAL).expand()[0]
+    assert beats[0][0] == model.cap_edge_time(126), beats[0]
+
+
 def main():
     failed = 0
     for function in CHECKS:
