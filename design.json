@@ -65,7 +65,8 @@
    "+test=backpressure",
    "+test=polarization",
    "+test=phase",
-   "+test=failure"
+   "+test=failure",
+   "+test=registers"
   ]
  },
  "spec": "doc/plan.rst",

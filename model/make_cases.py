@@ -58,9 +58,11 @@ class Run:
     def invalidate(self, time, onu):
         self.mac(time, model.packet_invalidate(onu))
 
-    def preamble(self, time, samples, beats=64, idle=0, kind=model.KIND_PREAMBLE):
-        index = len(self.preambles)
-        self.preambles.append(samples)
+    def preamble(self, time, samples, beats=64, idle=0, kind=model.KIND_PREAMBLE, index=None):
+        """Send `samples` as a new preamble, or the stored preamble `index` again."""
+        if index is None:
+            index = len(self.preambles)
+            self.preambles.append(samples)
         self.add(time, kind, index | (beats << 8) | (idle << 16))
         return index
 
@@ -69,16 +71,16 @@ class Run:
         samples, _ = channel.burst(link, rng)
         return samples
 
-    def burst(self, time, onu, link, lead=800, offset=None, samples=None, kind=model.KIND_PREAMBLE):
+    def burst(self, time, onu, link, lead=800, offset=None, samples=None, kind=model.KIND_PREAMBLE, index=None):
         """Preamble at `time` and its descriptor `lead` cycles before, inside the window."""
-        if samples is None:
+        if samples is None and index is None:
             samples = self.samples(link)
         margin = self.config.window - 2 * model.TIME_MARGIN
         if offset is None:
             offset = int(self.rng.integers(-margin, margin + 1))
         start = self.estimate(time) + offset & model.TIME_MASK
         self.descriptor(time - lead, onu, start)
-        return self.preamble(time, samples, kind=kind), start
+        return self.preamble(time, samples, kind=kind, index=index), start
 
     def reset(self, time, cycles=RESET_CYCLES):
         self.add(time, model.KIND_RESET, cycles)
@@ -522,6 +524,109 @@ def failure():
     return run
 
 
+def registers():
+    run = Run("registers", seed=1212)
+    stations = onus(run.rng, range(4))
+    spacing = 1000                  # one pass takes under 400 clk_half cycles at the slow corner
+    lead = 400
+    run.set_time(0, 0x7F9F00)
+
+    # one pass that always converges, a narrow window behind a long capture latency,
+    # and the smoothing shift 0 that stands for 1
+    run.write(100, "passes", 0x21)
+    run.write(100, "mse_threshold", 0xFFFF)
+    run.write(100, "mse_shift", 0)
+    run.write(100, "window", 20)
+    run.write(100, "capture_latency", 60)
+    run.preambles.extend(run.samples(with_phase(stations[k], run.rng)) for k in range(4))
+
+    # every ONU valid with age 0
+    time = 2000
+    first_times = {}
+    for onu in range(64):
+        _, first_times[onu] = run.burst(time, onu, None, lead=lead, index=onu % 4)
+        time += spacing
+
+    # A time base set makes every age long, and the count across 0x800000 that
+    # follows must leave it long. The gap of about 0x6000 is class 1 otherwise.
+    set_at = time + 500
+    run.set_time(set_at, 0x7FFF00)
+    time = set_at + 1500
+    second_times = {}
+    for onu in range(64):
+        _, second_times[onu] = run.burst(time, onu, None, lead=lead, index=(onu + 1) % 4)
+        time += spacing
+
+    # Gap limits and step codes, then writes to unlisted addresses that would
+    # move ONUs 45 to 56 to class 2 if they reached gap_limit1. The low half of
+    # gap_limit2 is a threshold that no burst passes.
+    writes_at = time + 500
+    run.write(writes_at, "step_codes", 0x5A3C)
+    run.write(writes_at, "gap_limit0", 0x001000)
+    run.write(writes_at, "gap_limit1", 0x002800)
+    run.write(writes_at, "gap_limit2", 0x020010)
+    for address in (0x0B, 0x0F, 0x12, 0x1A, 0x22, 0x42, 0x82, 0x89, 0x8A, 0xFF):
+        run.mac(writes_at, model.packet_config(address, 0x001800))
+
+    # in reverse order, so the gaps fall from class 2 through class 1 to class 0
+    time = writes_at + 1500
+    third_times = {}
+    for onu in reversed(range(64)):
+        _, third_times[onu] = run.burst(time, onu, None, lead=lead, index=(onu + 2) % 4)
+        time += spacing
+
+    # Queue shifts: a bank that pairs with entry 2, with entry 1, then with
+    # entry 0 of a full queue, each followed by bursts of the entries that moved.
+    # The descriptors ahead lie far in the future and leave as missed.
+    queue_results = []
+    for ahead, count in ((2, 2), (1, 3), (0, 4)):
+        far = run.estimate(time + 60000)
+        for k in range(ahead):
+            run.descriptor(time + 10 * k, 8 + k, far + 40 * k & model.TIME_MASK)
+        for k in range(count):
+            burst = time + (k + 1) * spacing
+            onu = 10 + 4 * ahead + k
+            run.descriptor(time + 10 * (ahead + k), onu, run.estimate(burst) + int(run.rng.integers(-4, 5))
+                           & model.TIME_MASK)
+            run.preamble(burst, None, index=k % 4)
+            queue_results.append(onu)
+        time += (count + 1) * spacing
+
+    # passes 0 and above 8 both mean 8
+    long_spacing = SERVICE_FAST + 400
+    time += 600
+    for field in (0x20, 0x2C):
+        run.write(time - 600, "passes", field)
+        run.burst(time, 5, None, lead=lead, index=1)
+        time += long_spacing
+    run.end(time + 400)
+
+    def visible(system):
+        results = system.results
+        expect(len(results) == 3 * 64 + 9 + 2, "every burst must give a result")
+        expect(all(r.converged for r in results), "one pass must converge with the threshold at 0xFFFF")
+        expect(any(r.acquisition.mse_x >= 81 or r.acquisition.mse_y >= 81 for r in results[:64]),
+               "some first burst must stay above the reset threshold")
+        codes = model.Config().step_codes
+        for r in results[64:128]:
+            gap = r.burst_time - first_times[r.onu] & model.TIME_MASK
+            expect(r.stored_used and r.start_step == codes >> 12, "class 3 after the set and the age tick")
+            expect(0x800 <= gap < 0x8000, "gap of the second burst must be class 1 by age alone")
+        steps = {r.onu: r.start_step for r in results[128:192]}
+        for onu in range(64):
+            gap = third_times[onu] - second_times[onu] & model.TIME_MASK
+            expected = 0xC if gap < 0x1000 else 0x3 if gap < 0x2800 else 0xA
+            expect(steps[onu] == expected, f"ONU {onu}: step {steps[onu]} for a gap of {gap:#x}")
+        expect(sum(steps[onu] == 0x3 and third_times[onu] - second_times[onu] >= 0x1800 for onu in steps) >= 4,
+               "class 1 bursts above the data of the unlisted writes")
+        expect(len(set(steps.values())) == 3, "classes 0, 1 and 2 from the new limits")
+        expect([r.onu for r in results[192:201]] == queue_results, "bursts after the queue shifts")
+        expect(results[200].header >> 88 & 0xFF == 3, "three descriptors missed ahead of the pairings")
+        expect(all(r.acquisition.passes == 8 for r in results[201:]), "passes 0 and 12 must run eight passes")
+    run.checks.append(visible)
+    return run
+
+
 RUNS = {
     "workload": workload,
     "reset_fast": reset_fast,
@@ -534,6 +639,7 @@ RUNS = {
     "polarization": polarization,
     "phase": phase,
     "failure": failure,
+    "registers": registers,
 }
 
 

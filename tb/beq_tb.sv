@@ -167,7 +167,7 @@ module beq_tb;
       test_name = "";
     case (test_name)
       "workload", "reset_fast", "reset_cap", "back_to_back", "pairing", "first_onu",
-      "config", "backpressure", "polarization", "phase", "failure": ;
+      "config", "backpressure", "polarization", "phase", "failure", "registers": ;
       default: begin
         fail($sformatf("no run named '%s'", test_name));
         return;
