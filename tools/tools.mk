@@ -3,6 +3,7 @@
 SYNTH_EXE   ?= $(shell command -v gatesyn)
 PNR_EXE     ?= $(shell command -v laypnr)
 EQCHECK_EXE ?= $(shell command -v eqcheck)
+SIM_EXE     ?= $(shell command -v poppy)
 
 # synthesis script, settings from the environment
 SYNTH_RUN    = $(SYNTH_EXE) tools/synth.tcl
@@ -13,4 +14,7 @@ PNR_RUN      = $(PNR_EXE) -no_splash -no_init -threads $(THREADS) -exit
 # equivalence of the last flow netlist against the RTL
 EQUIV_RUN  = tools/eqcheck.sh
 
-export SYNTH_EXE PNR_EXE EQCHECK_EXE
+# a netlist testbench in four states and without timing, given a file list and a top
+NETLIST_SIM_RUN = $(SIM_EXE) sim -nospecify --threads 1 --build-threads 1
+
+export SYNTH_EXE PNR_EXE EQCHECK_EXE SIM_EXE
