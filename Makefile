@@ -114,6 +114,32 @@ check-floorplan-bad: $(BUILD)/place.odb
 	  { echo "floorplan check failed on the bad input for another reason"; tail -5 $(BUILD)/check_floorplan_bad.log; exit 1; }
 	@echo "floorplan check fails on the bad input, as it must"
 
+# SCAN SHIFT SIMULATION
+# Patterns go through every chain of the latest netlist in shift mode and are
+# checked at scan_out and at each register against the chain list. The bad
+# case swaps two registers of the list, and the simulation must name them.
+SCAN_NETLIST    ?= $(firstword $(wildcard $(BUILD)/final.v $(BUILD)/route.v $(BUILD)/cts.v) $(BUILD)/place.v)
+SCAN_CHAIN_LIST ?= $(BUILD)/chains.txt
+SCAN_WORK       := build/verif/scan
+SCAN_SETUP       = python3 tb/scan_setup.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAIN_LIST) \
+                   --models $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+.PHONY: scan-sim scan-sim-bad
+scan-sim: scan-sim-bad
+	$(SCAN_SETUP) --out $(SCAN_WORK)/run
+	$(NETLIST_SIM_RUN) -f $(SCAN_WORK)/run/files.f --top beq_scan_tb > $(SCAN_WORK)/run/sim.log 2>&1 || \
+	  { grep -E "^(chain|scan_out)" $(SCAN_WORK)/run/sim.log | head -10; tail -3 $(SCAN_WORK)/run/sim.log; exit 1; }
+	@grep -q "^SCAN PASS" $(SCAN_WORK)/run/sim.log || { tail -5 $(SCAN_WORK)/run/sim.log; exit 1; }
+	@grep -E "checks|SCAN" $(SCAN_WORK)/run/sim.log
+
+scan-sim-bad:
+	$(SCAN_SETUP) --swap 1:10 --out $(SCAN_WORK)/bad
+	@if $(NETLIST_SIM_RUN) -f $(SCAN_WORK)/bad/files.f --top beq_scan_tb > $(SCAN_WORK)/bad/sim.log 2>&1; then \
+	  echo "scan simulation passed a bad chain list"; exit 1; fi
+	@grep -q "^chain 1 position 1[01] " $(SCAN_WORK)/bad/sim.log || \
+	  { echo "scan simulation failed on the bad chain list for another reason"; tail -5 $(SCAN_WORK)/bad/sim.log; exit 1; }
+	@echo "scan simulation fails on a chain list with two registers swapped, as it must"
+
 # EARLY SIGN-OFF
 .PHONY: early
 early: $(BUILD)/place.odb
