@@ -128,33 +128,47 @@ module beq_error (
 
     // DECISION CANDIDATES
     // The decided symbol rotated back by r takes one of four values per part,
-    // A*(c+s) and A*(c-s) with either sign, so they are formed ahead from the
-    // registered table entry and the decision only selects.
-    logic [7:0]         cosine_plus_sine;
-    logic [7:0]         cosine_minus_sine;
-    logic [15:0]        product_plus;
-    logic [15:0]        product_minus;
-    logic signed [16:0] negative_plus;
-    logic signed [16:0] negative_minus;
-    logic signed [9:0]  plus_positive;
-    logic signed [9:0]  plus_negative;
-    logic signed [9:0]  minus_positive;
-    logic signed [9:0]  minus_negative;
+    // A*(c+s) and A*(c-s) with either sign, so they are formed ahead and the
+    // decision only selects. c+s and c-s are registered with the table entry
+    // to keep an adder off the multiply.
+    logic [7:0]  sum_value;               // C+S of the table row
+    logic [7:0]  difference_value;        // C-S
+    logic [7:0]  cosine_plus_sine;
+    logic [7:0]  cosine_minus_sine;
+    logic [15:0] product_plus;
+    logic [15:0] product_minus;
+    logic [8:0]  floor_plus;
+    logic [8:0]  floor_minus;
+    logic        exact_plus;              // A*(c+s) is a multiple of 128
+    logic        exact_minus;
+    logic signed [9:0] plus_positive;
+    logic signed [9:0] plus_negative;
+    logic signed [9:0] minus_positive;
+    logic signed [9:0] minus_negative;
 
-    assign cosine_plus_sine = 8'(cosine + sine);
-    assign cosine_minus_sine = 8'(cosine - sine);
-    assign product_plus = cfg_amplitude * cosine_plus_sine;
-    assign product_minus = cfg_amplitude * cosine_minus_sine;
-    assign negative_plus = -$signed({1'b0, product_plus});
-    assign negative_minus = -$signed({1'b0, product_minus});
+    assign sum_value = {1'b0, cosine_value} + {1'b0, sine_magnitude};
+    assign difference_value = {1'b0, cosine_value} - {1'b0, sine_magnitude};
 
     always_ff @(posedge clk_error) begin
       cosine <= {1'b0, cosine_value};
       sine <= phase_index[4] ? -$signed({1'b0, sine_magnitude}) : $signed({1'b0, sine_magnitude});
-      plus_positive <= 10'(product_plus >> 7);
-      plus_negative <= 10'(negative_plus >>> 7);
-      minus_positive <= 10'(product_minus >> 7);
-      minus_negative <= 10'(negative_minus >>> 7);
+      cosine_plus_sine <= phase_index[4] ? difference_value : sum_value;
+      cosine_minus_sine <= phase_index[4] ? sum_value : difference_value;
+    end
+
+    assign product_plus = cfg_amplitude * cosine_plus_sine;
+    assign product_minus = cfg_amplitude * cosine_minus_sine;
+    assign floor_plus = product_plus[15:7];
+    assign floor_minus = product_minus[15:7];
+    assign exact_plus = product_plus[6:0] == 7'd0;
+    assign exact_minus = product_minus[6:0] == 7'd0;
+
+    // floor(-x / 128) = ~floor(x / 128) + 1 when 128 divides x, else ~floor(x / 128).
+    always_ff @(posedge clk_error) begin
+      plus_positive <= {1'b0, floor_plus};
+      plus_negative <= ~{1'b0, floor_plus} + {9'd0, exact_plus};
+      minus_positive <= {1'b0, floor_minus};
+      minus_negative <= ~{1'b0, floor_minus} + {9'd0, exact_minus};
     end
 
     // EDGE 5: MODULUS TERM AND DECISION
