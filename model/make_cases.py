@@ -283,6 +283,22 @@ def reset_cap():
     # ONU 6 keeps its state: no write-back happened, so it is still first-seen
     time = 4600 + SERVICE_FAST
     run.burst(time, 6, with_phase(stations[6], run.rng))
+
+    # Two-pass bursts, each cut by cap_rst_n two clk_fast cycles later than the
+    # one before, across the end of the first pass. Every one is abandoned, and
+    # one of them sees the reset in the cycle in which its first pass ends.
+    time += SERVICE_FAST + 400
+    run.write(time - 600, "passes", 0x22)
+    index = len(run.preambles)
+    run.preambles.append(run.samples(with_phase(stations[10], run.rng)))
+    for attempt in range(60):
+        run.burst(time, 10, None, lead=400, index=index)
+        cut = time + 560 + 2 * attempt
+        run.cap_reset(cut)
+        time = cut + 300
+
+    # the engine and both banks are free again
+    run.burst(time, 13, with_phase(stations[13], run.rng))
     run.end(time + SERVICE_FAST + 400)
     return run
 
