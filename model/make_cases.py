@@ -299,7 +299,18 @@ def reset_cap():
 
     # the engine and both banks are free again
     run.burst(time, 13, with_phase(stations[13], run.rng))
-    run.end(time + SERVICE_FAST + 400)
+
+    # Resets one clk_fast cycle apart around the tap load, so that one of them
+    # is seen in the cycle after the burst starts. Whether a bank paired before
+    # the reset depends on the crossings, so no result may follow.
+    time += SERVICE_FAST + 400
+    for attempt in range(40):
+        run.burst(time, 10, None, lead=400, index=index)
+        last_beat = next_edge_time(model.first_cap_edge_at_or_after(time) + 63)
+        cut = last_beat - 10 + attempt
+        run.cap_reset(cut)
+        time = cut + 600
+    run.end(time + 400)
     return run
 
 
