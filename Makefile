@@ -41,6 +41,23 @@ $(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v
 $(BUILD)/place.stamp: FORCE $(BUILD)/floorplan.odb
 	$(call stamp,$(BUILD)/floorplan.odb flow/config.mk flow/scan.tcl flow/stitch.tcl flow/chains.tcl flow/pins.tcl flow/report_timing.tcl,)
 
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+$(BUILD)/cts.stamp: FORCE $(BUILD)/place.odb
+	$(call stamp,$(BUILD)/place.odb $(BUILD)/place.sdc flow/config.mk flow/cts.tcl flow/clock_util.tcl flow/cts_repair.tcl $(SDC_FILES),)
+
+$(BUILD)/grt.stamp: FORCE $(BUILD)/cts.odb
+	$(call stamp,$(BUILD)/cts.odb $(BUILD)/cts.sdc flow/config.mk flow/grt.tcl flow/picture.tcl,)
+
+$(BUILD)/route.stamp: FORCE $(BUILD)/grt.odb
+	$(call stamp,$(BUILD)/grt.odb $(BUILD)/grt.sdc flow/config.mk,)
+
+$(BUILD)/eco.stamp: FORCE $(BUILD)/route.odb
+	$(call stamp,$(BUILD)/route.odb $(BUILD)/route.sdc flow/config.mk flow/eco.tcl flow/clock_util.tcl $(SDC_FILES),)
+
+$(BUILD)/final.stamp: FORCE $(BUILD)/eco.odb
+	$(call stamp,$(BUILD)/eco.odb $(BUILD)/eco.sdc flow/config.mk flow/final.tcl,)
+
 # SYNTHESIS
 .PHONY: synth
 synth: $(BUILD)/synth.v
@@ -72,11 +89,142 @@ $(BUILD)/place.odb: $(BUILD)/place.stamp $(BUILD)/floorplan.odb
 	$(ORFS) do-place
 	cp $(RESULTS)/3_1_place_gp_skip_io.odb $(BUILD)/scan.odb
 	cp $(RESULTS)/3_place.odb $@
+	cp $(RESULTS)/3_place.sdc $(BUILD)/place.sdc
 	ODB_FILE=$(BUILD)/scan.odb DEF_FILE=$(BUILD)/scan.def $(PNR_RUN) flow/write_def.tcl > $(BUILD)/scan_def.log 2>&1
 	ODB_FILE=$@ DEF_FILE=$(BUILD)/place.def $(PNR_RUN) flow/write_def.tcl > $(BUILD)/place_def.log 2>&1
 	ODB_FILE=$@ NETLIST_FILE=$(BUILD)/place.v $(PNR_RUN) flow/write_netlist.tcl > $(BUILD)/place_netlist.log 2>&1
 	ODB_FILE=$@ SDC_FILE=$(FLOW_SDC) FLOW_HOME=$(FLOW_HOME) $(PNR_RUN) flow/report_timing.tcl > $(BUILD)/place_timing.txt 2>&1
 	@sed -n '/^clock /,/^clk_cap/p' $(BUILD)/place_timing.txt
+
+# CLOCK TREE AND TIMING REPAIR
+# Each stage after placement starts from the database that the stage before
+# saved in $(BUILD), so it does not depend on what is left in the stock flow's
+# folders.
+.PHONY: cts grt route eco final gds
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.odb: $(BUILD)/cts.stamp $(BUILD)/place.odb
+	cp $(BUILD)/place.odb $(RESULTS)/3_place.odb
+	cp $(BUILD)/place.sdc $(RESULTS)/3_place.sdc
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $@
+	cp $(RESULTS)/4_cts.sdc $(BUILD)/cts.sdc
+	ODB_FILE=$@ DEF_FILE=$(BUILD)/cts.def $(PNR_RUN) flow/write_def.tcl > $(BUILD)/cts_def.log 2>&1
+	@grep -E "FLW-09(3[0-4]|40)|^tns|^wns|^worst slack" $(ORFS_WORK)/logs/asap7/dogfish_beq/base/4_1_cts.log
+
+# GLOBAL ROUTE
+grt: $(BUILD)/grt.odb
+
+$(BUILD)/grt.odb: $(BUILD)/grt.stamp $(BUILD)/cts.odb
+	cp $(BUILD)/cts.odb $(RESULTS)/4_cts.odb
+	cp $(BUILD)/cts.sdc $(RESULTS)/4_cts.sdc
+	$(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $@
+	cp $(RESULTS)/5_1_grt.sdc $(BUILD)/grt.sdc
+	cp $(ORFS_WORK)/reports/asap7/dogfish_beq/base/congestion.rpt $(BUILD)/grt_congestion.rpt
+	ODB_FILE=$@ DEF_FILE=$(BUILD)/grt.def $(PNR_RUN) flow/write_def.tcl > $(BUILD)/grt_def.log 2>&1
+	$(PICTURE) DEF_FILE=$(BUILD)/grt.def IMAGE_FILE=$(BUILD)/grt.png \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/grt_picture.log 2>&1
+	@grep -E "GRT-0096|GRT-0101|overflow|^tns|^wns" $(ORFS_WORK)/logs/asap7/dogfish_beq/base/5_1_grt.log | tail -8
+
+# DETAILED ROUTE
+route: $(BUILD)/route.odb
+
+$(BUILD)/route.odb: $(BUILD)/route.stamp $(BUILD)/grt.odb
+	cp $(BUILD)/grt.odb $(RESULTS)/5_1_grt.odb
+	cp $(BUILD)/grt.sdc $(RESULTS)/5_1_grt.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $@
+	cp $(RESULTS)/5_route.sdc $(BUILD)/route.sdc
+	ODB_FILE=$@ DEF_FILE=$(BUILD)/route.def $(PNR_RUN) flow/write_def.tcl > $(BUILD)/route_def.log 2>&1
+	@grep -E "DRT-0199|violations" $(ORFS_WORK)/logs/asap7/dogfish_beq/base/5_2_route.log | tail -3
+
+# ECO
+# The last setup, hold and slew misses on the routed database, repaired and
+# routed again in place: first with the flow's constraints, then in scan shift,
+# whose clk_cap registers take the root clock through the mux.
+ECO = $(ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl)
+
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.odb: $(BUILD)/eco.stamp $(BUILD)/route.odb
+	$(ECO) RUN_LOG_NAME_STEM=eco_func ECO_SDC=$(abspath $(FLOW_SDC)) \
+	  ODB_IN=$(abspath $(BUILD)/route.odb) ODB_OUT=$(abspath $(BUILD)/eco_func.odb) > $(BUILD)/eco_func.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco_func.log; exit 1; }
+	$(ECO) RUN_LOG_NAME_STEM=eco_shift ECO_SDC=$(abspath constraints/shift.sdc) \
+	  ODB_IN=$(abspath $(BUILD)/eco_func.odb) ODB_OUT=$(abspath $@) > $(BUILD)/eco_shift.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco_shift.log; exit 1; }
+	cp $(BUILD)/route.sdc $(BUILD)/eco.sdc
+	ODB_FILE=$@ DEF_FILE=$(BUILD)/eco.def $(PNR_RUN) flow/write_def.tcl > $(BUILD)/eco_def.log 2>&1
+	@grep -h "^ECO" $(BUILD)/eco_func.log $(BUILD)/eco_shift.log
+
+# FINAL DATABASE AND GDS
+final: $(BUILD)/6_final.def
+
+$(BUILD)/6_final.def: $(BUILD)/final.stamp $(BUILD)/eco.odb
+	cp $(BUILD)/eco.odb $(RESULTS)/5_route.odb
+	cp $(BUILD)/eco.sdc $(RESULTS)/5_route.sdc
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.gds 6_final.spef; do \
+	  cp $(RESULTS)/$$file $(BUILD)/$$file; done
+
+gds: $(BUILD)/6_final.def
+
+# PICTURES
+# The router draws no picture: OpenROAD draws it from the DEF.
+PICTURE = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME)
+
+.PHONY: picture
+picture: $(BUILD)/6_final.def
+	$(PICTURE) DEF_FILE=$(BUILD)/6_final.def IMAGE_FILE=$(BUILD)/layout.png IMAGE_WIDTH=640 \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
+	cp $(BUILD)/layout.png doc/layout.png
+
+# LAYOUT CHECKS
+# Skew, insertion delay and port registers at SS and FF, clock slew at TT, from
+# the final DEF with parasitics extracted afresh; the crossings and their skew
+# at both corners; the SLVT share of the final netlist. Each check is also run
+# once on an input on which it must fail.
+CLOCK_REPORT = FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl
+
+.PHONY: layout-checks clock-report clock-report-bad crossing-report slvt-share slvt-share-bad
+layout-checks: clock-report clock-report-bad crossing-report slvt-share slvt-share-bad
+
+clock-report: $(BUILD)/6_final.def
+	@status=0; for corner in slow fast typical; do \
+	  DESIGN=$(BUILD)/6_final.def CORNER=$$corner $(CLOCK_REPORT) > $(BUILD)/clock_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^clock /,$$p' $(BUILD)/clock_$$corner.log; done; exit $$status
+
+# The placed layout has no tree: the check must fail on it.
+clock-report-bad: $(BUILD)/place.def
+	@if DESIGN=$(BUILD)/place.def CORNER=slow PARASITICS=placement $(CLOCK_REPORT) > $(BUILD)/clock_bad.log 2>&1; then \
+	  echo "clock report passed a layout without a tree"; exit 1; fi
+	@grep -q "^CLOCK REPORT FAIL: at slow" $(BUILD)/clock_bad.log || \
+	  { echo "clock report failed on the bad input for another reason"; tail -5 $(BUILD)/clock_bad.log; exit 1; }
+	@echo "clock report fails on the layout without a tree, as it must"
+
+crossing-report: $(BUILD)/6_final.def
+	FLOW_HOME=$(FLOW_HOME) scripts/crossing_reports.sh $(BUILD)/6_final.def $(BUILD)/crossing \
+	  $(BUILD)/6_final.spef $(BUILD)/6_final.spef
+
+slvt-share: $(BUILD)/6_final.def
+	python3 scripts/slvt_share.py $(BUILD)/6_final.v
+
+slvt-share-bad:
+	@if python3 scripts/slvt_share.py tests/cases/slvt_bad/netlist.v > $(BUILD)/slvt_bad.log 2>&1; then \
+	  echo "SLVT share passed a netlist of three quarters SLVT"; exit 1; fi
+	@grep -q "^SLVT SHARE FAIL: 75.0%" $(BUILD)/slvt_bad.log || \
+	  { echo "SLVT share failed on the bad input for another reason"; cat $(BUILD)/slvt_bad.log; exit 1; }
+	@echo "SLVT share fails on the bad input, as it must"
+
+# SIGN-OFF
+# The whole flow to GDS, then the sign-off command at four cores, then our own
+# checks. It runs for about half an hour and needs up to 36 GB.
+.PHONY: signoff
+signoff: $(BUILD)/6_final.def
+	@test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) -j 4; status=$$?; $(MAKE) layout-checks || status=1; exit $$status
 
 # FLOW CHECKS
 # Unmatched constraints, unconstrained endpoints, illegal macros and open

@@ -62,3 +62,39 @@ export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT       = 100
 export SKIP_REPORT_METRICS   = 1
+
+# CLOCK TREE
+# cts.tcl builds the trunks, the branches and the trees, and balances them; the
+# stock call then only keeps the tree.
+export PRE_CTS_TCL              = $(FLOW_SCRIPTS)/cts.tcl
+export CTS_ARGS                 = -keep_tree -apply_ndr none
+export CLOCK_GATE_CELL          = ICGx4_ASAP7_75t_L
+export CLOCK_TRUNK_CELL         = BUFx16f_ASAP7_75t_L
+export CLOCK_BRANCH_CELL        = BUFx12f_ASAP7_75t_L
+export CLOCK_DELAY_CELL         = BUFx4_ASAP7_75t_L
+export CLOCK_TREE_CELLS         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+                                  BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_MAX_SKEW           = 40
+export CLOCK_BALANCE_TOLERANCE  = 12
+
+# TIMING REPAIR AFTER THE TREE
+# Both corners are loaded, so setup is repaired at SS and hold at FF.
+export SKIP_CTS_REPAIR_TIMING   = 1
+export POST_CTS_TCL             = $(FLOW_SCRIPTS)/cts_repair.tcl
+export REPAIR_SDC               = $(SDC_FILE)
+export SETUP_SLACK_MARGIN       = 10
+export HOLD_SLACK_MARGIN        = 15
+export MEMORY_HOLD_MARGIN       = 50
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/grt.tcl
+
+# DETAILED ROUTE
+# ASAP7 has no antenna rules.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# FINISH
+# The fakeregfile has no GDS of its own. The platform gives M8 and M9 no
+# resistance, which stops the drop analysis of the final report.
+export GDS_ALLOW_EMPTY          = fake.*
+export PRE_FINAL_REPORT_TCL     = $(FLOW_SCRIPTS)/final.tcl

@@ -1,0 +1,87 @@
+source $::env(FLOW_SCRIPTS)/clock_util.tcl
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set rules $platform/rcx_patterns.rules
+
+# LIBRARIES AND DATABASE
+# Setup is judged at SS and hold at FF, in one session with both corners, in
+# the mode whose constraints ECO_SDC names.
+define_corners slow fast
+foreach { corner tag } { slow SS fast FF } {
+  foreach vt { LVT RVT SLVT } {
+    foreach file [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*] {
+      read_liberty -corner $corner $file
+    }
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeregfile_128x64.lib
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_64x256.lib
+}
+read_db $::env(ODB_IN)
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -hold [expr { 8 + $::env(MEMORY_HOLD_MARGIN) }] [clock_macro_pins]
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc eco_figures { stage } {
+  extract_parasitics -ext_model_file $::rules
+  set setup [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts [format "ECO %-7s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, slew %d, capacitance %d" \
+    $stage [expr { $setup * 1e12 }] [expr { [sta::total_negative_slack_cmd max] * 1e12 }] \
+    [expr { $hold * 1e12 }] $slews $caps]
+  return [expr { $setup < 0 || $hold < 0 || $slews > 0 || $caps > 0 }]
+}
+
+# BEFORE
+if { ![eco_figures before] } {
+  puts "ECO nothing to mend"
+  write_db $::env(ODB_OUT)
+  exit
+}
+
+# EDIT
+# Fillers go first, to give the new cells room. Cells that stand now are
+# locked, so the legalizer moves only the new and resized ones, and only nets
+# that touch those lose their wires. Repairs use the extracted parasitics.
+set block [ord::get_db_block]
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+  if { [$inst getPlacementStatus] eq "PLACED" } { $inst setPlacementStatus LOCKED }
+}
+global_route -start_incremental
+extract_parasitics -ext_model_file $rules
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] } { $inst setPlacementStatus PLACED }
+}
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [list [$inst getMaster] [$inst getLocation]] } { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } { dict set touched [$net getName] $net }
+  }
+}
+dict for { name net } $touched {
+  if { [$net getWire] ne "NULL" } { odb::dbWire_destroy [$net getWire] }
+}
+puts "ECO [dict size $touched] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc [file rootname $::env(ODB_OUT)]_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# AFTER
+eco_figures after
+write_db $::env(ODB_OUT)
