@@ -619,18 +619,30 @@ def registers():
             queue_results.append(onu)
         time += (count + 1) * spacing
 
-    # passes 0 and above 8 both mean 8
+    # Passes 0 and above 8 both mean 8. With the lower limits the first burst
+    # is class 3 by its gap alone, the second class 0.
     long_spacing = SERVICE_FAST + 400
     time += 600
+    run.write(time - 600, "gap_limit1", 0x000800)
+    run.write(time - 600, "gap_limit2", 0x000C00)
     for field in (0x20, 0x2C):
         run.write(time - 600, "passes", field)
         run.burst(time, 5, None, lead=lead, index=1)
         time += long_spacing
-    run.end(time + 400)
+
+    # An ONU written back just before the time base wraps ages by one and
+    # keeps the gap across the wrap, class 0.
+    run.write(time, "passes", 0x21)
+    run.set_time(time, 0xFFFE00)
+    time += 400
+    _, before_wrap = run.burst(time, 7, None, lead=lead, index=2)
+    time += 3000
+    _, after_wrap = run.burst(time, 7, None, lead=lead, index=3)
+    run.end(time + spacing)
 
     def visible(system):
         results = system.results
-        expect(len(results) == 3 * 64 + 9 + 2, "every burst must give a result")
+        expect(len(results) == 3 * 64 + 9 + 4, "every burst must give a result")
         expect(all(r.converged for r in results), "one pass must converge with the threshold at 0xFFFF")
         expect(any(r.acquisition.mse_x >= 81 or r.acquisition.mse_y >= 81 for r in results[:64]),
                "some first burst must stay above the reset threshold")
@@ -649,7 +661,9 @@ def registers():
         expect(len(set(steps.values())) == 3, "classes 0, 1 and 2 from the new limits")
         expect([r.onu for r in results[192:201]] == queue_results, "bursts after the queue shifts")
         expect(results[200].header >> 88 & 0xFF == 3, "three descriptors missed ahead of the pairings")
-        expect(all(r.acquisition.passes == 8 for r in results[201:]), "passes 0 and 12 must run eight passes")
+        expect(all(r.acquisition.passes == 8 for r in results[201:203]), "passes 0 and 12 must run eight passes")
+        expect([r.start_step for r in results[201:203]] == [0x5, 0xC], "class 3 by the gap, then class 0")
+        expect(before_wrap > after_wrap and results[204].start_step == 0xC, "class 0 across the wrap")
     run.checks.append(visible)
     return run
 
