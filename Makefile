@@ -266,7 +266,7 @@ check-floorplan-bad: $(BUILD)/place.odb
 # Patterns go through every chain of the latest netlist in shift mode and are
 # checked at scan_out and at each register against the chain list. The bad
 # case swaps two registers of the list, and the simulation must name them.
-SCAN_NETLIST    ?= $(firstword $(wildcard $(BUILD)/final.v $(BUILD)/route.v $(BUILD)/cts.v) $(BUILD)/place.v)
+SCAN_NETLIST    ?= $(firstword $(wildcard $(BUILD)/6_final.v) $(BUILD)/place.v)
 SCAN_CHAIN_LIST ?= $(BUILD)/chains.txt
 SCAN_WORK       := build/verif/scan
 SCAN_SETUP       = python3 tb/scan_setup.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAIN_LIST) \
