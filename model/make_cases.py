@@ -630,19 +630,43 @@ def registers():
         run.burst(time, 5, None, lead=lead, index=1)
         time += long_spacing
 
-    # An ONU written back just before the time base wraps ages by one and
-    # keeps the gap across the wrap, class 0.
+    # Every age is 0 here. A time base set must make each one long, so with
+    # gap_limit2 at its top every fourth burst is class 3, else class 2.
     run.write(time, "passes", 0x21)
-    run.set_time(time, 0xFFFE00)
-    time += 400
-    _, before_wrap = run.burst(time, 7, None, lead=lead, index=2)
-    time += 3000
-    _, after_wrap = run.burst(time, 7, None, lead=lead, index=3)
-    run.end(time + spacing)
+    run.write(time, "gap_limit2", 0xFFFFFF)
+    run.set_time(time, 0xFF0000)
+    time += 1500
+    for onu in range(64):
+        run.burst(time, onu, None, lead=lead, index=onu % 4)
+        time += spacing
+
+    # The count across a multiple of 2^23 must age exactly the ONUs written
+    # back since the last set. One parity of ONU number is young at the count,
+    # so a tick written to an ONU whose number differs in one bit lands on a
+    # long one, whose next burst would leave class 3.
+    parity = {onu: bin(onu).count("1") % 2 for onu in range(64)}
+    for crossing, young in ((0x1000000, 0), (0x800000, 1)):
+        run.set_time(time, crossing - 0x2400 & model.TIME_MASK)
+        time += 1500
+        for onu in range(64):
+            if parity[onu] == young:
+                run.burst(time, onu, None, lead=lead, index=onu % 4)
+                time += spacing
+        time += 6000
+        for onu in range(64):
+            if parity[onu] != young:
+                run.burst(time, onu, None, lead=lead, index=onu % 4)
+                time += spacing
+
+        # a young ONU takes its gap across the count, the first time across the wrap
+        first_young = min(onu for onu in parity if parity[onu] == young)
+        run.burst(time, first_young, None, lead=lead, index=0)
+        time += spacing
+    run.end(time)
 
     def visible(system):
         results = system.results
-        expect(len(results) == 3 * 64 + 9 + 4, "every burst must give a result")
+        expect(len(results) == 3 * 64 + 9 + 2 + 3 * 64 + 2, "every burst must give a result")
         expect(all(r.converged for r in results), "one pass must converge with the threshold at 0xFFFF")
         expect(any(r.acquisition.mse_x >= 81 or r.acquisition.mse_y >= 81 for r in results[:64]),
                "some first burst must stay above the reset threshold")
@@ -663,7 +687,11 @@ def registers():
         expect(results[200].header >> 88 & 0xFF == 3, "three descriptors missed ahead of the pairings")
         expect(all(r.acquisition.passes == 8 for r in results[201:203]), "passes 0 and 12 must run eight passes")
         expect([r.start_step for r in results[201:203]] == [0x5, 0xC], "class 3 by the gap, then class 0")
-        expect(before_wrap > after_wrap and results[204].start_step == 0xC, "class 0 across the wrap")
+        young = [results[267 + 64], results[-1]]
+        rest = [r for r in results[203:] if r not in young]
+        expect(all(r.stored_used and r.start_step == 0x5 for r in rest), "class 3 after every set")
+        expect([(r.onu, r.start_step) for r in young] == [(0, 0xA), (1, 0xA)], "class 2 by the gap of a young ONU")
+        expect(young[0].burst_time < 0x10000, "the first young ONU takes its gap across the wrap")
     run.checks.append(visible)
     return run
 
