@@ -73,9 +73,13 @@ module beq_error (
       e_valid <= valid_decide & counted_decide;
       last_sum <= valid_decide & last_decide;
       mse_load <= e_valid;
-      cordic_phase <= {cordic_phase[2:0], last_sum};
+      cordic_phase <= load_changed ? 4'd0 : {cordic_phase[2:0], last_sum};
       settle <= {settle[0], cordic_phase[3] | load_changed};
-      if (cordic_phase[3]) begin
+
+      // Done goes out with the last MSE and the last update, ahead of the
+      // phase estimate, which is only needed at the first counted decision
+      // of the next pass. A tap load stops an estimate still in progress.
+      if (cordic_phase[0]) begin
         pass_done_toggle <= ~pass_done_toggle;
       end
     end
