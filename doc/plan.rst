@@ -231,6 +231,32 @@ Because the mirror is applied at every tap load, the stored y filters are never 
 
 The MSE of pass 0 does not decide a switch because pass 0 runs without a phase estimate. A constant carrier phase would otherwise hold its MSE above the threshold and make the switch depend on the phase.
 
+Throughput
+----------
+
+The engine reads one symbol per clk_half cycle in every pass. Between two passes it waits for the last update and the last MSE of the pass, which come 8 clk_half cycles after the last read, so that the next pass starts with final taps and the sequencer decides its mode on final MSEs. The phase estimate runs on behind that and is ready before the first counted decision of the next pass.
+
+.. list-table:: Figures of the bench's workload run (``+test=workload``), clk_half cycles of 1.882 ns
+   :header-rows: 1
+
+   * - Figure
+     - Cycles
+     - Time
+   * - Last beat of a preamble to the last tap word, engine idle
+     - 2126
+     - 4.002 us
+   * - Service time of one burst of eight passes (sustained spacing)
+     - 2118
+     - 3.986 us
+   * - Limit of the requirements
+     - 2390
+     - 4.5 us
+   * - Second burst of a pair 1890 cycles apart, engine idle before the first
+     - 2354
+     - 4.430 us
+
+A burst that waits for the engine ends later by the wait, so a preamble must end at least 2118 cycles after the one before it for every burst to meet 4.5 us under sustained traffic. A pair that starts with the engine idle may come as close as 1854 cycles (2126 + 2118 - 2390). The workload runs eight bursts at 2300 cycles and then the pair at 1890.
+
 Clocks and resets
 -----------------
 
