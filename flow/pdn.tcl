@@ -13,13 +13,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Fed from both sides, a rail drops j * R * p^2 / 8, which stays under 3 mV up
 # to p = 19 um. We take 10.8 um for the M5 straps (1 mV). Each M5 strap then
 # carries 47 uA/um over 3.9 ohm/um; M6 straps at 10.8 um hold that to 2.6 mV.
-# The M8/M9 mesh over it is wide and fed from its own M9 pins, and M6 joins
-# it through short M7 straps every 21.6 um.
+# The M8/M9 mesh over it is fed from its own M9 pins, and M6 joins it through
+# short M7 straps. M7 to M9 have 0.4 ohm a square, so a 0.544 um M7 piece of
+# 2.4 um is 1.8 ohm. With a junction every 21.6 um each carried up to 8 mA,
+# and the block dropped 6.3% at 43 mW. A junction every 10.8 um each way, at
+# every M6 pair, carries a quarter of that.
 set m5_pitch 10.8
 set m6_pitch 10.8
-set mesh_pitch 21.6
+set mesh_pitch 10.8
 set m6_offset 0.513
 set m8_offset [expr { $m6_offset + 1.0 }]
+# M8 and M9 straps of 1.6 um need 1.0 um between them by the LEF's spacing table.
+set mesh_width 1.6
+set mesh_spacing 1.0
 
 # SHORT M7 STRAPS
 # M7 carries signals, so its straps only bridge M6 to M8. Temporary M7
@@ -30,7 +36,7 @@ set core [$block getCoreArea]
 set m7 [[[ord::get_db] getTech] findLayer M7]
 set ::m7_bands {}
 set junction_low [ord::microns_to_dbu [expr { $m6_offset - 0.3 }]]
-set junction_high [ord::microns_to_dbu [expr { $m8_offset + 3.6 + 0.3 }]]
+set junction_high [ord::microns_to_dbu [expr { $m8_offset + 2 * $mesh_width + $mesh_spacing + 0.3 }]]
 set pitch [ord::microns_to_dbu $mesh_pitch]
 for { set y [$core yMin] } { $y < [$core yMax] } { incr y $pitch } {
   set top [expr { min($y + $pitch + $junction_low, [$core yMax]) }]
@@ -44,8 +50,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.2 -pitch $mesh_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch $mesh_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch $mesh_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
