@@ -220,11 +220,14 @@ slvt-share-bad:
 
 # SIGN-OFF
 # The whole flow to GDS, then the sign-off command at four cores, then our own
-# checks. It runs for about half an hour and needs up to 36 GB.
+# checks. It runs for about 40 minutes and needs up to 36 GB. SIGNOFF_ARGS
+# takes --record after a change that moves the figures.
+SIGNOFF_ARGS ?=
+
 .PHONY: signoff
 signoff: $(BUILD)/6_final.def
 	@test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) -j 4; status=$$?; $(MAKE) layout-checks || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS); status=$$?; $(MAKE) layout-checks || status=1; exit $$status
 
 # FLOW CHECKS
 # Unmatched constraints, unconstrained endpoints, illegal macros and open
