@@ -39,3 +39,11 @@ placement parasitics and ideal clocks unless the record says otherwise.
      - not run
      - not run
      - 51,301 cells, 7,043 um2; die 185.7 x 142.8 um
+   * - `first_route <first_route.rst>`_
+     - GDS and sign-off, TAPS = 7
+     - +93.6 (SS, sign-off)
+     - 0
+     - -6.2 at FF in scan shift (6 endpoints); +5.8 in function
+     - none (13 gcell edges at the adjusted capacity, all with free tracks)
+     - 0 (router), 0 beyond the stock classes (deck)
+     - 56,506 placed cells, 7,544 um2; die 185.7 x 142.8 um
