@@ -199,10 +199,16 @@ if { $ok } {
 }
 check $ok "buffer macros: 2 x 2 block at the west, west pair facing west, east pair facing east"
 
+# Macros stand on whole rows and whole M4 pitches, so the row along the north
+# edge may sit up to one such step below the core's top.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pin_pitch [[[[ord::get_db] getTech] findLayer M4] getPitch]
+set step $row_height
+while { $step % $pin_pitch != 0 } { incr step $row_height }
 set row [lsort -command { apply { { a b } { expr { [x_of $a] - [x_of $b] } } } } $stores]
 set ok [expr { [llength $row] == 3 }]
 foreach inst $row {
-  if { [$core yMax] - [[$inst getBBox] yMax] >= [[[lindex [$block getRows] 0] getSite] getHeight] } { set ok 0 }
+  if { [$core yMax] - [[$inst getBBox] yMax] >= $step } { set ok 0 }
 }
 if { $ok } {
   set ok [expr { [[lindex $row 0] getOrient] eq "MY" && [[lindex $row 1] getOrient] eq "R0"
