@@ -240,7 +240,7 @@ proc scan_next { net } {
       if { $output eq "NULL" } { continue }
       foreach item [scan_next $output] {
         lassign $item next flips
-        lappend found [list $next [expr { $flips + [string match INV* $master] }]]
+        lappend found [list $next [expr { $flips + [regexp {^(CK)?INV} $master] }]]
       }
     }
   }
