@@ -61,7 +61,12 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
-# The macros' supply pins run on M4; the core's M5 straps cross them.
+# The macros' supply pins run on M4. The core's M5 straps, 10.8 um apart, miss
+# the 8.4 um wide buffer macros, which then hang on one strap each. Each macro
+# gets M5 straps of its own every 2.16 um, joined to its M4 pins and to the
+# core's M6 straps, and kept 1 um off its pin edge.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram7_64x256} \
   -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
