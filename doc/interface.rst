@@ -229,7 +229,7 @@ Configuration registers
    * - 0x02
      - 15:0
      - ``mse_threshold``
-     - 81
+     - 128
      - Threshold on the smoothed MSE of both outputs
    * - 0x03
      - 3:0
@@ -259,7 +259,7 @@ Configuration registers
    * - 0x07
      - 15:0
      - ``step_codes``
-     - 0x6789
+     - 0x5678
      - Step code of gap class 0 in bits 3:0 up to class 3 in bits 15:12
    * - 0x08
      - 23:0

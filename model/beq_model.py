@@ -102,13 +102,13 @@ def cordic_phase(f_i, f_q):
 class Config:
     modulus: int = 64
     amplitude: int = 64
-    mse_threshold: int = 81
+    mse_threshold: int = 128
     passes_field: int = 8
     dd_passes: int = 2
     mse_shift_field: int = 5
     window: int = 64
     capture_latency: int = 24
-    step_codes: int = 0x6789
+    step_codes: int = 0x5678
     gap_limit0: int = 0x000800
     gap_limit1: int = 0x008000
     gap_limit2: int = 0x080000

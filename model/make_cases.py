@@ -473,6 +473,9 @@ def backpressure():
 def polarization():
     run = Run("polarization", seed=909)
     run.set_time(0, 0xA00000)
+
+    # a lower threshold than the reset value keeps the last burst in constrained CMA
+    run.write(0, "mse_threshold", 81)
     start = channel.Channel(alpha=20, phi=40, dgd=15, pdl=2.0, cd=80, snr=20.0)
     turned = channel.Channel(alpha=45, phi=40, dgd=15, pdl=3.0, cd=80, snr=20.0)
     time = 2000
@@ -668,7 +671,7 @@ def registers():
         results = system.results
         expect(len(results) == 3 * 64 + 9 + 2 + 3 * 64 + 2, "every burst must give a result")
         expect(all(r.converged for r in results), "one pass must converge with the threshold at 0xFFFF")
-        expect(any(r.acquisition.mse_x >= 81 or r.acquisition.mse_y >= 81 for r in results[:64]),
+        expect(any(r.acquisition.mse_x >= model.Config().mse_threshold or r.acquisition.mse_y >= model.Config().mse_threshold for r in results[:64]),
                "some first burst must stay above the reset threshold")
         codes = model.Config().step_codes
         for r in results[64:128]:

@@ -140,7 +140,7 @@ def gap_classes():
     assert model.gap_class(config, True, 0, 0x180000, 0x100000) == 3
     assert model.gap_class(config, True, 2, 0x100001, 0x100000) == 3
     assert model.gap_class(config, False, 0, 0x100001, 0x100000) == 3
-    assert [config.step_code(c) for c in range(4)] == [9, 8, 7, 6]
+    assert [config.step_code(c) for c in range(4)] == [8, 7, 6, 5]
 
 
 @check

@@ -148,13 +148,13 @@ module beq_parser (
     if (rst_quarter) begin
       config_modulus         <= 12'd64;
       config_amplitude       <= 8'd64;
-      config_mse_threshold   <= 16'd81;
+      config_mse_threshold   <= 16'd128;
       config_passes          <= 4'd8;
       config_dd_passes       <= 4'd2;
       config_mse_shift       <= 4'd5;
       config_window          <= 16'd64;
       config_capture_latency <= 8'd24;
-      config_step_codes      <= 16'h6789;
+      config_step_codes      <= 16'h5678;
       config_gap_limit0      <= 24'h000800;
       config_gap_limit1      <= 24'h008000;
       config_gap_limit2      <= 24'h080000;
