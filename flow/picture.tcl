@@ -8,9 +8,10 @@ read_def $::env(DEF_FILE)
 # The display settings are usable only once the GUI runs, so the drawing is
 # handed to it, offscreen.
 proc draw_layout {} {
-  # Power straps and fill hide the cells and the signal wires below them.
+  # Power straps, signal wires and fill hide the cells and the clock tree.
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Nets/Signal" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/names" visible false
   set width [expr { [info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600 }]
