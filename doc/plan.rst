@@ -231,6 +231,41 @@ Because the mirror is applied at every tap load, the stored y filters are never 
 
 The MSE of pass 0 does not decide a switch because pass 0 runs without a phase estimate. A constant carrier phase would otherwise hold its MSE above the threshold and make the switch depend on the phase.
 
+Convergence
+-----------
+
+The reference model (``model/beq_model.py``) runs the arithmetic above bit for bit. ``python3 model/convergence.py`` runs it on bursts from the channel of the constrained CMA paper (section 4): a rotation alpha with phase phi, 20 ps of DGD, PDL, 200 ps/nm of residual CD, and 16 dB SNR, with the register reset values. It took 30 s.
+
+The first table counts bursts in which both outputs locked onto one polarization, with 3 dB PDL and three bursts for each point, from the constrained start against free CMA from the same start. The constrained start avoided the singularity in every burst.
+
+=========  ========  ========  ========  ========
+alpha      phi -90   phi 0     phi 90    phi 180
+=========  ========  ========  ========  ========
+0 to 30    0 / 0     0 / 0     0 / 0     0 / 0
+40         0 / 1     0 / 0     0 / 1     0 / 0
+45         0 / 3     0 / 1     0 / 3     0 / 2
+50         0 / 2     0 / 0     0 / 0     0 / 1
+60 to 90   0 / 0     0 / 0     0 / 0     0 / 0
+=========  ========  ========  ========  ========
+
+Singular bursts: 0 of 108 from the constrained start, 14 of 108 with free CMA.
+
+The second table gives the larger MSE of the two outputs after each pass (threshold 128, four bursts a channel, median), the pass after which the equalizer left constrained CMA, and the bursts that converged in eight passes.
+
+===================  ===  ===  ===  ===  ===  ===  ===  ===  ======  =====
+Channel              0    1    2    3    4    5    6    7    Switch  Conv.
+===================  ===  ===  ===  ===  ===  ===  ===  ===  ======  =====
+back to back         72   22   18   18   17   17   18   18   1       4/4
+alpha 20, 0 dB PDL   177  73   41   34   33   33   31   30   1       4/4
+alpha 45, 0 dB PDL   177  78   44   38   36   34   32   31   1       4/4
+alpha 45, 1 dB PDL   176  101  57   44   43   40   38   38   1       4/4
+alpha 70, 1 dB PDL   145  84   43   34   32   30   29   30   1       4/4
+alpha 45, 3 dB PDL   188  182  150  142  138  138  132  134  4       2/4
+alpha 70, 3 dB PDL   157  130  116  90   73   67   61   56   2       4/4
+===================  ===  ===  ===  ===  ===  ===  ===  ===  ======  =====
+
+Of 24 random links (DGD up to 20 ps, PDL up to 3 dB, CD up to 200 ps/nm) 23 converged, with the median switch after pass 1 and a median final MSE of 28. The worst case is 3 dB of PDL at 45 degrees with the full CD, where constrained CMA stays near the threshold, as the paper reports for its steady state. These figures set the reset values of the MSE threshold (128) and the step codes (0x5678). With the earlier values (81 and 0x6789) 20 of the 24 random links converged.
+
 Throughput
 ----------
 
