@@ -231,6 +231,70 @@ Because the mirror is applied at every tap load, the stored y filters are never 
 
 The MSE of pass 0 does not decide a switch because pass 0 runs without a phase estimate. A constant carrier phase would otherwise hold its MSE above the threshold and make the switch depend on the phase.
 
+Adaptation loop
+---------------
+
+A sample read from the buffer updates the taps 8 clk_half cycles later, inside the limit of 10. Edges count in clk_half cycles from the edge that presents the read address.
+
+=====  =========================================================================
+Edge   Event
+=====  =========================================================================
+0      buffer read address presented
+1      read word registered and shifted into the sample delay line
+1.5    x operands (taps selected by each lane's x/y select, samples) on clk_fast
+2      x first compression stage, y operands
+2.5    x second compression stage, y first
+3      x carry-propagate add, y second compression stage
+3.5    y carry-propagate add
+4      zx and zy registered on clk_half
+5      modulus term, decision signs and decision candidates
+6      error registered
+7      error and delayed sample signs registered in each lane
+8      accumulators updated: sign-data product, shift by the step, 20-bit add with saturation
+=====  =========================================================================
+
+The operands of output n sample the taps after edge n+1, and the update of output i lands at edge i+8, so output n sees the updates of outputs up to n-7. This is the update latency of the arithmetic above. The last update and the last MSE of a pass are final at edge 8 after its last read, and the next pass reads from edge 9.
+
+Floorplan
+---------
+
+The outline is derived from the synthesized netlist at TAPS = 7 by ``flow/outline.tcl``. After the scan swap the cells take 6,724 um2 (46,488 cells, 5,503 scan flops) and the seven macros 5,792 um2. With the tap cells, this is 53% of the core less the keep-out for a 1.3:1 die of 185.7 x 142.8 um with a 2.16 um margin, and a keep-out of 37.1 um, a fifth of the die width, in the southeast corner. The floorplan check measures the figure on each layout.
+
+TAPS was chosen from one synthesis at each allowed value (runs, first synthesis): 37,959 cells at 5, 46,734 at 7 and 55,712 at 9. Placement adds about 11%, so 7 comes nearest 50,000 placed cells and is fixed.
+
+- The four buffer macros form a 2 x 2 block at the west. The west pair faces west toward the capture registers by the west pins, the east pair faces the replay logic.
+- The three tap-store macros stand in a row on the north edge. The first two face each other across a shared pin channel, the third faces its own channel.
+- The FIR lanes, the update lanes and the error unit take the centre and east, the parser and the north port registers the northeast, and the tap output registers the east edge above the keep-out.
+- The clock root and the three divider gates stand west of the keep-out beside the ``clk_fast`` pin, with the scan pins further west on the south edge.
+- Every macro stands on a whole row and a whole M4 pitch (2.16 um), so that its M4 pins lie on the routing tracks.
+
+Clock budgets
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - Limit
+     - Reason
+   * - Skew inside a domain, and between the synchronous clocks at the registers of a crossing path
+     - 80 ps
+     - requirements, item 7
+   * - Insertion delay, clk_fast and clk_cap
+     - 350 ps
+     - requirements, item 7
+   * - Insertion delay through a divider
+     - 420 ps
+     - requirements, item 7
+   * - Port registers from their clock's mean arrival, SS and FF
+     - 30 ps
+     - sign-off allows 5% of the period (47 ps on clk_fast), and the margin covers the difference between the flow's and the sign-off's extraction
+   * - Clock slew at a register, typical corner
+     - 60 ps
+     - sign-off limit for ASAP7
+
+The root and the dividers sit in the corner by the keep-out, about 90 um of wire from the array centre, so the three synchronous trunks run side by side on upper layers with strong buffers, and the earlier trunk is delayed until the mean arrivals at the crossing registers agree.
+
 Convergence
 -----------
 
