@@ -18,3 +18,6 @@ EQUIV_RUN  = tools/eqcheck.sh
 NETLIST_SIM_RUN = $(SIM_EXE) sim -nospecify --threads 1 --build-threads 1
 
 export SYNTH_EXE PNR_EXE EQCHECK_EXE SIM_EXE
+
+# an RTL testbench in four states, from unknown registers and memories
+RTL_SIM_RUN = $(SIM_EXE) sim --seed 1 --threads 1 --build-threads 2
