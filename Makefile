@@ -227,7 +227,8 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: $(BUILD)/6_final.def
 	@test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing"; exit 1; }
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS); status=$$?; $(MAKE) layout-checks || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS); status=$$?; \
+	  for check in layout-checks check-floorplan scan-sim xcheck; do $(MAKE) $$check || status=1; done; exit $$status
 
 # FLOW CHECKS
 # Unmatched constraints, unconstrained endpoints, illegal macros and open
@@ -291,6 +292,28 @@ scan-sim-bad:
 	  { echo "scan simulation failed on the bad chain list for another reason"; tail -5 $(SCAN_WORK)/bad/sim.log; exit 1; }
 	@echo "scan simulation fails on a chain list with two registers swapped, as it must"
 
+# FOUR-STATE RESET CHECK
+# One burst from unknown registers and memories: mac_ready and tap_valid must
+# be known in every cycle after reset. The bad case never asserts reset.
+XCHECK_FILES = tb/beq_xcheck_tb.sv $(RTL_FILES) sim/fakeram7_64x256.sv sim/fakeregfile_128x64.sv \
+               $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+               $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+XCHECK_WORK := build/verif/xcheck
+
+.PHONY: xcheck xcheck-bad
+xcheck: xcheck-bad
+	@mkdir -p $(XCHECK_WORK)
+	$(RTL_SIM_RUN) --top beq_xcheck_tb $(XCHECK_FILES) > $(XCHECK_WORK)/run.log 2>&1 || { tail -5 $(XCHECK_WORK)/run.log; exit 1; }
+	@tail -2 $(XCHECK_WORK)/run.log
+
+xcheck-bad:
+	@mkdir -p $(XCHECK_WORK)
+	@if $(RTL_SIM_RUN) --top beq_xcheck_tb $(XCHECK_FILES) +skip_reset > $(XCHECK_WORK)/bad.log 2>&1; then \
+	  echo "four-state check passed a run without reset"; exit 1; fi
+	@grep -q "mac_ready x" $(XCHECK_WORK)/bad.log || \
+	  { echo "four-state check failed without reset for another reason"; tail -5 $(XCHECK_WORK)/bad.log; exit 1; }
+	@echo "four-state check fails without reset, as it must"
+
 # EARLY SIGN-OFF
 .PHONY: early
 early: $(BUILD)/place.odb
@@ -309,3 +332,4 @@ ci:
 	$(MAKE) eqcheck
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) xcheck
