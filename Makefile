@@ -181,6 +181,47 @@ picture: $(BUILD)/6_final.def
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
 	cp $(BUILD)/layout.png doc/layout.png
 
+# HAND-OFF VIEWS
+# The views for the chip's top level, from the final database: the abstract,
+# the pin order and the netlist in one router session, then each corner's
+# timing view in a session of its own. BUILD_FINAL takes the final database
+# of another build, HANDOFF another output folder.
+BUILD_FINAL   ?= $(BUILD)
+HANDOFF       ?= build/handoff
+HANDOFF_VIEW   = FINAL_DIR=$(abspath $(BUILD_FINAL)) HANDOFF_DIR=$(abspath $(HANDOFF)) FLOW_HOME=$(FLOW_HOME) \
+                 HANDOFF_SDC=$(abspath constraints/handoff.sdc) $(PNR_RUN) flow/handoff.tcl
+CHECK_HANDOFF  = python3 scripts/check_handoff.py --rtl rtl/dogfish_beq.sv --def $(BUILD_FINAL)/6_final.def
+
+.PHONY: handoff check-handoff check-handoff-bad
+handoff: $(BUILD_FINAL)/6_final.def
+	@rm -rf $(HANDOFF)/dogfish_beq* $(HANDOFF)/constraints
+	@mkdir -p $(HANDOFF)/constraints $(HANDOFF)/logs
+	@for step in abstract slow fast; do \
+	  echo "handoff $$step"; \
+	  HANDOFF_STEP=$$step $(HANDOFF_VIEW) > $(HANDOFF)/logs/$$step.log 2>&1 || { tail -5 $(HANDOFF)/logs/$$step.log; exit 1; }; done
+	cp $(BUILD_FINAL)/6_final.gds $(HANDOFF)/dogfish_beq.gds
+	cp $(BUILD_FINAL)/6_final.spef $(HANDOFF)/dogfish_beq.spef
+	cp constraints/func.sdc constraints/shift.sdc \
+	  $$(sed -n 's|^source \$$constraints/|constraints/|p' constraints/func.sdc constraints/shift.sdc | sort -u) $(HANDOFF)/constraints/
+	$(MAKE) --no-print-directory check-handoff
+
+check-handoff: check-handoff-bad
+	$(CHECK_HANDOFF) --lef $(HANDOFF)/dogfish_beq.lef --pins $(HANDOFF)/dogfish_beq.pins \
+	  --lib $(HANDOFF)/dogfish_beq_ss.lib --lib $(HANDOFF)/dogfish_beq_ff.lib
+
+# The bad case leaves the keep-out open on M9, puts tap_valid on the south edge
+# and turns mac_ready into an input in the abstract, and gives mac_data 63 bits
+# and no arcs in the timing view. The check must fail on both views.
+check-handoff-bad: $(BUILD_FINAL)/6_final.def
+	@mkdir -p $(HANDOFF)/logs
+	@if $(CHECK_HANDOFF) --lef tests/cases/handoff_bad/dogfish_beq.lef --lib tests/cases/handoff_bad/dogfish_beq.lib \
+	  --pins tests/cases/handoff_bad/dogfish_beq.pins > $(HANDOFF)/logs/check_bad.log 2>&1; then \
+	  echo "hand-off check passed bad views"; exit 1; fi
+	@grep -q "^FAIL  lef keep-out .* is not obstructed on M9$$" $(HANDOFF)/logs/check_bad.log && \
+	  grep -q "^FAIL  lib .*: port mac_data is input of width 63, not input of 64$$" $(HANDOFF)/logs/check_bad.log || \
+	  { echo "hand-off check failed on the bad views for another reason"; cat $(HANDOFF)/logs/check_bad.log; exit 1; }
+	@echo "hand-off check fails on the bad views, as it must"
+
 # LAYOUT CHECKS
 # Skew, insertion delay and port registers at SS and FF, clock slew at TT, from
 # the final DEF with parasitics extracted afresh; the crossings and their skew
