@@ -16,10 +16,10 @@ Views
      - Note
    * - Layout
      - ``dogfish_beq.gds``
-     - ASAP7, the seven SRAM macros as the kit's abstracts
+     - ASAP7, the seven SRAM macros as empty cells under their own names, because the kit has no layout for them
    * - Abstract
      - ``dogfish_beq.lef``
-     - pins on M4 to M7, supply pins on M9, the keep-out as an obstruction
+     - signal pins on M4 (west and east) and M5 (north and south), supply pins on M9, M1 to M8 obstructed over the die and the keep-out on every layer
    * - Timing models
      - ``dogfish_beq_ss.lib``, ``dogfish_beq_ff.lib``
      - one corner a session, from the routed database, without the driving cells of the block's own constraints
@@ -34,7 +34,7 @@ Views
      - the block's own, by mode
    * - Pin order
      - ``dogfish_beq.pins``
-     - edge, order and position of every pin
+     - edge, order, position and layer of every signal pin
 
 Clocks and resets
 -----------------
