@@ -47,3 +47,11 @@ placement parasitics and ideal clocks unless the record says otherwise.
      - none (13 gcell edges at the adjusted capacity, all with free tracks)
      - 0 (router), 0 beyond the stock classes (deck)
      - 56,506 placed cells, 7,544 um2; die 185.7 x 142.8 um
+   * - `second_route <second_route.rst>`_
+     - sign-off, SIGNOFF PASS, TAPS = 7
+     - +85.4 (SS, sign-off)
+     - 0
+     - +11.3 at FF in function, +9.6 in scan shift
+     - none (15 gcell edges at the adjusted capacity, all with free tracks)
+     - 0 (router), 0 beyond the stock classes (deck)
+     - 59,029 placed cells, 7,817 um2; die 185.7 x 142.8 um
