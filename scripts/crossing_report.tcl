@@ -161,12 +161,18 @@ foreach exception $exceptions {
 # PATHS AND SKEW
 # A register's clock latency is taken midway between its early and late arrival,
 # so that the derates do not count as skew.
-proc clock_pin {pin} {
+# A two-clock buffer macro has a clock pin for each side, so the pin is the one
+# that carries the path's own clock.
+proc clock_pin {pin clock} {
     if {[get_property $pin is_port]} { return "" }
     foreach candidate [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
-        if {[llength [get_property $candidate clocks]]} { return $candidate }
+        if {$clock in [lmap found [get_property $candidate clocks] { get_name $found }]} { return $candidate }
     }
     return ""
+}
+
+proc is_clock_gate {pin} {
+    string match ICG* [get_property [get_cells -of_objects $pin] ref_name]
 }
 
 proc latency {pin} {
@@ -191,10 +197,11 @@ foreach launch $synchronous {
 set paths [open $out/paths_$corner.tsv w]
 puts $paths "corner\tcheck\tlaunch\tcapture\tstartpoint\tendpoint\tslack_ps\texception"
 set skew [open $out/skew_$corner.tsv w]
-puts $skew "corner\tlaunch\tcapture\tlaunch_register\tcapture_register\tlaunch_latency_ps\tcapture_latency_ps\tskew_ps"
+puts $skew "corner\tlaunch\tcapture\tlaunch_register\tcapture_register\tkind\tlaunch_latency_ps\tcapture_latency_ps\tskew_ps"
 set count {}
 set worst_slack {}
 set worst_skew {}
+set worst_gate {}
 foreach row $rows {
     lassign $row launch capture check start finish slack
     set exception none
@@ -208,15 +215,25 @@ foreach row $rows {
     # Ideal clocks have no skew to measure, ports have no register of their own,
     # and hold paths repeat the setup rows.
     if {$ideal || $check eq "min"} continue
-    set from [clock_pin $start]
-    set to [clock_pin $finish]
+    set from [clock_pin $start $launch]
+    set to [clock_pin $finish $capture]
     if {$from eq "" || $to eq ""} continue
     set difference [expr {[latency $to] - [latency $from]}]
-    puts $skew [format "%s\t%s\t%s\t%s\t%s\t%.1f\t%.1f\t%.1f" $corner $launch $capture \
-                    [get_full_name $from] [get_full_name $to] [latency $from] [latency $to] $difference]
+
+    # A clock gate's enable is a gating check, not a register of the crossing:
+    # the gate stands ahead of its own registers in the tree, so it is listed
+    # and summed apart from the register skew that the limit applies to.
+    set kind register
+    set table worst_skew
+    if {[is_clock_gate $finish]} {
+        set kind gate
+        set table worst_gate
+    }
+    puts $skew [format "%s\t%s\t%s\t%s\t%s\t%s\t%.1f\t%.1f\t%.1f" $corner $launch $capture \
+                    [get_full_name $from] [get_full_name $to] $kind [latency $from] [latency $to] $difference]
     set pair [list $launch $capture]
-    if {![dict exists $worst_skew $pair] || abs($difference) > abs([dict get $worst_skew $pair])} {
-        dict set worst_skew $pair $difference
+    if {![dict exists [set $table] $pair] || abs($difference) > abs([dict get [set $table] $pair])} {
+        dict set $table $pair $difference
     }
 }
 close $paths
@@ -224,7 +241,7 @@ close $skew
 
 # SUMMARY
 set over {}
-puts [format "%-12s %-12s %8s %14s %14s %12s" launch capture paths worst_setup worst_hold worst_skew]
+puts [format "%-12s %-12s %8s %14s %14s %12s %12s" launch capture paths worst_setup worst_hold worst_skew gate_skew]
 foreach launch $synchronous {
     foreach capture $synchronous {
         if {$launch eq $capture} continue
@@ -240,7 +257,9 @@ foreach launch $synchronous {
             set difference [format %.1f [dict get $worst_skew $pair]]
             if {abs($difference) > $skew_limit_ps} { lappend over "$launch to $capture: $difference ps" }
         }
-        puts [format "%-12s %-12s %8d %14s %14s %12s" $launch $capture $found {*}$shown $difference]
+        set gate -
+        if {[dict exists $worst_gate $pair]} { set gate [format %.1f [dict get $worst_gate $pair]] }
+        puts [format "%-12s %-12s %8d %14s %14s %12s %12s" $launch $capture $found {*}$shown $difference $gate]
     }
 }
 puts "paths: $out/paths_$corner.tsv"
