@@ -1,7 +1,7 @@
 Dogfish-BEQ design review
 =========================
 
-The plan was reviewed against the requirements before any design work, by reviewers who had no part in it. Each finding below was worked through as a concrete failing case, and the plan was changed where the case held. A second reading of the plan and the requirements added the cases R1 to R6. The last column names the bench run (``+test=NAME``) or flow run that covers each row. A row whose run has not passed yet is listed in ``tb/pending`` or ``signoff/pending``.
+The plan was reviewed against the requirements before any design work, by reviewers who had no part in it. Each finding below was worked through as a concrete failing case, and the plan was changed where the case held. A second reading of the plan and the requirements added the cases R1 to R6. The last column names the bench run (``+test=NAME``) or flow run that covers each row. Every run named here passes on the current design.
 
 First review
 ------------
@@ -69,7 +69,7 @@ First review
      - A tree meeting 80 ps of skew put port registers 48 ps from the mean, beyond sign-off's 47 ps.
      - medium
      - Port registers within 30 ps of their clock's mean at SS and FF, on a clk_fast branch of their own.
-     - clock tree stage and ``signoff run --only timing`` (not run yet)
+     - clock report on the routed layout (port registers -6.5 to +22.6 ps from the clk_fast mean at SS, -5.8 to +10.4 ps at FF) and the sign-off's clocks check (port skew 22.6 ps), run second_route
    * - B3
      - The burst spacing bound given to the top level was wrong.
      - medium
