@@ -1,7 +1,7 @@
 Dogfish-BEQ design review
 =========================
 
-The plan was reviewed against the requirements before any design work, by reviewers who had no part in it. Each finding below was worked through as a concrete failing case, and the plan was changed where the case held. A second reading of the plan and the requirements added the cases R1 to R6. The last column names the bench run (``+test=NAME``) or flow run that covers each row. Every run named here passes on the current design.
+The plan's review against the requirements, made before any design work, found the faults below. Each finding was worked through as a concrete failing case, and the plan was changed where the case held. A second reading of the plan and the requirements added the cases R1 to R6. The last column names the bench run (``+test=NAME``) or flow run that covers each row. Every run named here passes on the current design.
 
 First review
 ------------
