@@ -18,7 +18,7 @@ ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SIGNOFF_CONFIG := signoff/dogfish_beq.toml
 
 .PHONY: all
-all: ci-flow eqcheck check-floorplan
+all: ci-flow equivalence check-floorplan
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
@@ -284,8 +284,8 @@ flow-checks: $(BUILD)/place.odb
 
 # EQUIVALENCE
 # The placed netlist, scan and repair included, against the RTL with scan_en low.
-.PHONY: eqcheck
-eqcheck: $(BUILD)/place.odb
+.PHONY: equivalence
+equivalence: $(BUILD)/place.odb
 	THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) SYNTH_STAGES=$(BUILD)/stages \
 	  $(EQUIV_RUN) $(BUILD)/place.v $(BUILD)/equiv dogfish_beq "TAPS=$(TAPS)" $(RTL_FILES)
 
@@ -370,7 +370,7 @@ ci-function:
 ci:
 	$(MAKE) ci-function
 	$(MAKE) ci-flow
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) xcheck
