@@ -24,8 +24,26 @@ set_propagated_clock [all_clocks]
 set_clock_uncertainty -hold [expr { 8 + $::env(MEMORY_HOLD_MARGIN) }] [clock_macro_pins]
 set_dont_use $::env(DONT_USE_CELLS)
 
-proc eco_figures { stage } {
+# MARGINS
+# The sign-off command picks its own reference register for each port budget,
+# one corner at a time, and reads input slews a little differently: on a scan
+# input its hold slack at FF came out 5.5 ps below the ECO's (-2.3 against
+# +3.2 ps). An endpoint within a margin of zero is mended, in ps.
+set setup_margin 5
+set hold_margin 10
+
+# The timer takes the extraction only through write_spef and read_spef, and
+# takes it for each corner that read_spef names.
+proc extract_for_timing { } {
   extract_parasitics -ext_model_file $::rules
+  set spef [file rootname $::env(ODB_OUT)].spef
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+proc eco_figures { stage } {
+  extract_for_timing
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
   set slews [sta::max_slew_violation_count]
@@ -33,7 +51,7 @@ proc eco_figures { stage } {
   puts [format "ECO %-7s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, slew %d, capacitance %d" \
     $stage [expr { $setup * 1e12 }] [expr { [sta::total_negative_slack_cmd max] * 1e12 }] \
     [expr { $hold * 1e12 }] $slews $caps]
-  return [expr { $setup < 0 || $hold < 0 || $slews > 0 || $caps > 0 }]
+  return [expr { $setup < $::setup_margin * 1e-12 || $hold < $::hold_margin * 1e-12 || $slews > 0 || $caps > 0 }]
 }
 
 # BEFORE
@@ -46,7 +64,10 @@ if { ![eco_figures before] } {
 # EDIT
 # Fillers go first, to give the new cells room. Cells that stand now are
 # locked, so the legalizer moves only the new and resized ones, and only nets
-# that touch those lose their wires. Repairs use the extracted parasitics.
+# that touch those lose their wires. Repairs use the extracted parasitics,
+# which the timer reads from a SPEF: without that the figures and repairs went
+# by estimates from the placement, and a scan input missed hold at sign-off by
+# 2.3 ps after the ECO had read it as met.
 set block [ord::get_db_block]
 remove_fillers
 set before {}
@@ -55,10 +76,10 @@ foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "PLACED" } { $inst setPlacementStatus LOCKED }
 }
 global_route -start_incremental
-extract_parasitics -ext_model_file $rules
+extract_for_timing
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] } { $inst setPlacementStatus PLACED }
