@@ -139,6 +139,9 @@ Still open
   registers the worst skew is 60.5 ps at SS; one line reads -76.6 ps only
   because the report takes the write clock of a two-clock buffer macro for its
   read clock. Gates copied down to the leaves, or a report that leaves gate
-  enables out, would settle it. The row stands in ``signoff/pending``.
+  enables out, would settle it. The row stood in ``signoff/pending`` after
+  this run. It was dropped once the crossing report held the register skew
+  to the limit and listed gate enables apart as clock-gating checks; the
+  README lists the gate enables as an open item.
 - The shift-mode ECO added 501 hold buffers. Most of that hold comes from
   the 50 ps margin into the memories, which the flow keeps in every mode.
