@@ -55,3 +55,19 @@ placement parasitics and ideal clocks unless the record says otherwise.
      - none (15 gcell edges at the adjusted capacity, all with free tracks)
      - 0 (router), 0 beyond the stock classes (deck)
      - 59,029 placed cells, 7,817 um2; die 185.7 x 142.8 um
+   * - `final_route <final_route.rst>`_ (``9566e06``)
+     - sign-off, SIGNOFF FAIL, frozen RTL
+     - +73.5 (SS, sign-off)
+     - 0
+     - -2.3 at FF in scan shift (1 endpoint, a scan input)
+     - none (20 gcell edges at the adjusted capacity, none short of tracks)
+     - 0 (router), 0 beyond the stock classes (deck)
+     - 7,916 um2 of cells; die 185.0 x 142.3 um
+   * - `final_route <final_route.rst>`_ (``41bd8f9``)
+     - sign-off, SIGNOFF PASS, frozen RTL
+     - +73.4 (SS, sign-off)
+     - 0
+     - +14.5 at FF in function, +8.8 in scan shift
+     - none (the same global route)
+     - 0 (router), 0 beyond the stock classes (deck)
+     - 61,184 placed cells, 7,998 um2; die 185.0 x 142.3 um
