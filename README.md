@@ -1,10 +1,10 @@
 # Dogfish-BEQ
 
-Dogfish-BEQ is the burst-mode blind equalizer acquirer of one PON port of a coherent OLT receiver. For each 25 GBd DP-QPSK upstream burst it captures the 256-symbol preamble into a ping-pong buffer, loads the ONU's stored taps, and replays the preamble up to eight times through a 2x2 butterfly of complex 7-tap FIRs: constrained CMA first, free CMA once the smoothed MSE of both outputs is below a threshold, and decision-directed LMS in the last passes. The converged taps go to the payload equalizer on the east port and back to the tap store. It is one flat ASAP7 block of about 59,000 placed cells (45,800 synthesized) and seven SRAM macros, clocked at 1.0625 GHz, 531.25 MHz and 265.6 MHz (synchronous) and 781.25 MHz (capture, asynchronous).
+Dogfish-BEQ is the burst-mode blind equalizer acquirer of one PON port of a coherent OLT receiver. For each 25 GBd DP-QPSK upstream burst it captures the 256-symbol preamble into a ping-pong buffer, loads the ONU's stored taps, and replays the preamble up to eight times through a 2x2 butterfly of complex 7-tap FIRs: constrained CMA first, free CMA once the smoothed MSE of both outputs is below a threshold, and decision-directed LMS in the last passes. The converged taps go to the payload equalizer on the east port and back to the tap store. It is one flat ASAP7 block of about 61,000 placed cells (45,200 synthesized) and seven SRAM macros, clocked at 1.0625 GHz, 531.25 MHz and 265.6 MHz (synchronous) and 781.25 MHz (capture, asynchronous).
 
 ![Routed layout](doc/layout.png)
 
-**Status: signed off.** `make signoff` rebuilds the block from a clean checkout to GDS and the sign-off command gives SIGNOFF PASS, with every own check passing. The figures below come from that run (run record `runs/second_route.rst`); the RTL is frozen (see below).
+**Status: signed off.** `make signoff` rebuilds the block from a clean checkout to GDS and the sign-off command gives SIGNOFF PASS, with every own check passing. The figures below come from that run at commit `41bd8f9` (run record `runs/final_route.rst`); the RTL is frozen (see below).
 
 ## Targets and results
 
@@ -13,34 +13,36 @@ Sign-off figures are from `signoff run signoff/dogfish_beq.toml` on the routed d
 | Target (requirements item) | Limit | Measured | Source |
 |---|---|---|---|
 | Last tap word after the preamble, worst burst of the workload (1) | 4500 ns | 4430 ns | bench `workload` |
-| Setup, both modes, SS (7) | >= 0 | +85.4 ps (function), +6.17 ns (shift) | sign-off |
-| Hold, both modes, FF (7) | >= 0 | +11.3 ps (function), +9.6 ps (shift) | sign-off |
-| Skew within each domain, SS / FF (7) | 80 ps | 31.9 / 16.8 ps (worst, clk_fast) | clock report |
-| Skew between the synchronous clocks at crossing registers, SS / FF (7, 9) | 80 ps | 52.3 / 28.2 ps | crossing report |
-| Insertion delay, clk_fast and clk_cap, SS (7) | 350 ps | 286.6 and 168.7 ps | clock report |
-| Insertion delay through a divider, SS (7) | 420 ps | 250.5 (clk_half), 252.9 (clk_quarter) ps | clock report |
-| Port registers from their clock's mean, SS (design review B2) | 30 ps | -6.5 to +22.6 ps | clock report |
-| Clock slew at a register, TT | 60 ps | 28.0 ps | clock report |
-| SLVT share of cells (7) | 25% | 7.3% | SLVT check |
-| Static IR drop per rail (7) | 2% | 1.57% | sign-off |
-| Starting utilization, core less keep-out (6) | 53% | 53.0% | floorplan check |
-| Placed cells | about 50,000 | 59,029 (45,785 synthesized) | sign-off |
+| Setup, both modes, SS (7) | >= 0 | +73.4 ps (function), +6.20 ns (shift) | sign-off |
+| Hold, both modes, FF (7) | >= 0 | +14.5 ps (function), +8.8 ps (shift) | sign-off |
+| Skew within each domain, SS / FF (7) | 80 ps | 34.4 ps (clk_fast) / 21.5 ps (clk_half), the worst at each corner | clock report |
+| Skew between the synchronous clocks at crossing registers, SS / FF (7, 9) | 80 ps | 54.1 / 35.9 ps | crossing report |
+| Insertion delay, clk_fast and clk_cap, SS (7) | 350 ps | 263.3 and 175.3 ps | clock report |
+| Insertion delay through a divider, SS (7) | 420 ps | 233.6 (clk_half), 248.5 (clk_quarter) ps | clock report |
+| Port registers from their clock's mean, SS (design review B2) | 30 ps | -11.1 to +27.2 ps | clock report |
+| Clock slew at a register, TT | 60 ps | 30.7 ps | clock report |
+| SLVT share of cells (7) | 25% | 8.4% | SLVT check |
+| Static IR drop per rail (7) | 2% | 1.57% (VDD), 1.37% (VSS) | sign-off |
+| Starting utilization, core less keep-out (6) | 53% | 53.1% | floorplan check |
+| Placed cells | about 50,000 | 61,184 (45,156 synthesized) | SLVT check, sign-off |
 | Router violations, DRC beyond the stock classes, LVS | 0 | 0, 0, clean | sign-off |
 
-Clock-gate enables that a crossing path reaches take their gate's clock ahead of the gate's own registers: -96.0 ps at SS and -60.5 ps at FF from the launching register, with at least 99 ps of setup slack. The crossing report lists them apart from the register skew, because a gate enable is a gating check rather than a register of the crossing. Power at TT on the workload is 42.6 mW. The requirements' item 9 reports are `make crossing-report` (every path between the three synchronous clocks with its slack and any exception's reason, and the skew at the crossing registers, both corners).
+Clock-gate enables that a crossing path reaches take their gate's clock ahead of the gate's own registers: -113.2 ps at SS and -69.1 ps at FF from the launching register, with at least 522 ps of setup slack at SS and 109 ps of hold slack at FF. The crossing report lists them apart from the register skew, because a gate enable is a gating check rather than a register of the crossing. Power at TT on the workload is 42.5 mW. The requirements' item 9 reports are `make crossing-report` (every path between the three synchronous clocks with its slack and any exception's reason, and the skew at the crossing registers, both corners).
 
 ## Closed and open
 
 Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), design review with the second reading's cases (`doc/design_review.rst`), integration notes (`doc/integration.rst`).
 - Bit-exact reference model (`model/`), convergence study in the plan, and the generated cases (`tests/cases/`).
-- RTL of every unit at full size, TAPS = 7, and the self-checking testbench (`tb/`), twelve runs, all passing; coverage 100% of lines and 99.6% of branches; mutants caught at the bars on three draws.
+- RTL of every unit at full size, TAPS = 7, and the self-checking testbench (`tb/`), twelve runs, all passing; coverage 100% of lines and 99.6% of branches; mutants caught at the bars (28 of 30 in all, 18 of 20 in control logic).
 - Constraints by mode (`constraints/`), synthesis, floorplan, power grid, scan insertion (16 chains), placement, clock tree, timing repair, routing, ECO and GDS stages (`flow/`), and the hand-off views (`make handoff`).
 - Own checks: floorplan and scan, four-state reset check, scan shift simulation of the routed netlist, clock report, crossing report, SLVT share, hand-off views; each is seen to fail on a bad input.
 
 Open:
 - The hand-off views have not been taken by a top level yet; the integrator's acceptance for all eight instances is outside this repository.
-- Clock-gate enables reached by crossing paths: the gate takes its clock about 100 ps ahead of its own registers, so the enable sees -96.0 ps of skew from the launching register at SS (-60.5 ps at FF), beyond 80 ps if a gate counts as a crossing register. The crossing report lists them apart as clock-gating checks, each with at least 99 ps of setup slack; the layout is unchanged for them.
+- Clock-gate enables reached by crossing paths: the gate takes its clock about 110 ps ahead of its own registers, so the enable sees -113.2 ps of skew from the launching register at SS (-69.1 ps at FF), beyond 80 ps if a gate counts as a crossing register. The crossing report lists them apart as clock-gating checks, each with at least 522 ps of setup slack at SS; the layout is unchanged for them.
+- Four mutants survive the testbench: the clock divider's reset hold (`beq_clocks`, the hold-delay input stuck at 1), bit 4 of the step codes' copy at burst start stuck at 1, the error unit's gate enable with its settle term stuck at 0, and descriptor expiry allowed in a cycle that publishes a bank. Each needs a better test.
+- One branch is never reached: a capture reset seen at the end of the last pass of a burst (`beq_sequencer`, the state change to idle in the run state).
 - Figures that rest on the SRAM macros' typical-only Liberty (macro paths at SS and FF, and the macros' share of power) are estimates.
 
 RTL freeze: the RTL is frozen at commit `4d271f4`. A later RTL change needs a reason from a report, a review or a failing test.
