@@ -417,7 +417,7 @@ def config():
     middle = time + SERVICE_FAST // 2
     run.write(middle, "passes", 0x16)
     run.write(middle, "mse_shift", 4)
-    run.write(middle, "step_codes", 0x5678)
+    run.write(middle, "step_codes", 0x4769)
     run.write(middle, "gap_limit0", 0x000200)
     run.write(middle, "gap_limit1", 0x000600)
     run.write(middle, "modulus", 66)
@@ -439,7 +439,17 @@ def config():
     run.set_time(time + SERVICE_FAST // 2, 0x0A0000)
     time += SERVICE_FAST
     run.burst(time, 36, with_phase(stations[36], run.rng))
+
+    # gap class 1, whose new code is even where the reset code is odd
+    time += SERVICE_FAST
+    run.burst(time, 36, with_phase(stations[36], run.rng))
     run.end(time + SERVICE_FAST + 400)
+
+    def class_one(system):
+        result = system.results[-1]
+        expect(result.onu == 36 and result.stored_used and result.start_step == 0x6,
+               "the last burst of ONU 36 must start with the new class 1 code")
+    run.checks.append(class_one)
     return run
 
 
