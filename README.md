@@ -41,7 +41,7 @@ Closed:
 Open:
 - The hand-off views have not been taken by a top level yet; the integrator's acceptance for all eight instances is outside this repository.
 - Clock-gate enables reached by crossing paths: the gate takes its clock about 110 ps ahead of its own registers, so the enable sees -113.2 ps of skew from the launching register at SS (-69.1 ps at FF), beyond 80 ps if a gate counts as a crossing register. The crossing report lists them apart as clock-gating checks, each with at least 522 ps of setup slack at SS; the layout is unchanged for them.
-- Four mutants survive the testbench: the clock divider's reset hold (`beq_clocks`, the hold-delay input stuck at 1), bit 4 of the step codes' copy at burst start stuck at 1, the error unit's gate enable with its settle term stuck at 0, and descriptor expiry allowed in a cycle that publishes a bank. Each needs a better test.
+- Mutant survivors (`tb/README.rst`): descriptor expiry allowed in a cycle that sees a new bank moves one expiry by one clk_quarter cycle, and no case yet ties that to a result at every timing corner of the model. Three more survive with a written argument, not a proof, that no port can differ under legal stimulus: the clock divider's reset hold for an `rst_n` pulse of the specified length, the error unit's gate-enable settle term, and a reset value of a tap accumulator that every burst loads before use. The step-code survivor of the final route is now caught by the `config` run.
 - One branch is never reached: a capture reset seen at the end of the last pass of a burst (`beq_sequencer`, the state change to idle in the run state).
 - Figures that rest on the SRAM macros' typical-only Liberty (macro paths at SS and FF, and the macros' share of power) are estimates.
 
