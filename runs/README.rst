@@ -71,3 +71,11 @@ placement parasitics and ideal clocks unless the record says otherwise.
      - none (the same global route)
      - 0 (router), 0 beyond the stock classes (deck)
      - 61,184 placed cells, 7,998 um2; die 185.0 x 142.3 um
+   * - `final_route <final_route.rst>`_ (``aaf1f96``)
+     - sign-off, SIGNOFF PASS, stronger config run
+     - +73.4 (SS, sign-off)
+     - 0
+     - +14.5 at FF in function, +8.8 in scan shift
+     - none (the same global route)
+     - 0 (router), 0 beyond the stock classes (deck)
+     - 61,184 placed cells, 7,998 um2; die 185.0 x 142.3 um

@@ -118,6 +118,25 @@ none cut. Cells, taps and macros fill 58.6% of the core less the keep-out at
 the end (13,887 of 23,705 um2, fill cells aside), against 53.1% at the
 floorplan. The recorded figures are in ``runs/signoff.csv``.
 
+Third run: the stronger config run
+----------------------------------
+
+The ``config`` run now writes step codes that differ from the reset value in
+every code and ends with a gap class 1 burst, which catches the step-code
+survivor of the second run. At commit ``aaf1f96``, from a clean checkout
+again, the layout and every recorded figure came out as in the second run,
+and sign-off passed (57 minutes):
+
+::
+
+   PASS  mutants      2 of 2 items passed, 3421 s
+   SIGNOFF PASS dogfish_beq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The mutant check caught 28 of 30 in all and 18 of 20 in control logic, with
+a newly drawn survivor in place of the caught one (a reset value of a tap
+accumulator). The testbench notes give each survivor and what we did about
+it.
+
 Still open
 ----------
 
@@ -125,9 +144,10 @@ Still open
   about 110 ps ahead of the gate's own registers. They are listed apart from
   the register skew, with at least 522 ps of setup slack at SS and 109 ps of
   hold slack at FF.
-- The mutant check passed its bar (28 of 30 caught in all, 18 of 20 in
-  control logic), with four survivors in the clock divider's reset hold, a
-  step-code copy, the error unit's gate enable and the descriptor expiry.
+- Four mutants survive the third run: the descriptor expiry, which stays
+  open, and three (the divider's reset hold, the error gate's settle term
+  and an accumulator reset value) with a written argument, not a proof,
+  that no port can differ under legal stimulus.
 - Coverage reached 100% of lines (681) and 280 of 281 branches. The branch
   left is a capture reset seen at the end of a burst's last pass.
 - The 10 ps margin took 1,115 hold buffers. We have not counted how many of

@@ -4,7 +4,7 @@ Dogfish-BEQ is the burst-mode blind equalizer acquirer of one PON port of a cohe
 
 ![Routed layout](doc/layout.png)
 
-**Status: signed off.** `make signoff` rebuilds the block from a clean checkout to GDS and the sign-off command gives SIGNOFF PASS, with every own check passing. The figures below come from that run at commit `41bd8f9` (run record `runs/final_route.rst`); the RTL is frozen (see below).
+**Status: signed off.** `make signoff` rebuilds the block from a clean checkout to GDS and the sign-off command gives SIGNOFF PASS, with every own check passing. The figures below come from that run at commit `41bd8f9`, and a run at `aaf1f96` with the stronger `config` bench run gave the same figures and SIGNOFF PASS again (run record `runs/final_route.rst`); the RTL is frozen (see below).
 
 ## Targets and results
 
