@@ -36,7 +36,7 @@ $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl tools/tools.mk,TAPS=$(TAPS))
 
 $(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v
-	$(call stamp,$(BUILD)/synth.v flow/config.mk flow/outline.tcl flow/floorplan.tcl flow/macros.tcl flow/scan.tcl flow/pdn.tcl flow/pdn_done.tcl $(FLOW_SDC),)
+	$(call stamp,$(BUILD)/synth.v flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/scan.tcl flow/pdn.tcl flow/pdn_done.tcl $(FLOW_SDC),)
 
 $(BUILD)/place.stamp: FORCE $(BUILD)/floorplan.odb
 	$(call stamp,$(BUILD)/floorplan.odb flow/config.mk flow/scan.tcl flow/stitch.tcl flow/chains.tcl flow/pins.tcl flow/report_timing.tcl,)

@@ -258,7 +258,7 @@ The operands of output n sample the taps after edge n+1, and the update of outpu
 Floorplan
 ---------
 
-The outline is derived from the synthesized netlist at TAPS = 7 by ``flow/outline.tcl``. After the scan swap the cells take 6,724 um2 (46,488 cells, 5,503 scan flops) and the seven macros 5,792 um2. With the tap cells, this is 53% of the core less the keep-out for a 1.3:1 die of 185.7 x 142.8 um with a 2.16 um margin, and a keep-out of 37.1 um, a fifth of the die width, in the southeast corner. The floorplan check measures the figure on each layout.
+The outline is fixed at 185.0 x 142.3 um (1.3:1), with a 2.16 um margin and a keep-out of 37.0 um, a fifth of the die width, in the southeast corner. It was derived once from the frozen netlist at TAPS = 7: after the scan swap the cells took 6,638 um2 (5,570 scan flops) and the seven macros 5,792 um2, which with the tap cells is 53% of the core less the keep-out. The outline is a goal of the specification (at most 26,330 um2), so it no longer follows the netlist. The floorplan check measures the starting utilization of each layout, which must not fall below 53% and may rise by up to one point with a later netlist.
 
 TAPS was chosen from one synthesis at each allowed value (runs, first synthesis): 37,959 cells at 5, 46,734 at 7 and 55,712 at 9. Placement adds about 11%, so 7 comes nearest 50,000 placed cells and is fixed.
 

@@ -30,13 +30,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
                                  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 
 # FLOORPLAN
-# The outline is derived from the netlist by outline.tcl into outline.mk.
-export OUTLINE_FILE        = $(BUILD_DIR)/outline.mk
-export POST_SYNTH_TCL      = $(FLOW_SCRIPTS)/outline.tcl
--include $(OUTLINE_FILE)
-export OUTLINE_ASPECT      = 1.3
-export OUTLINE_UTILIZATION = 0.53
-export OUTLINE_MARGIN      = 2.16
+# The outline is fixed. It is the 1.3:1 die that gave 53% of the core less the
+# keep-out for the frozen netlist, snapped to whole rows and sites.
+export DIE_AREA            = 0 0 185.004 142.290
+export CORE_AREA           = 2.160 2.160 182.844 140.130
 export KEEPOUT_SHARE       = 0.2
 export MACRO_CHANNEL       = 12
 export MACRO_ROWS_HALO_X   = 1.08

@@ -24,11 +24,10 @@ proc check { condition message } {
 }
 
 # TARGETS
-# Utilization is held to 53% within half a point: snapping the outline to
-# whole rows and sites moves it by up to 0.3 points, and the tap count is
-# estimated before the taps are placed.
+# The outline is fixed, so the starting utilization follows the netlist. It
+# must not fall below 53% and may rise by a point with later netlists.
 set target_utilization 53.0
-set utilization_tolerance 0.5
+set utilization_rise 1.0
 set target_aspect 1.3
 set target_keepout 0.2
 set target_chains 16
@@ -48,8 +47,6 @@ proc setting { name } {
   if { [dict exists $settings $name] } { return [dict get $settings $name] }
   return "(unset)"
 }
-check { [setting OUTLINE_ASPECT] == $target_aspect } "flow outline aspect [setting OUTLINE_ASPECT]"
-check { [setting OUTLINE_UTILIZATION] * 100 == $target_utilization } "flow starting utilization [setting OUTLINE_UTILIZATION]"
 check { [setting KEEPOUT_SHARE] == $target_keepout } "flow keep-out share [setting KEEPOUT_SHARE]"
 check { [setting SCAN_CHAINS] == $target_chains } "flow scan chains [setting SCAN_CHAINS]"
 check { [setting MAX_ROUTING_LAYER] eq $top_signal_layer } "flow top signal layer [setting MAX_ROUTING_LAYER]"
@@ -115,7 +112,8 @@ close $text
 set keepout_core [expr { double(max(0, $kx1 - max($kx0, [$core xMin])) ) * max(0, min($ky1, [$core yMax]) - max($ky0, [$core yMin])) }]
 set free [expr { double([$core dx]) * [$core dy] - $keepout_core }]
 set utilization [expr { 100.0 * $used / $free }]
-check { abs($utilization - $target_utilization) <= $utilization_tolerance } [format "starting utilization %.2f%% of the core less the keep-out" $utilization]
+check { $utilization >= $target_utilization && $utilization <= $target_utilization + $utilization_rise } \
+  [format "starting utilization %.2f%% of the core less the keep-out" $utilization]
 
 # PINS
 proc edge_of { bterm } {

@@ -81,3 +81,10 @@ load_ff = 5
 [[goal]]
 figure = "bench_preamble_to_taps_ns"  # FIGURE preamble_to_taps_ns, worst burst of the workload run
 max = 4500
+
+# OUTLINE
+# The 1.3:1 outline at 53% starting utilization of the core less the keep-out,
+# taken from the frozen netlist: 185.0 x 142.3 um.
+[[goal]]
+figure = "die_area_um2"
+max = 26330

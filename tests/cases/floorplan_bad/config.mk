@@ -1,5 +1,3 @@
-export OUTLINE_ASPECT      = 1.3
-export OUTLINE_UTILIZATION = 0.53
 export KEEPOUT_SHARE       = 0.2
 export SCAN_CHAINS         = 16
 export MAX_ROUTING_LAYER   = M8
