@@ -201,6 +201,7 @@ puts $skew "corner\tlaunch\tcapture\tlaunch_register\tcapture_register\tkind\tla
 set count {}
 set worst_slack {}
 set worst_skew {}
+set worst_register {}
 set worst_gate {}
 foreach row $rows {
     lassign $row launch capture check start finish slack
@@ -220,11 +221,11 @@ foreach row $rows {
     if {$from eq "" || $to eq ""} continue
     set difference [expr {[latency $to] - [latency $from]}]
 
-    # A clock gate's enable is a gating check, not a register of the crossing:
-    # the gate stands ahead of its own registers in the tree, so it is listed
-    # and summed apart from the register skew that the limit applies to.
+    # A clock gate's latch captures its enable, so the gate is a register of
+    # the crossing and the limit applies to it too. It is listed by kind, and
+    # the summary shows the worst of either kind beside each kind's own.
     set kind register
-    set table worst_skew
+    set table worst_register
     if {[is_clock_gate $finish]} {
         set kind gate
         set table worst_gate
@@ -232,8 +233,10 @@ foreach row $rows {
     puts $skew [format "%s\t%s\t%s\t%s\t%s\t%s\t%.1f\t%.1f\t%.1f" $corner $launch $capture \
                     [get_full_name $from] [get_full_name $to] $kind [latency $from] [latency $to] $difference]
     set pair [list $launch $capture]
-    if {![dict exists [set $table] $pair] || abs($difference) > abs([dict get [set $table] $pair])} {
-        dict set $table $pair $difference
+    foreach worst [list $table worst_skew] {
+        if {![dict exists [set $worst] $pair] || abs($difference) > abs([dict get [set $worst] $pair])} {
+            dict set $worst $pair $difference
+        }
     }
 }
 close $paths
@@ -241,7 +244,7 @@ close $skew
 
 # SUMMARY
 set over {}
-puts [format "%-12s %-12s %8s %14s %14s %12s %12s" launch capture paths worst_setup worst_hold worst_skew gate_skew]
+puts [format "%-12s %-12s %8s %14s %14s %12s %14s %12s" launch capture paths worst_setup worst_hold worst_skew register_skew gate_skew]
 foreach launch $synchronous {
     foreach capture $synchronous {
         if {$launch eq $capture} continue
@@ -257,9 +260,11 @@ foreach launch $synchronous {
             set difference [format %.1f [dict get $worst_skew $pair]]
             if {abs($difference) > $skew_limit_ps} { lappend over "$launch to $capture: $difference ps" }
         }
-        set gate -
-        if {[dict exists $worst_gate $pair]} { set gate [format %.1f [dict get $worst_gate $pair]] }
-        puts [format "%-12s %-12s %8d %14s %14s %12s %12s" $launch $capture $found {*}$shown $difference $gate]
+        set by_kind {}
+        foreach table {worst_register worst_gate} {
+            lappend by_kind [expr {[dict exists [set $table] $pair] ? [format %.1f [dict get [set $table] $pair]] : "-"}]
+        }
+        puts [format "%-12s %-12s %8d %14s %14s %12s %14s %12s" $launch $capture $found {*}$shown $difference {*}$by_kind]
     }
 }
 puts "paths: $out/paths_$corner.tsv"
@@ -267,7 +272,7 @@ puts "skew: $out/skew_$corner.tsv"
 
 if {![llength $rows]} { fail "no path between the synchronous clocks was found" }
 if {[llength $cut]} { fail "crossings left untimed or without a reason:\n  [join $cut "\n  "]" }
-if {[llength $over]} { fail "skew over $skew_limit_ps ps at the crossing registers:\n  [join $over "\n  "]" }
+if {[llength $over]} { fail "skew over $skew_limit_ps ps at the crossing registers and gates:\n  [join $over "\n  "]" }
 if {$ideal} {
     puts "CROSSING REPORT PARTIAL: [llength $rows] crossing checks timed at $corner, none cut and every exception with a reason; clocks ideal, so skew is not measured"
 } else {
