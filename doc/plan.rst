@@ -396,3 +396,42 @@ Clocks and resets
 The dividers are integrated clock gates on the root, enabled from a 2-bit counter on clk_fast, so each divided clock is a pulse of the root and its rising edge is the root's edge through one gate cell. The fast branch passes through the same kind of gate, enabled by a register that reset sets, because the timer passes no clock edge through a gate whose enable is a constant. The divided clocks are generated clocks on the gate outputs.
 
 ``rst_n`` is synchronized in clk_fast. The divider counter leaves reset first, and the clk_half and clk_quarter domains leave reset together on a common rising edge a few cycles later, so the divided clocks run throughout reset. ``cap_rst_n`` has its own synchronizer in clk_cap. Registers have synchronous resets because no ASAP7 scan flop has an asynchronous one. Every functional clock gate is forced open while its domain is in reset, so that the registers behind it see their reset. Each reset is also synchronized into the other side of the burst buffer.
+
+Clock-gate enables
+~~~~~~~~~~~~~~~~~~
+
+A clock gate takes its clock ahead of the registers behind it, by the depth of the tree below it (about 110 ps at SS for the FIR, error and lane gates). Its latch captures the enable, so a path from another synchronous clock into a gate enable is a crossing whose capture register is the gate. The 80 ps skew limit between the synchronous clocks (requirements, item 7) applies there too, and a gate placed 110 ps ahead of its domain's registers cannot meet it against a launching register of the other clock.
+
+Every enable term that comes from another clock is therefore registered in the gate's own clock first, in a flop on the ungated branch that the tree balances with the other leaves of its domain, so that every crossing ends at a leaf register. The flop-to-gate path is then a clock-gating check inside one clock. The gate is 110 ps early, which takes 110 ps from that path's setup budget and adds as much to its hold slack. Terms from the gate's own clock stay unregistered, among them the domain reset that forces the gate open (``rst_fast`` and ``rst_half`` are registers on their own clocks).
+
+The register must not move the gated window, the adaptation loop or the throughput. A register alone would open and close the gate one cycle of its clock late. Because the divided clocks are pulses of the root, a flop in the faster clock knows from the divider count whether its next edge is also an edge of the slower clock. At such an edge it takes the value that the slower clock's registers will hold after that edge (their next state), and at every other edge their present value. The registered enable then equals the unregistered one in every cycle of the gate's clock, so every gated register sees exactly the edges it saw before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Term from another clock
+     - Register and next-state source
+   * - FIR lanes (``u_fir``)
+     - clk_fast
+     - symbol in flight: ``line_valid`` and the two flag stages, clk_half
+     - ``lanes_open`` on clk_fast. At a clk_half edge (``div_count[0]`` set) it takes ``line_valid_next`` from the replay, the flag stages' inputs and their reset, otherwise the present flags.
+   * - Error (``u_error``)
+     - clk_half
+     - ``load_toggle`` from the sequencer, clk_quarter
+     - ``load_toggle_half`` on clk_half. At a clk_quarter edge (``div_count[1]`` set) it takes ``load_toggle_next`` from the sequencer, otherwise ``load_toggle``.
+   * - Tap-update lanes (``u_update``)
+     - clk_half
+     - ``load_toggle``, clk_quarter
+     - ``load_toggle_half`` on clk_half, as in the error unit, shared by the seven lane gates
+
+Each unit then uses the registered toggle for its data as well as its enable, so the load is seen at the same clk_half edge as before. Each next value is the value that its register will take, reset included. The replay line and flags are on the ungated clk_half and are cleared only by ``rst_half``, and the sequencer's toggle changes only in the step state or in reset.
+
+The clk_half edges are the clk_fast edges after which ``div_count[0]`` is set, and the clk_quarter edges those after which ``div_count`` is 3, so ``div_count[1]`` seen at a clk_half edge marks a clk_quarter edge. ``div_count`` must therefore be a balanced clk_fast leaf, not a register at the root beside the divider gates: it now launches the select into the clk_half flops, one more clk_fast to clk_half crossing at a leaf register.
+
+The select comes from data, so the timer gives the next-value paths one cycle of the faster clock (941 ps into ``lanes_open``, 1882 ps into ``load_toggle_half``), half of what the slower register had. The logic before them is one gate deep, and no exception is written for them.
+
+The other functional gates need nothing. The capture write gate is on clk_cap with an enable from clk_cap, and the three divider gates at the root take their enables from clk_fast registers.
+
+We chose registering over cloning each gate down to its register groups. Cloning shortens the tree below a gate but leaves the gate ahead of its registers by whatever remains, and the crossing report (final route) showed the lane gates at -113.2 ps against register skew of at most 54.1 ps, so the remaining depth would have to be held under about 25 ps for every clone at both corners. Registering removes the cause for every gate at once and adds three flops.

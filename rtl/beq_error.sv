@@ -14,6 +14,8 @@ module beq_error (
   input  logic [7:0]  cfg_amplitude,
   input  logic [3:0]  cfg_mse_shift,
   input  logic        load_toggle,
+  input  logic        load_toggle_next,  // load_toggle after the next clk_quarter edge
+  input  logic        quarter_phase,     // div_count[1]
   output logic [19:0] ex,
   output logic [19:0] ey,
   output logic        e_valid,
@@ -27,6 +29,7 @@ module beq_error (
   // CONTROL
   logic       clk_error;
   logic       error_enable;
+  logic       load_toggle_half;  // load_toggle as clk_half sees it
   logic       load_seen;
   logic       load_changed;
   logic       valid_decide;    // edge 5
@@ -38,7 +41,15 @@ module beq_error (
   logic [1:0] settle;          // table and candidates follow a new index
   logic       start_pass;
 
-  assign load_changed = load_toggle ^ load_seen;
+  // The toggle comes from clk_quarter and reaches the gate enable, so it is
+  // registered on clk_half beside the gate first. At a clk_half edge that is
+  // also a clk_quarter edge the register takes the toggle's next value, so it
+  // equals load_toggle in every clk_half cycle.
+  always_ff @(posedge clk_half) begin
+    load_toggle_half <= quarter_phase ? load_toggle_next : load_toggle;
+  end
+
+  assign load_changed = load_toggle_half ^ load_seen;
   assign start_pass = z_valid & z_first;
 
   // The gate stays open while outputs are in the pipeline, while the phase
@@ -66,7 +77,7 @@ module beq_error (
       settle <= '0;
       pass_done_toggle <= 1'b0;
     end else begin
-      load_seen <= load_toggle;
+      load_seen <= load_toggle_half;
       valid_decide <= z_valid;
       counted_decide <= z_valid & z_counted;
       last_decide <= z_valid & z_last;

@@ -11,6 +11,7 @@ module beq_fir_array #(
   input  logic [16*TAPS-1:0]   line_x,
   input  logic [16*TAPS-1:0]   line_y,
   input  logic                 line_valid,
+  input  logic                 line_valid_next,
   input  logic                 line_counted,
   input  logic                 line_first,
   input  logic                 line_last,
@@ -48,11 +49,24 @@ module beq_fir_array #(
 
   // LANE CLOCK
   // Open from the clk_fast cycle after a symbol enters the delay line until
-  // its y sum is in the last stage.
+  // its y sum is in the last stage. The window comes from clk_half flags, so
+  // it is registered on clk_fast beside the gate and no crossing ends at the
+  // gate. At an edge that is also a clk_half edge the register takes the
+  // flags' next values, so the window keeps its clk_fast edges exactly.
+  logic lanes_now;
+  logic lanes_next;
+  logic lanes_open;
   logic lanes_enable;
   logic clk_lanes;
 
-  assign lanes_enable = line_valid | flags_second[0] | flags_third[0] | rst_fast;
+  assign lanes_now = line_valid | flags_second[0] | flags_third[0];
+  assign lanes_next = line_valid_next | ((line_valid | flags_second[0]) & ~rst_half);
+
+  always_ff @(posedge clk_fast) begin
+    lanes_open <= half_phase ? lanes_next : lanes_now;
+  end
+
+  assign lanes_enable = lanes_open | rst_fast;
 
   beq_clock_gate u_gate (
     .clk         (clk_fast),

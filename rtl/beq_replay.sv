@@ -23,6 +23,7 @@ module beq_replay #(
   output logic [16*TAPS-1:0]   line_x,
   output logic [16*TAPS-1:0]   line_y,
   output logic                 line_valid,
+  output logic                 line_valid_next,  // line_valid after the next edge
   output logic                 line_counted,
   output logic                 line_first,
   output logic                 line_last
@@ -175,6 +176,8 @@ module beq_replay #(
       line_y <= '0;
     end
   end
+
+  assign line_valid_next = fetch_valid & ~rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin

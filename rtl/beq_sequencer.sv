@@ -45,6 +45,7 @@ module beq_sequencer (
   output logic [7:0]  cfg_amplitude,
   output logic [3:0]  cfg_mse_shift,
   output logic        load_toggle,
+  output logic        load_toggle_next,  // load_toggle after the next edge
   output logic        load_init,
   output logic        pass_go_toggle,
   output logic        pass_bank,
@@ -374,6 +375,8 @@ module beq_sequencer (
   assign store_mse  = (mse_x > mse_y) ? mse_x : mse_y;
 
   // BURST STATE MACHINE
+  assign load_toggle_next = ~rst & (load_toggle ^ ((state == STATE_STEP) & ~cap_reset_seen));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state          <= STATE_IDLE;

@@ -13,6 +13,8 @@ module beq_tap_update #(
   input  logic [1:0]           pass_mode,
   input  logic [3:0]           pass_step,
   input  logic                 load_toggle,
+  input  logic                 load_toggle_next,  // load_toggle after the next clk_quarter edge
+  input  logic                 quarter_phase,     // div_count[1]
   input  logic                 load_init,
   input  logic [80*TAPS-1:0]   load_taps,
   output logic [80*TAPS-1:0]   taps
@@ -23,6 +25,7 @@ module beq_tap_update #(
   localparam logic [19:0] ONE = 20'h40000;  // 1.0 as a tap, shifted by 10
 
   // EDGE 7 ERROR
+  logic        load_toggle_half;  // load_toggle as clk_half sees it
   logic        load_seen;
   logic        load_now;
   logic        update_valid;
@@ -30,12 +33,18 @@ module beq_tap_update #(
   logic [19:0] error_y;
   logic        lanes_enable;
 
+  // Registered on clk_half first, as in the error unit, because it reaches
+  // the lane gates.
+  always_ff @(posedge clk_half) begin
+    load_toggle_half <= quarter_phase ? load_toggle_next : load_toggle;
+  end
+
   always_ff @(posedge clk_half) begin
     if (rst_half) begin
       load_seen <= 1'b0;
       update_valid <= 1'b0;
     end else begin
-      load_seen <= load_toggle;
+      load_seen <= load_toggle_half;
       update_valid <= e_valid;
     end
   end
@@ -45,7 +54,7 @@ module beq_tap_update #(
     error_y <= ey;
   end
 
-  assign load_now = load_toggle ^ load_seen;
+  assign load_now = load_toggle_half ^ load_seen;
   assign lanes_enable = update_valid | load_now | rst_half;
 
   // LANE RESULTS SHARED WITH THE MIRROR LANE

@@ -78,6 +78,7 @@ module dogfish_beq #(
   logic [16*TAPS-1:0] line_x;
   logic [16*TAPS-1:0] line_y;
   logic               line_valid;
+  logic               line_valid_next;
   logic               line_counted;
   logic               line_first;
   logic               line_last;
@@ -97,6 +98,7 @@ module dogfish_beq #(
   logic [7:0]         cfg_amplitude;
   logic [3:0]         cfg_mse_shift;
   logic               load_toggle;
+  logic               load_toggle_next;
   logic               load_init;
   logic [80*TAPS-1:0] load_taps;
   logic               pass_go_toggle;
@@ -222,6 +224,7 @@ module dogfish_beq #(
     .line_x           (line_x),
     .line_y           (line_y),
     .line_valid       (line_valid),
+    .line_valid_next  (line_valid_next),
     .line_counted     (line_counted),
     .line_first       (line_first),
     .line_last        (line_last)
@@ -239,8 +242,9 @@ module dogfish_beq #(
     .half_phase   (div_count[0]),
     .line_x       (line_x),
     .line_y       (line_y),
-    .line_valid   (line_valid),
-    .line_counted (line_counted),
+    .line_valid      (line_valid),
+    .line_valid_next (line_valid_next),
+    .line_counted    (line_counted),
     .line_first   (line_first),
     .line_last    (line_last),
     .taps         (taps),
@@ -268,6 +272,8 @@ module dogfish_beq #(
     .cfg_amplitude    (cfg_amplitude),
     .cfg_mse_shift    (cfg_mse_shift),
     .load_toggle      (load_toggle),
+    .load_toggle_next (load_toggle_next),
+    .quarter_phase    (div_count[1]),
     .ex               (ex),
     .ey               (ey),
     .e_valid          (e_valid),
@@ -290,7 +296,9 @@ module dogfish_beq #(
     .e_valid      (e_valid),
     .pass_mode    (pass_mode),
     .pass_step    (pass_step),
-    .load_toggle  (load_toggle),
+    .load_toggle      (load_toggle),
+    .load_toggle_next (load_toggle_next),
+    .quarter_phase    (div_count[1]),
     .load_init    (load_init),
     .load_taps    (load_taps),
     .taps         (taps)
@@ -333,6 +341,7 @@ module dogfish_beq #(
     .cfg_amplitude          (cfg_amplitude),
     .cfg_mse_shift          (cfg_mse_shift),
     .load_toggle            (load_toggle),
+    .load_toggle_next       (load_toggle_next),
     .load_init              (load_init),
     .pass_go_toggle         (pass_go_toggle),
     .pass_bank              (pass_bank),
