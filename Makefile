@@ -41,7 +41,8 @@ $(BUILD)/floorplan.stamp: FORCE $(BUILD)/synth.v
 $(BUILD)/place.stamp: FORCE $(BUILD)/floorplan.odb
 	$(call stamp,$(BUILD)/floorplan.odb flow/config.mk flow/scan.tcl flow/stitch.tcl flow/chains.tcl flow/pins.tcl flow/report_timing.tcl,)
 
-SDC_FILES := $(wildcard constraints/*.sdc)
+# The hand-off constraints are read only by the views, so they rebuild no stage.
+SDC_FILES := $(filter-out constraints/handoff.sdc,$(wildcard constraints/*.sdc))
 
 $(BUILD)/cts.stamp: FORCE $(BUILD)/place.odb
 	$(call stamp,$(BUILD)/place.odb $(BUILD)/place.sdc flow/config.mk flow/cts.tcl flow/clock_util.tcl flow/cts_repair.tcl $(SDC_FILES),)
@@ -181,6 +182,40 @@ picture: $(BUILD)/6_final.def
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
 	cp $(BUILD)/layout.png doc/layout.png
 
+# CELLS BY KIND
+# The cells that each stage adds or removes, from the synthesized netlist to
+# the final database, by the names and masters that the flow's steps give
+# them. The ECO's function pass is saved only as a database, so its DEF is
+# written here. KINDS_BUILD takes the stages of another build.
+KINDS_BUILD ?= $(BUILD)
+KINDS_OUT   ?= $(KINDS_BUILD)/cell_kinds
+KINDS_BAD   := tests/cases/cell_kinds_bad
+CELL_KINDS   = python3 scripts/cell_kinds.py --config flow/config.mk --eco flow/eco.tcl
+
+.PHONY: cell-kinds cell-kinds-bad
+cell-kinds: $(KINDS_BUILD)/6_final.def cell-kinds-bad
+	@mkdir -p $(KINDS_OUT)
+	ODB_FILE=$(KINDS_BUILD)/eco_func.odb DEF_FILE=$(KINDS_OUT)/eco_func.def \
+	  $(PNR_RUN) flow/write_def.tcl > $(KINDS_OUT)/eco_func_def.log 2>&1 || { tail -5 $(KINDS_OUT)/eco_func_def.log; exit 1; }
+	$(CELL_KINDS) --netlist $(KINDS_BUILD)/synth.v \
+	  $(foreach stage,floorplan scan place cts grt route,--stage $(stage)=$(KINDS_BUILD)/$(stage).def) \
+	  --stage eco_func=$(KINDS_OUT)/eco_func.def --stage eco_shift=$(KINDS_BUILD)/eco.def \
+	  --stage final=$(KINDS_BUILD)/6_final.def > $(KINDS_OUT)/cell_kinds.txt; \
+	  status=$$?; cat $(KINDS_OUT)/cell_kinds.txt; exit $$status
+
+# The bad case adds a cell at global route under a name that no step of the
+# flow gives: the count must fail on it.
+cell-kinds-bad:
+	@mkdir -p $(KINDS_OUT)
+	@if $(CELL_KINDS) --netlist $(KINDS_BAD)/synth.v \
+	  $(foreach stage,floorplan scan place cts,--stage $(stage)=$(KINDS_BAD)/floorplan.def) \
+	  $(foreach stage,grt route eco_func eco_shift final,--stage $(stage)=$(KINDS_BAD)/grt.def) \
+	  > $(KINDS_OUT)/cell_kinds_bad.log 2>&1; then \
+	  echo "cell count passed a cell of no kind"; exit 1; fi
+	@grep -q "^CELL KINDS FAIL: grt split12 (BUFx4_ASAP7_75t_R) matches no kind$$" $(KINDS_OUT)/cell_kinds_bad.log || \
+	  { echo "cell count failed on the bad input for another reason"; cat $(KINDS_OUT)/cell_kinds_bad.log; exit 1; }
+	@echo "cell count fails on a cell of no kind, as it must"
+
 # HAND-OFF VIEWS
 # The views for the chip's top level, from the final database: the abstract,
 # the pin order and the netlist in one router session, then each corner's
@@ -269,7 +304,7 @@ SIGNOFF_ARGS ?=
 signoff: $(BUILD)/6_final.def
 	@test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS); status=$$?; \
-	  for check in layout-checks check-floorplan scan-sim xcheck; do $(MAKE) -k $$check || status=1; done; exit $$status
+	  for check in layout-checks check-floorplan scan-sim xcheck gate-enable-check cell-kinds; do $(MAKE) -k $$check || status=1; done; exit $$status
 
 # FLOW CHECKS
 # Unmatched constraints, unconstrained endpoints, illegal macros and open
@@ -355,6 +390,56 @@ xcheck-bad:
 	  { echo "four-state check failed without reset for another reason"; tail -5 $(XCHECK_WORK)/bad.log; exit 1; }
 	@echo "four-state check fails without reset, as it must"
 
+# GATE ENABLE CHECK
+# The testbench runs with a checker bound to the FIR array, the error unit and
+# the tap update. At every edge of each gate's clock the registered enable term
+# must equal the unregistered term that it replaced, and every run must pass
+# the bench and print the checker's counts. The twelve runs take about a
+# minute, and a run that takes longer than GATE_TIMEOUT seconds fails.
+# The bad case inverts the select of the FIR lane register in a copy of the
+# RTL, and the checker must stop the run at its first mismatch.
+GATE_RUNS  ?= workload reset_fast reset_cap back_to_back pairing first_onu config backpressure \
+              polarization phase failure registers
+GATE_WORK  ?= build/verif/gate_check
+GATE_TIMEOUT ?= 300
+GATE_FILES  = tb/beq_tb.sv sim/fakeram7_64x256.sv sim/fakeregfile_128x64.sv \
+              $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+              $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+              tb/beq_gate_check.sv
+GATE_PASS   = ^GATE ENABLE CHECK PASS: [1-9][0-9]* fir, [1-9][0-9]* error, [1-9][0-9]* update checks$$
+GATE_SELECT   = lanes_open <= half_phase ? lanes_next : lanes_now;
+GATE_INVERTED = lanes_open <= half_phase ? lanes_now : lanes_next;
+GATE_BAD    = $(GATE_WORK)/bad
+
+.PHONY: gate-enable-check gate-enable-check-bad
+gate-enable-check: gate-enable-check-bad
+	@mkdir -p $(GATE_WORK)
+	@status=0; for run in $(GATE_RUNS); do \
+	  start=$$(date +%s); \
+	  timeout $(GATE_TIMEOUT) $(RTL_SIM_RUN) --top beq_tb $(GATE_FILES) $(RTL_FILES) +test=$$run \
+	    > $(GATE_WORK)/$$run.log 2>&1; code=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$code -eq 0 ] && grep -q "^BENCH PASS$$" $(GATE_WORK)/$$run.log && grep -Eq "$(GATE_PASS)" $(GATE_WORK)/$$run.log; then \
+	    echo "$$run: $$(sed -n 's/^GATE ENABLE CHECK PASS: //p' $(GATE_WORK)/$$run.log), $$seconds s"; \
+	  else \
+	    echo "$$run: FAIL, exit $$code after $$seconds s"; \
+	    grep -E "GATE ENABLE|^ERROR|^BENCH" $(GATE_WORK)/$$run.log || tail -5 $(GATE_WORK)/$$run.log; status=1; \
+	  fi; done; exit $$status
+
+gate-enable-check-bad:
+	@rm -rf $(GATE_BAD) && mkdir -p $(GATE_BAD)/rtl
+	@cp $(RTL_FILES) $(GATE_BAD)/rtl/
+	@sed -i 's/$(GATE_SELECT)/$(GATE_INVERTED)/' $(GATE_BAD)/rtl/beq_fir_array.sv
+	@grep -qF "$(GATE_INVERTED)" $(GATE_BAD)/rtl/beq_fir_array.sv || \
+	  { echo "the FIR lane register has no select to invert"; exit 1; }
+	@if timeout $(GATE_TIMEOUT) $(RTL_SIM_RUN) --top beq_tb $(GATE_FILES) \
+	  $(addprefix $(GATE_BAD)/rtl/,$(notdir $(RTL_FILES))) +test=workload \
+	  > $(GATE_BAD)/sim.log 2>&1; then \
+	  echo "gate enable check passed an inverted FIR lane select"; exit 1; fi
+	@grep -q "GATE ENABLE MISMATCH fir at .* in run workload: registered ., unregistered ." $(GATE_BAD)/sim.log || \
+	  { echo "gate enable check failed on the inverted select for another reason"; tail -5 $(GATE_BAD)/sim.log; exit 1; }
+	@echo "gate enable check fails on an inverted FIR lane select, as it must"
+
 # EARLY SIGN-OFF
 .PHONY: early
 early: $(BUILD)/place.odb
@@ -374,3 +459,4 @@ ci:
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) xcheck
+	$(MAKE) gate-enable-check

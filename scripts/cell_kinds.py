@@ -1,0 +1,246 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import re
+import sys
+
+STAGES = ["floorplan", "scan", "place", "cts", "grt", "route", "eco_func", "eco_shift", "final"]
+STAGE_TITLES = {
+    "synthesis": "synthesis",
+    "floorplan": "floorplan",
+    "scan": "scan stitch",
+    "place": "placement",
+    "cts": "clock tree and repair",
+    "grt": "global route repair",
+    "route": "detailed route",
+    "eco_func": "ECO, function",
+    "eco_shift": "ECO, scan shift",
+    "final": "finish",
+}
+
+# KINDS
+# Each cell that appears at a stage takes the first kind whose stage, name and
+# master match, with the names that the flow's steps give their cells. The
+# placed count leaves out the kinds marked as not placed logic.
+Kind = collections.namedtuple("Kind", "name stages pattern master counted setting")
+ANY = r".*"
+KINDS = [
+    Kind("tap and end cells", {"floorplan"}, r"(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_", r"TAPCELL_", False,
+         "platform tap cell and distance, MACRO_ROWS_HALO_X, MACRO_ROWS_HALO_Y"),
+    Kind("fill and decap", {"route", "eco_func", "eco_shift"}, r"FILLER_", r"(FILLER|DECAP)", False,
+         "platform FILL_CELLS"),
+    Kind("tie cells", {"floorplan"}, ANY, r"TIE(HI|LO)x", True, "one tie cell for each tied pin"),
+    Kind("setup repair", {"floorplan"}, r"rebuffer\d+$", ANY, True, "SETUP_SLACK_MARGIN"),
+    Kind("port buffers", {"place"}, r"(input|output)\d+$", ANY, True, "every port"),
+    Kind("placement repair", {"place"}, r"(rebuffer|load_slew)\d+$", ANY, True,
+         "GPL_TIMING_DRIVEN, library slew and load limits"),
+    Kind("clock tree, own trunks and branches", {"cts"},
+         r"clk_((fast|half|quarter)_trunk|(fast|half|quarter|root|ports)_balance|root_registers|fast_ports|shift|macro)\d*$",
+         ANY, True, "CLOCK_TRUNK_CELL, CLOCK_BRANCH_CELL, CLOCK_DELAY_CELL, CLOCK_BALANCE_TOLERANCE"),
+    Kind("clock tree, tree builder", {"cts"}, r"clkbuf_", ANY, True, "CLOCK_TREE_CELLS, CLOCK_MAX_SKEW"),
+    Kind("setup repair", {"cts", "grt"}, r"(rebuffer|load_slew)\d+$", ANY, True, "SETUP_SLACK_MARGIN"),
+    Kind("setup repair, rebuilt logic", {"cts", "grt"}, r"remap\d+$", ANY, True, "SETUP_SLACK_MARGIN"),
+    Kind("hold repair", {"cts", "grt"}, r"hold\d+$", ANY, True, "HOLD_SLACK_MARGIN, memory clock pins"),
+    Kind("ECO setup and slew repair", {"eco_func", "eco_shift"}, r"(rebuffer|remap|load_slew)\d+$", ANY, True,
+         "ECO setup margin"),
+    Kind("ECO hold repair", {"eco_func", "eco_shift"}, r"hold\d+$", ANY, True, "ECO hold margin, memory clock pins"),
+]
+MACRO = re.compile(r"fake(ram|regfile)")
+
+# SETTINGS
+CONFIG_NAMES = [
+    "SETUP_SLACK_MARGIN", "HOLD_SLACK_MARGIN", "MEMORY_HOLD_MARGIN", "GPL_TIMING_DRIVEN", "PLACE_DENSITY",
+    "CLOCK_TREE_CELLS", "CLOCK_MAX_SKEW", "CLOCK_TRUNK_CELL", "CLOCK_BRANCH_CELL", "CLOCK_DELAY_CELL",
+    "CLOCK_BALANCE_TOLERANCE", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "SCAN_CHAINS",
+]
+
+
+UNITS = {"SETUP_SLACK_MARGIN": " ps", "HOLD_SLACK_MARGIN": " ps", "CLOCK_MAX_SKEW": " ps",
+         "CLOCK_BALANCE_TOLERANCE": " ps", "MACRO_ROWS_HALO_X": " um", "MACRO_ROWS_HALO_Y": " um"}
+
+
+class Failure(Exception):
+    pass
+
+
+def read_text(path):
+    try:
+        with open(path) as handle:
+            return handle.read()
+    except OSError as error:
+        raise Failure(str(error))
+
+
+def read_netlist(path):
+    cells = {}
+    for match in re.finditer(r"^\s+([A-Za-z]\w*)\s+(\S+)\s*\(", read_text(path), re.MULTILINE):
+        if match.group(1) not in ("module", "input", "output", "inout", "wire", "assign"):
+            cells[match.group(2).replace("\\", "")] = match.group(1)
+    if not cells:
+        raise Failure(f"no cell in {path}")
+    return cells
+
+
+def read_def(path):
+    text = read_text(path)
+    section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.MULTILINE | re.DOTALL)
+    if not section:
+        raise Failure(f"no COMPONENTS section in {path}")
+    cells = {}
+    for match in re.finditer(r"^\s*- (\S+) (\S+)", section.group(2), re.MULTILINE):
+        cells[match.group(1).replace("\\", "")] = match.group(2)
+    if len(cells) != int(section.group(1)):
+        raise Failure(f"{path} declares {section.group(1)} components and holds {len(cells)}")
+    return cells
+
+
+def read_settings(config_path, eco_path):
+    config = read_text(config_path)
+    settings = {}
+    for name in CONFIG_NAMES:
+        match = re.search(rf"^export {name}\s*\??=\s*((?:.*\\\n)*.*)$", config, re.MULTILINE)
+        if not match:
+            raise Failure(f"{name} is not set in {config_path}")
+        settings[name] = " ".join(match.group(1).replace("\\\n", " ").split())
+    eco = read_text(eco_path)
+    for name in ("setup_margin", "hold_margin"):
+        match = re.search(rf"^set {name} (\S+)", eco, re.MULTILINE)
+        if not match:
+            raise Failure(f"{name} is not set in {eco_path}")
+        settings[f"ECO {name}"] = match.group(1)
+    uncertainty = re.search(r"set_clock_uncertainty -hold \[expr \{ (\d+) \+ \$::env\(MEMORY_HOLD_MARGIN\)", eco)
+    if not uncertainty:
+        raise Failure(f"no hold uncertainty on the memory clock pins in {eco_path}")
+    settings["memory"] = int(uncertainty.group(1)) + int(settings["MEMORY_HOLD_MARGIN"])
+    return settings
+
+
+def describe(kind, settings):
+    text = kind.setting
+    text = text.replace("ECO setup margin", f"ECO setup margin {settings['ECO setup_margin']} ps")
+    text = text.replace("ECO hold margin", f"ECO hold margin {settings['ECO hold_margin']} ps")
+    text = text.replace("memory clock pins", f"{settings['memory']} ps hold uncertainty at the memory clock pins")
+    for name in CONFIG_NAMES:
+        text = re.sub(rf"\b{name}\b", f"{name} = {settings[name]}{UNITS.get(name, '')}", text)
+    return text
+
+
+def classify(stage, name, master):
+    if MACRO.match(master):
+        return "macros"
+    for kind in KINDS:
+        if stage in kind.stages and re.match(kind.pattern, name) and re.match(kind.master, master):
+            return kind.name
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--stage", action="append", default=[], metavar="STAGE=DEF")
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--eco", required=True)
+    args = parser.parse_args()
+
+    try:
+        paths = dict(item.split("=", 1) for item in args.stage)
+        missing = [stage for stage in STAGES if stage not in paths]
+        if missing:
+            raise Failure(f"no database given for {', '.join(missing)}")
+        settings = read_settings(args.config, args.eco)
+
+        # ORIGIN OF EVERY CELL
+        previous = read_netlist(args.netlist)
+        origin = {name: "macros" if MACRO.match(master) else "synthesized" for name, master in previous.items()}
+        synthesized = sum(1 for kind in origin.values() if kind == "synthesized")
+        rows = []
+        unknown = []
+        swapped = 0
+        for stage in STAGES:
+            cells = read_def(paths[stage])
+            added = collections.Counter()
+            removed = collections.Counter()
+            resized = 0
+            for name, master in cells.items():
+                if name not in previous:
+                    kind = classify(stage, name, master)
+                    if kind is None:
+                        unknown.append(f"{stage} {name} ({master})")
+                        continue
+                    origin[name] = kind
+                    added[kind] += 1
+                elif previous[name] != master:
+                    if previous[name].startswith("DFF") and master.startswith("SDF"):
+                        swapped += 1
+                    else:
+                        resized += 1
+            for name in previous:
+                if name not in cells:
+                    removed[origin.pop(name)] += 1
+            rows.append((stage, added, removed, resized))
+            previous = cells
+        if unknown:
+            for line in unknown[:10]:
+                print(f"CELL KINDS FAIL: {line} matches no kind")
+            raise Failure(f"{len(unknown)} cells match no kind")
+    except Failure as error:
+        print(f"CELL KINDS FAIL: {error}")
+        return 1
+
+    counted = {kind.name for kind in KINDS if kind.counted} | {"synthesized"}
+    final = collections.Counter(origin.values())
+    placed = sum(count for kind, count in final.items() if kind in counted)
+
+    # CELLS ADDED AND REMOVED BY STAGE
+    print("Cells added and removed at each stage. Placed cells are every standard cell of the database")
+    print("but tap and end cells, fill and decap cells, and the macros.\n")
+    line = "{:<22} {:<40} {:>9}  {}"
+    print(line.format("stage", "kind", "cells", "driven by"))
+    print(line.format("synthesis", "synthesized cells", f"{synthesized:,}", ""))
+    total = synthesized
+    for stage, added, removed, resized in rows:
+        title = STAGE_TITLES[stage]
+        added_before = sum(added.values())
+        for kind in KINDS:
+            if kind.name not in added or stage not in kind.stages:
+                continue
+            count = added.pop(kind.name)
+            if kind.counted:
+                total += count
+                print(line.format(title, kind.name, f"+{count:,}", describe(kind, settings)))
+            else:
+                print(line.format(title, f"{kind.name} (not counted)", f"(+{count:,})", describe(kind, settings)))
+        for kind, count in sorted(removed.items()):
+            if kind in counted:
+                total -= count
+                print(line.format(title, f"removed ({kind})", f"-{count:,}", ""))
+            else:
+                print(line.format(title, f"removed ({kind}, not counted)", f"(-{count:,})", ""))
+        if stage == "floorplan":
+            print(line.format(title, "scan flops (swapped, none added)", f"{swapped:,}",
+                              f"SCAN_CHAINS = {settings['SCAN_CHAINS']}, rising-edge flops first, so no lockup"))
+        if resized:
+            print(line.format(title, "resized (none added)", f"{resized:,}", ""))
+        if not (added_before or removed or resized):
+            print(line.format(title, "nothing added or removed", "0", ""))
+    print(line.format("final database", "placed cells", f"{total:,}", ""))
+    print()
+
+    # FINAL DATABASE BY KIND
+    print(line.format("", "final database by kind", "cells", ""))
+    kinds = ["synthesized"] + list(dict.fromkeys(kind.name for kind in KINDS if kind.counted))
+    for kind in kinds:
+        print(line.format("", kind, f"{final[kind]:,}", ""))
+    print(line.format("", "placed cells", f"{placed:,}", ""))
+    for kind in ("tap and end cells", "fill and decap", "macros"):
+        print(line.format("", f"{kind} (not counted)", f"{final[kind]:,}", ""))
+
+    if placed != total:
+        print(f"CELL KINDS FAIL: the stages add up to {total:,} placed cells and the final database holds {placed:,}")
+        return 1
+    print(f"CELL KINDS PASS: every cell has a kind, {placed:,} placed cells")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
