@@ -573,12 +573,15 @@ def packet_invalidate(onu):
 class System:
     """Block behaviour at the ports for one bench run under one timing corner."""
 
-    def __init__(self, events, preambles, timing, taps=TAPS, cache=None):
+    def __init__(self, events, preambles, timing, taps=TAPS, cache=None, bank_cycle_expiry=False):
         self.events = events
         self.preambles = preambles
         self.timing = timing
         self.taps = taps
         self.cache = {} if cache is None else cache
+        # Lets the head expire in a cycle that finds an unmatched bank, which
+        # the interface forbids. Cases use it to show that a run tells the two apart.
+        self.bank_cycle_expiry = bank_cycle_expiry
         self.results = []
         self.trace = []
         self.store = {}
@@ -637,6 +640,7 @@ class System:
         age = [AGE_LONG] * ONUS
         queue = []
         rate_buffer = []
+        executing = None
         # capture state
         write_pointer = 0
         release_seen = 0
@@ -718,6 +722,7 @@ class System:
                 age = [AGE_LONG] * ONUS
                 queue = []
                 rate_buffer = []
+                executing = None
                 clear_read_side()
                 ready_from = max(end for start, end in resets if start <= x) + t.ready_delay
                 x += 4
@@ -740,30 +745,36 @@ class System:
 
             # packet execution, one per clk_quarter cycle
             entering = None
-            if rate_buffer and rate_buffer[0][0] <= x:
-                packet = rate_buffer[0][1]
+            if executing is not None:
+                packet = executing
+                executing = None
                 kind = packet >> 60
-                if kind == 1 and len(queue) >= QUEUE_DEPTH:
-                    pass
-                else:
-                    rate_buffer.pop(0)
-                    if kind == 1:
-                        entering = ((packet >> 48) & 0x3F, packet & TIME_MASK)
-                    elif kind == 2:
-                        config.write((packet >> 48) & 0xFF, packet & 0xFFFFFFFF)
-                    elif kind == 3:
-                        time_base = packet & TIME_MASK
-                        age = [AGE_LONG] * ONUS
-                    elif kind == 4:
-                        onu = (packet >> 48) & 0x3F
-                        valid[onu] = False
-                        if engine is not None and engine["onu"] == onu:
-                            engine["cancelled"] = True
-                    self.trace.append((x, "packet", hex(packet)))
+                if kind == 1:
+                    entering = ((packet >> 48) & 0x3F, packet & TIME_MASK)
+                elif kind == 2:
+                    config.write((packet >> 48) & 0xFF, packet & 0xFFFFFFFF)
+                elif kind == 3:
+                    time_base = packet & TIME_MASK
+                    age = [AGE_LONG] * ONUS
+                elif kind == 4:
+                    onu = (packet >> 48) & 0x3F
+                    valid[onu] = False
+                    if engine is not None and engine["onu"] == onu:
+                        engine["cancelled"] = True
+                self.trace.append((x, "packet", hex(packet)))
+
+            # The next packet leaves the rate buffer a cycle before it executes,
+            # so the buffer sustains one packet per cycle at every latency. A
+            # descriptor waits while the queue, with the one entering now, is full.
+            if rate_buffer and rate_buffer[0][0] <= x + 4:
+                packet = rate_buffer[0][1]
+                if packet >> 60 != 1 or len(queue) + (entering is not None) < QUEUE_DEPTH:
+                    executing = rate_buffer.pop(0)[1]
 
             # pairing, then expiry
             compared = (time_base + t.time_bias) & TIME_MASK
             paired = False
+            matched = False
             for bank in published:
                 if not bank["seen"] and bank["visible"] <= x:
                     bank["seen"] = True
@@ -783,12 +794,13 @@ class System:
                             raise Ambiguous(f"unmatched bank published behind a held bank at {x}")
                         self.trace.append((x, "unmatched", bank["index"], estimate))
                     else:
+                        matched = True
                         missed = (missed + match) & 0xFF
                         bank["paired"] = queue[match]
                         self.trace.append((x, "paired", bank["index"], queue[match], estimate))
                         queue = queue[match + 1:]
                     break
-            if not paired and queue:
+            if queue and (not paired or self.bank_cycle_expiry and not matched):
                 onu, start = queue[0]
                 if wrap(compared - start, 24) > config.window + config.capture_latency:
                     queue.pop(0)

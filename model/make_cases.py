@@ -21,6 +21,10 @@ RESET_CYCLES = 64
 CAP_RESET_CYCLES = 32
 SUSTAINED_SPACING = 2300        # clk_half cycles between preamble ends
 CLOSE_SPACING = 1890
+STREAM_BANKS = 32
+STREAM_DESCRIPTORS = 800
+SWEEP_ATTEMPTS = 50
+OPTIONAL_BIT = 179              # in an expected header: a reset may cut this result
 
 
 class Run:
@@ -34,6 +38,9 @@ class Run:
         self.config = model.Config()
         self.reset_end = None
         self.checks = []
+        self.contrasts = []
+        self.optional_onus = set()
+        self.expected = []
 
     # stimulus
 
@@ -128,22 +135,62 @@ class Run:
             results = system.run()
             outcomes.append((timing.name, [r.words() for r in results], system))
         reference = outcomes[0][1]
+        required = self.required(outcomes[0][2])
         for name, words, system in outcomes[1:]:
-            if words != reference:
+            if self.required(system) != required:
                 raise model.Ambiguous(f"{self.name}: corner {name} gives another outcome\n"
                                       + summary(outcomes[0][2]) + "\n" + summary(system))
+        self.merge(outcomes)
         closest = min(outcomes[0][2].window_margins, default=model.TIME_MARGIN + 2)
         if closest < model.TIME_MARGIN + 2:
             raise model.Ambiguous(f"{self.name}: a descriptor lies {closest} counts from its window edge")
         for check in self.checks:
             check(outcomes[0][2])
+        for name, options in self.contrasts:
+            for timing in [model.NOMINAL] + model.CORNERS:
+                system = model.System(events, self.preambles, timing, self.taps, cache, **options)
+                if [r.words() for r in system.run()] == reference:
+                    raise AssertionError(f"{self.name}: {name} gives the same results at {timing.name}")
         return outcomes[0][2]
+
+    def required(self, system):
+        return [r.words() for r in system.results if r.onu not in self.optional_onus]
+
+    def merge(self, outcomes):
+        """Expected results with a flag for those that some corner does not give.
+
+        Only ONUs in optional_onus may differ between corners. Every corner's
+        results must then be the merged list less some optional results."""
+        first = {}
+        given = {}
+        for _, words, system in outcomes:
+            for result in system.results:
+                key = tuple(result.words())
+                first.setdefault(key, result)
+                given[key] = given.get(key, 0) + 1
+        ordered = sorted(first, key=lambda key: first[key].time)
+        self.expected = [(list(key), given[key] < len(outcomes)) for key in ordered]
+        for name, words, _ in outcomes:
+            remaining = iter(ordered)
+            if not all(tuple(w) in remaining for w in words):
+                raise model.Ambiguous(f"{self.name}: corner {name} gives its results in another order")
+            missing = [key for key in ordered if list(key) not in words]
+            if any(first[key].onu not in self.optional_onus for key in missing):
+                raise model.Ambiguous(f"{self.name}: corner {name} leaves out a required result")
+
+    def executed_at(self, packet):
+        """Cycle in which the nominal model executes the first copy of `packet`."""
+        events = self.ordered()
+        events.append(model.Event(events[-1].time + 20000, model.KIND_END))
+        system = model.System(events, self.preambles, model.NOMINAL, self.taps)
+        system.run()
+        return next(x for x, *entry in system.trace if entry == ["packet", hex(packet)])
 
     def write_files(self, folder):
         system = self.simulate()
         events = self.ordered()
         folder.mkdir(parents=True, exist_ok=True)
-        lines = [f"{len(events):08x}", f"{len(self.preambles):08x}", f"{len(system.results):08x}"]
+        lines = [f"{len(events):08x}", f"{len(self.preambles):08x}", f"{len(self.expected):08x}"]
         (folder / "counts.hex").write_text("\n".join(lines) + "\n")
         (folder / "events.hex").write_text("".join(f"{e.word():080x}\n" for e in events))
         beats = []
@@ -151,8 +198,9 @@ class Run:
             beats.extend(channel.beat_words(samples))
         (folder / "preambles.hex").write_text("".join(f"{b:064x}\n" for b in beats))
         words = []
-        for result in system.results:
-            words.extend(result.words())
+        for result, optional in self.expected:
+            words.append(result[0] | optional << OPTIONAL_BIT)
+            words.extend(result[1:])
         (folder / "expected.hex").write_text("".join(f"{w:045x}\n" for w in words))
         return system
 
@@ -260,7 +308,21 @@ def reset_fast():
     time = run.reset_end + 1500
     run.burst(time, 9, with_phase(stations[9], run.rng), lead=600)
     run.burst(time + SERVICE_FAST, 12, with_phase(stations[12], run.rng))
-    run.end(time + 2 * SERVICE_FAST + 400)
+
+    # rst_n at beat 30 of a preamble whose descriptor is queued, while the bank
+    # before it replays. The first packet after the reset is a descriptor,
+    # offered from the release and taken in the first cycle of mac_ready. It
+    # counts from the time base that restarts at zero.
+    time += 2 * SERVICE_FAST + 400
+    run.burst(time, 5, with_phase(stations[5], run.rng))
+    cut_preamble = time + 600
+    run.burst(cut_preamble, 9, with_phase(stations[9], run.rng), lead=300)
+    run.reset(next_edge_time(model.first_cap_edge_at_or_after(cut_preamble) + 30))
+    run.time_references.append((run.reset_end + model.NOMINAL.reset_sync, 0))
+    later = run.reset_end + 1000
+    run.mac_after_reset(model.packet_descriptor(12, run.estimate(later) + 20))
+    run.preamble(later, run.samples(with_phase(stations[12], run.rng)))
+    run.end(later + SERVICE_FAST + 400)
     return run
 
 
@@ -299,6 +361,47 @@ def reset_cap():
 
     # the engine and both banks are free again
     run.burst(time, 13, with_phase(stations[13], run.rng))
+
+    # The phases up to the tap load resets draw from their own generator, so
+    # that the earlier phases keep their stimulus.
+    extra = np.random.default_rng(3031)
+
+    # cap_rst_n at beat 40 of a preamble while the other bank replays. The
+    # preamble at the sixth clk_cap edge after the pulse pairs with a
+    # descriptor queued before it.
+    time += SERVICE_FAST + 400
+    run.burst(time, 13, None, offset=int(extra.integers(-40, 41)),
+              samples=run.samples(with_phase(stations[13], extra), seed=3032))
+    cut_preamble = time + 600
+    run.preamble(cut_preamble, run.samples(with_phase(stations[6], extra), seed=3033))
+    start, edge = run.cap_reset(next_edge_time(model.first_cap_edge_at_or_after(cut_preamble) + 40))
+    run.descriptor(cut_preamble - 200, 6, run.estimate(start, edge) - 12 & model.TIME_MASK)
+    run.preamble(cut_preamble + 100, run.samples(with_phase(stations[6], extra), seed=3034),
+                 kind=model.KIND_PREAMBLE_AFTER_CAP_RESET)
+
+    # One-pass bursts of an ONU that never converges, each cut by cap_rst_n two
+    # clk_fast cycles later than the one before, across the end of the pass.
+    # One of them sees the reset in the cycle in which the pass ends. The
+    # timing corners differ on which bursts finish first, so their results are
+    # optional, and a burst that finishes leaves the ONU as a cut one does.
+    time += 2 * SERVICE_FAST
+    run.write(time - 600, "passes", 0x21)
+    run.write(time - 600, "mse_threshold", 0)
+    run.optional_onus.add(15)
+    sweep_index = len(run.preambles)
+    run.preambles.append(run.samples(with_phase(stations[10], extra), seed=3035))
+    for attempt in range(SWEEP_ATTEMPTS):
+        run.burst(time, 15, None, lead=400, offset=int(extra.integers(-40, 41)), index=sweep_index)
+        last_beat = next_edge_time(model.first_cap_edge_at_or_after(time) + 63)
+        cut = last_beat + 490 + 2 * attempt
+        run.cap_reset(cut)
+        time = cut + 300
+
+    # the engine is free again, with the earlier settings
+    run.write(time - 200, "mse_threshold", 128)
+    run.write(time - 200, "passes", 0x22)
+    run.burst(time, 13, None, offset=int(extra.integers(-40, 41)),
+              samples=run.samples(with_phase(stations[13], extra), seed=3036))
 
     # Resets one clk_fast cycle apart around the tap load, so that one of them
     # is seen in the cycle after the burst starts. Whether a bank paired before
@@ -378,7 +481,42 @@ def pairing():
         run.descriptor(time, onu, run.estimate(time + 100))
     live = time + 2400
     run.burst(live, 31, with_phase(stations[31], run.rng), lead=2400 - 8)
-    run.end(live + SERVICE_FAST + 400)
+
+    # Expiry held off by an unmatched bank. A stream of stale descriptors keeps
+    # the queue refilled as fast as its head expires, and back-to-back preambles
+    # with no descriptor meet it. Each bank after the first costs the stream one
+    # cycle, so the time base set behind it lands STREAM_BANKS - 1 counts late.
+    # A block that expires in a bank cycle loses no cycle and pairs the second
+    # of the two descriptors behind the set, where the block pairs the first.
+    time = live + SERVICE_FAST + 400
+    run.set_time(time, 0x610000)
+    stream = time + 200
+    stale = int(run.count_at(stream)) - 2000 & model.TIME_MASK
+    for k in range(STREAM_DESCRIPTORS):
+        run.descriptor(stream, 32 + k % 8, stale)
+    index = run.preamble(stream + 160, run.samples(with_phase(stations[26], run.rng)))
+    edge = model.first_cap_edge_at_or_after(stream + 160)
+    for _ in range(STREAM_BANKS - 1):
+        edge += 64
+        run.preamble(next_edge_time(edge), None, index=index)
+    run.mac(stream, model.packet_time(0))
+    setting = run.events[-1]
+    set_at = run.executed_at(setting.data)
+    value = int(run.count_at(set_at)) + 0x200 & model.TIME_MASK
+    setting.data = model.packet_time(value)
+    run.time_references.append((set_at, value))
+    last = set_at + 200
+    estimate = run.estimate(last)
+    run.descriptor(stream, 28, estimate - (run.config.window - 16) & model.TIME_MASK)
+    run.descriptor(stream, 29, estimate - (run.config.window - 48) & model.TIME_MASK)
+    run.preamble(last, run.samples(with_phase(stations[28], run.rng)))
+    run.end(last + SERVICE_FAST + 400)
+    run.contrasts.append(("expiry in a bank cycle", {"bank_cycle_expiry": True}))
+
+    def first_of_two(system):
+        result = system.results[-1]
+        expect(result.onu == 28, "the burst behind the stream must pair with the first descriptor")
+    run.checks.append(first_of_two)
     return run
 
 
@@ -742,8 +880,9 @@ def main():
         folder = args.out / name
         system = run.write_files(folder)
         readme(folder, name)
+        optional = sum(flag for _, flag in run.expected)
         print(f"{name}: {len(run.events)} events, {len(run.preambles)} preambles,"
-              f" {len(system.results)} results, end {run.events[-1].time}")
+              f" {len(run.expected)} results ({optional} optional), end {run.events[-1].time}")
         print(summary(system))
     return 0
 

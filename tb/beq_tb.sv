@@ -13,6 +13,7 @@ module beq_tb;
   localparam longint READY_CYCLES  = 16;            // mac_ready after rst_n rises
   localparam longint PASS_CYCLES   = 512;           // one pass of 256 symbols at clk_half
   localparam longint WATCHDOG      = 2000;          // clk_fast cycles past the end event
+  localparam int     OPTIONAL_BIT  = 179;           // expected header: a reset may cut this result
 
   // Idle MAC word: a configuration write that sets one pass. A port that takes
   // it without mac_valid changes every later result. scan_in is held at all
@@ -355,6 +356,9 @@ module beq_tb;
   int     frame_word;
   bit     valid_seen;
   int     results_seen;
+  int     expected_position;     // next expected result
+  int     optional_seen;
+  int     optional_cut;
   logic [179:0] frame [0:4];
   longint worst_latency;
 
@@ -395,6 +399,9 @@ module beq_tb;
     frame_word = 0;
     valid_seen = 1'b0;
     results_seen = 0;
+    expected_position = 0;
+    optional_seen = 0;
+    optional_cut = 0;
     worst_latency = 0;
   end
 
@@ -449,7 +456,7 @@ module beq_tb;
       end
     end
     $display("result %0d word %0d (%s), field %s [%0d:%0d]: expected 0x%0h, got 0x%0h",
-             results_seen, word, word_name(word), field, high, low,
+             result, word, word_name(word), field, high, low,
              (want >> low) & ((180'd1 << (high - low + 1)) - 1),
              (seen >> low) & ((180'd1 << (high - low + 1)) - 1));
     $display("  expected %045h", want);
@@ -458,45 +465,78 @@ module beq_tb;
 
   // Every preamble start ends as a result, a lost preamble or an unmatched bank,
   // and every descriptor as a result or a miss. The counts in a header can lag
-  // by what is still in flight, but never lead.
+  // by what is still in flight, but never lead. The counts wrap at 256, so the
+  // differences are taken modulo 256 and a lead shows as a large lag.
   task automatic check_counts(input logic [179:0] header);
     int lost;
     int missed;
     int unmatched;
     int done;
+    int preambles_open;
+    int descriptors_open;
 
     lost = int'(header[87:80]);
     missed = int'(header[95:88]);
     unmatched = int'(header[103:96]);
     done = results_seen + 1;
+    preambles_open = (starts_sent - done - lost - unmatched) & 255;
+    descriptors_open = (descriptors_taken - done - missed) & 255;
     $display("result %0d: %0d lost, %0d missed, %0d unmatched after %0d preambles and %0d descriptors",
              results_seen, lost, missed, unmatched, starts_sent, descriptors_taken);
-    if (done + lost + unmatched > starts_sent)
+    if (preambles_open > 4)
       fail($sformatf("header counts %0d lost and %0d unmatched with %0d results after %0d preambles",
                      lost, unmatched, done, starts_sent));
-    if (starts_sent - (done + lost + unmatched) > 4)
-      fail($sformatf("header counts %0d lost and %0d unmatched with %0d results after %0d preambles",
-                     lost, unmatched, done, starts_sent));
-    if (done + missed > descriptors_taken)
-      fail($sformatf("header counts %0d missed with %0d results after %0d descriptors",
-                     missed, done, descriptors_taken));
-    if (descriptors_taken - (done + missed) > 12)
+    if (descriptors_open > 12)
       fail($sformatf("header counts %0d missed with %0d results after %0d descriptors",
                      missed, done, descriptors_taken));
   endtask
 
+  function automatic logic [179:0] expected_word(input int result, input int word);
+    logic [179:0] value;
+
+    value = expected[5 * result + word];
+    if (word == 0)
+      value[OPTIONAL_BIT] = 1'b0;
+    return value;
+  endfunction
+
+  function automatic bit optional_result(input int result);
+    return expected[5 * result][OPTIONAL_BIT];
+  endfunction
+
+  function automatic bit frame_matches(input int result);
+    for (int w = 0; w < 5; w++)
+      if (frame[w] !== expected_word(result, w))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   task automatic finish_frame();
-    int     base;
     longint edge_time;
     longint latency;
+    int     position;
 
-    base = 5 * results_seen;
-    for (int w = 0; w < 5; w++) begin
-      if (frame[w] !== expected[base + w]) begin
-        report_mismatch(results_seen, w, frame[w], expected[base + w]);
-        fail($sformatf("result %0d differs from the model", results_seen));
-      end
+    // Optional results up to the first one that matches were cut. A frame that
+    // matches none is reported against the first candidate.
+    position = expected_position;
+    while (optional_result(position) && position + 1 < result_count && !frame_matches(position))
+      position++;
+    if (!frame_matches(position)) begin
+      for (int w = 0; w < 5; w++)
+        if (frame[w] !== expected_word(expected_position, w))
+          report_mismatch(expected_position, w, frame[w], expected_word(expected_position, w));
+      fail($sformatf("result %0d differs from the model", expected_position));
+      return;
     end
+    if (position > expected_position)
+      $display("optional results %0d to %0d cut", expected_position, position - 1);
+    optional_cut += position - expected_position;
+    expected_position = position;
+    if (optional_result(expected_position)) begin
+      $display("optional result %0d seen", expected_position);
+      optional_seen++;
+    end
+    expected_position++;
 
     if (test_name == "workload") begin
       edge_time = (longint'($time) / fast_period) * fast_period;
@@ -547,7 +587,7 @@ module beq_tb;
           if (!in_frame) begin
             if (valid_seen)
               fail("tap_valid high for more than five cycles");
-            if (results_seen >= result_count)
+            if (expected_position >= result_count)
               fail($sformatf("result %0d is more than the %0d expected", results_seen,
                              result_count));
             if ($time < ready_time && !($time < grace_until && $time >= old_ready_time))
@@ -662,12 +702,16 @@ module beq_tb;
   task automatic end_run();
     $display("packets offered %0d, taken %0d, stalled cycles %0d", mac_total, packets_taken,
              stall_cycles);
+    while (expected_position < result_count && optional_result(expected_position)) begin
+      optional_cut++;
+      expected_position++;
+    end
     if (after_preamble_pending)
       fail($sformatf("event %0d: the preamble after reset gave no result", after_preamble_event));
     else if (in_frame)
       fail($sformatf("result %0d still on the port at the end", results_seen));
-    else if (results_seen != result_count)
-      fail($sformatf("%0d of %0d results seen by the end", results_seen, result_count));
+    else if (expected_position != result_count)
+      fail($sformatf("%0d of %0d results seen by the end", expected_position, result_count));
     else if (packets_taken != mac_total)
       fail($sformatf("%0d of %0d packets taken by the end", packets_taken, mac_total));
     else if (test_name == "backpressure" && stall_cycles == 0)
@@ -678,6 +722,8 @@ module beq_tb;
       $display("FIGURE preamble_to_taps_ns %0.3f", ns(worst_latency));
     $display("FIGURE cycles %0d", longint'($time) / fast_period + 1);
     $display("%0d results checked", results_seen);
+    if (optional_seen + optional_cut > 0)
+      $display("%0d optional results seen, %0d cut", optional_seen, optional_cut);
     finished = 1'b1;
     passed = 1'b1;
     $finish;
