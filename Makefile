@@ -219,26 +219,36 @@ cell-kinds-bad:
 # HAND-OFF VIEWS
 # The views for the chip's top level, from the final database: the abstract,
 # the pin order and the netlist in one router session, then each corner's
-# timing view in a session of its own. BUILD_FINAL takes the final database
-# of another build, HANDOFF another output folder.
+# timing view of each mode in a session of its own on that corner's sign-off
+# parasitics. The crossing reports follow.
+# BUILD_FINAL takes the final database of another build, HANDOFF another
+# output folder, SIGNOFF_FINAL the sign-off run of that database.
 BUILD_FINAL   ?= $(BUILD)
 HANDOFF       ?= build/handoff
+SIGNOFF_FINAL ?= $(BUILD_FINAL)/../signoff/dogfish_beq
+PARASITICS     = $(SIGNOFF_FINAL)/parasitics
 HANDOFF_VIEW   = FINAL_DIR=$(abspath $(BUILD_FINAL)) HANDOFF_DIR=$(abspath $(HANDOFF)) FLOW_HOME=$(FLOW_HOME) \
                  HANDOFF_SDC=$(abspath constraints/handoff.sdc) $(PNR_RUN) flow/handoff.tcl
 CHECK_HANDOFF  = python3 scripts/check_handoff.py --rtl rtl/dogfish_beq.sv --def $(BUILD_FINAL)/6_final.def
 
-.PHONY: handoff check-handoff check-handoff-bad
+.PHONY: handoff check-handoff check-handoff-bad handoff-crossings crossings-doc
 handoff: $(BUILD_FINAL)/6_final.def
-	@rm -rf $(HANDOFF)/dogfish_beq* $(HANDOFF)/constraints
+	@rm -rf $(HANDOFF)/dogfish_beq* $(HANDOFF)/constraints $(HANDOFF)/crossings
 	@mkdir -p $(HANDOFF)/constraints $(HANDOFF)/logs
-	@for step in abstract slow fast; do \
-	  echo "handoff $$step"; \
-	  HANDOFF_STEP=$$step $(HANDOFF_VIEW) > $(HANDOFF)/logs/$$step.log 2>&1 || { tail -5 $(HANDOFF)/logs/$$step.log; exit 1; }; done
+	python3 scripts/handoff_inputs.py --def $(BUILD_FINAL)/6_final.def --report $(SIGNOFF_FINAL)/report.json \
+	  --spef $(PARASITICS)/SS.spef $(PARASITICS)/FF.spef
+	@for step in abstract:SS slow:SS fast:FF shift_slow:SS shift_fast:FF; do \
+	  echo "handoff $${step%:*}"; \
+	  HANDOFF_STEP=$${step%:*} HANDOFF_SPEF=$(abspath $(PARASITICS))/$${step#*:}.spef $(HANDOFF_VIEW) \
+	    > $(HANDOFF)/logs/$${step%:*}.log 2>&1 || { tail -5 $(HANDOFF)/logs/$${step%:*}.log; exit 1; }; done
 	cp $(BUILD_FINAL)/6_final.gds $(HANDOFF)/dogfish_beq.gds
-	cp $(BUILD_FINAL)/6_final.spef $(HANDOFF)/dogfish_beq.spef
+	cp $(PARASITICS)/SS.spef $(HANDOFF)/dogfish_beq_ss.spef
+	cp $(PARASITICS)/FF.spef $(HANDOFF)/dogfish_beq_ff.spef
+	cp $(BUILD_FINAL)/chains.txt $(HANDOFF)/dogfish_beq_chains.txt
 	cp constraints/func.sdc constraints/shift.sdc \
 	  $$(sed -n 's|^source \$$constraints/|constraints/|p' constraints/func.sdc constraints/shift.sdc | sort -u) $(HANDOFF)/constraints/
 	$(MAKE) --no-print-directory check-handoff
+	$(MAKE) --no-print-directory handoff-crossings
 
 check-handoff: check-handoff-bad
 	$(CHECK_HANDOFF) --lef $(HANDOFF)/dogfish_beq.lef --pins $(HANDOFF)/dogfish_beq.pins \
@@ -256,6 +266,110 @@ check-handoff-bad: $(BUILD_FINAL)/6_final.def
 	  grep -q "^FAIL  lib .*: port mac_data is input of width 63, not input of 64$$" $(HANDOFF)/logs/check_bad.log || \
 	  { echo "hand-off check failed on the bad views for another reason"; cat $(HANDOFF)/logs/check_bad.log; exit 1; }
 	@echo "hand-off check fails on the bad views, as it must"
+
+# The crossing reports of requirements item 9, at SS and FF on the sign-off
+# parasitics, with their table. A report that fails still leaves its files and
+# the table, and then fails the target. CROSSINGS_DOC takes the table for the
+# documents.
+CROSSINGS_DOC  ?= doc/crossings.rst
+CROSSING_TABLE  = python3 scripts/handoff_crossings.py --reports $(HANDOFF)/crossings --layout $(BUILD_FINAL)/6_final.def
+
+handoff-crossings: $(BUILD_FINAL)/6_final.def
+	@mkdir -p $(HANDOFF)/crossings
+	@FLOW_HOME=$(FLOW_HOME) scripts/crossing_reports.sh $(BUILD_FINAL)/6_final.def $(HANDOFF)/crossings \
+	  $(PARASITICS)/SS.spef $(PARASITICS)/FF.spef; status=$$?; \
+	  $(CROSSING_TABLE) --out $(HANDOFF)/crossings/crossings.rst || status=1; exit $$status
+
+crossings-doc:
+	$(CROSSING_TABLE) --out $(CROSSINGS_DOC)
+
+# TIMING VIEWS AGAINST FLAT TIMING
+# Each view of each mode and corner as one instance, with the block's own
+# clocks, drivers, loads, cell derates and port budgets, against the flat
+# block on the same parasitics. A port whose slack through the view is more
+# than VIEWS_TOLERANCE ps above its flat slack fails, and so does a port that
+# is timed flat but not through the view. The flat session runs in OpenROAD,
+# which reads the DEF; the view session needs no layout and runs in OpenSTA.
+VIEWS_TOLERANCE ?= 3
+VIEWS_WORK       = $(HANDOFF)/views
+VIEWS_TIMING     = FLOW_HOME=$(FLOW_HOME)
+VIEWS_FLAT       = openroad -no_init -no_splash -threads $(THREADS) -exit scripts/views_timing.tcl
+VIEWS_VIEW       = sta -no_init -no_splash -threads $(THREADS) -exit scripts/views_timing.tcl
+VIEWS_CHECK      = python3 scripts/views_check.py --tolerance $(VIEWS_TOLERANCE)
+# The scan inputs' setup and hold in functional mode are timed flat only
+# because the scan flops' checks carry no condition on scan_en. They are
+# judged in the shift views instead.
+VIEWS_SKIP       = --skip "func:scan_in:false in functional mode, where scan_en is held low"
+# In shift mode only the scan ports are compared. The other inputs hold still
+# in shift, and the flat path search from one of them did not end.
+VIEWS_SHIFT_PORTS = scan_in* scan_out*
+# The shift views read hold at the scan inputs up to 6.9 ps better than flat
+# timing. The integration notes ask the top for 7 ps of hold margin there.
+VIEWS_MARGIN     = --margin shift:scan_in:7
+
+.PHONY: check-views check-views-bad
+check-views: $(BUILD_FINAL)/6_final.def
+	@mkdir -p $(VIEWS_WORK)
+	@for run in func:slow:SS func:fast:FF shift:slow:SS shift:fast:FF; do \
+	  mode=$${run%%:*}; corner=$$(echo $$run | cut -d: -f2); tag=$${run##*:}; name=$${mode}_$$corner; \
+	  view=$(HANDOFF)/dogfish_beq_$$(test $$mode = shift && echo shift_)$$(echo $$tag | tr A-Z a-z).lib; \
+	  echo "views $$mode $$corner flat"; \
+	  ports=$$(test $$mode = shift && echo "$(VIEWS_SHIFT_PORTS)"); \
+	  $(VIEWS_TIMING) STEP=flat CORNER=$$corner OUT=$(VIEWS_WORK)/flat_$$name.tsv DESIGN=$(BUILD_FINAL)/6_final.def \
+	    SPEF=$(PARASITICS)/$$tag.spef SDC=constraints/$$mode.sdc PORTS="$$ports" $(VIEWS_FLAT) > $(VIEWS_WORK)/flat_$$name.log 2>&1 \
+	    || { tail -5 $(VIEWS_WORK)/flat_$$name.log; exit 1; }; \
+	  echo "views $$mode $$corner view"; \
+	  $(VIEWS_TIMING) STEP=view CORNER=$$corner OUT=$(VIEWS_WORK)/view_$$name.tsv VIEW=$$view FLAT=$(VIEWS_WORK)/flat_$$name.tsv \
+	    PORTS="$$ports" $(VIEWS_VIEW) > $(VIEWS_WORK)/view_$$name.log 2>&1 || { tail -5 $(VIEWS_WORK)/view_$$name.log; exit 1; }; done
+	$(MAKE) --no-print-directory check-views-bad
+	$(VIEWS_CHECK) --table $(VIEWS_WORK)/views.tsv $(VIEWS_SKIP) $(VIEWS_MARGIN) \
+	  $(foreach run,func_slow func_fast shift_slow shift_fast,--corner $(subst _,-,$(run)):$(VIEWS_WORK)/flat_$(run).tsv:$(VIEWS_WORK)/view_$(run).tsv)
+
+# The bad case writes the slow view with the on-chip variation taken out, so
+# that its checks are nominal: the check must find the view optimistic at the
+# north inputs. It reuses the flat session of check-views.
+VIEWS_BAD = $(VIEWS_WORK)/bad
+
+check-views-bad: $(BUILD_FINAL)/6_final.def
+	@test -f $(VIEWS_WORK)/flat_func_slow.tsv || { echo "no flat session in $(VIEWS_WORK): run check-views"; exit 1; }
+	@mkdir -p $(VIEWS_BAD)
+	@HANDOFF_STEP=slow HANDOFF_SPEF=$(abspath $(PARASITICS))/SS.spef FINAL_DIR=$(abspath $(BUILD_FINAL)) \
+	  HANDOFF_DIR=$(abspath $(VIEWS_BAD)) FLOW_HOME=$(FLOW_HOME) HANDOFF_SDC=$(abspath tests/cases/views_bad/handoff.sdc) \
+	  $(PNR_RUN) flow/handoff.tcl > $(VIEWS_BAD)/write.log 2>&1 || { tail -5 $(VIEWS_BAD)/write.log; exit 1; }
+	@$(VIEWS_TIMING) STEP=view CORNER=slow OUT=$(VIEWS_BAD)/view_slow.tsv VIEW=$(VIEWS_BAD)/dogfish_beq_ss.lib \
+	  FLAT=$(VIEWS_WORK)/flat_func_slow.tsv $(VIEWS_VIEW) > $(VIEWS_BAD)/view.log 2>&1 || { tail -5 $(VIEWS_BAD)/view.log; exit 1; }
+	@if $(VIEWS_CHECK) $(VIEWS_SKIP) --corner func-slow:$(VIEWS_WORK)/flat_func_slow.tsv:$(VIEWS_BAD)/view_slow.tsv \
+	  > $(VIEWS_BAD)/check.log 2>&1; then \
+	  echo "views check passed a view written without on-chip variation"; exit 1; fi
+	@grep -q "^FAIL  func-slow mac_data\[0\]: setup slack .* optimistic by" $(VIEWS_BAD)/check.log || \
+	  { echo "views check failed on the bad view for another reason"; tail -5 $(VIEWS_BAD)/check.log; exit 1; }
+	@echo "views check fails on a view written without on-chip variation, as it must"
+
+# TOP TRIAL
+# Eight instances of the abstract, two rows of four with mirrored neighbours,
+# placed by the router with both views read, then timed at SS and FF through
+# the view of each corner in a session of its own, with the port budgets of
+# the flat sessions of check-views.
+TOP_TRIAL = $(HANDOFF)/top_trial
+
+.PHONY: top-trial
+top-trial:
+	@for corner in slow fast; do test -f $(VIEWS_WORK)/flat_func_$$corner.tsv || \
+	  { echo "no flat session in $(VIEWS_WORK): run check-views"; exit 1; }; done
+	@mkdir -p $(TOP_TRIAL)
+	python3 scripts/top_trial_netlist.py --lef $(HANDOFF)/dogfish_beq.lef --out $(TOP_TRIAL)/top_trial.v
+	TOP_TRIAL_DIR=$(abspath $(TOP_TRIAL)) HANDOFF_LEF=$(abspath $(HANDOFF))/dogfish_beq.lef FLOW_HOME=$(FLOW_HOME) \
+	  HANDOFF_LIBS="$(abspath $(HANDOFF))/dogfish_beq_ss.lib $(abspath $(HANDOFF))/dogfish_beq_ff.lib" \
+	  $(PNR_RUN) flow/top_trial_place.tcl > $(TOP_TRIAL)/place.log 2>&1 || { tail -5 $(TOP_TRIAL)/place.log; exit 1; }
+	@cat $(TOP_TRIAL)/placement.txt
+	@grep "^\[WARNING" $(TOP_TRIAL)/place.log || true
+	@status=0; for corner in slow:ss fast:ff; do name=$${corner%:*}; \
+	  CORNER=$$name TOP_TRIAL_DIR=$(TOP_TRIAL) HANDOFF_LEF=$(HANDOFF)/dogfish_beq.lef VIEW=$(HANDOFF)/dogfish_beq_$${corner#*:}.lib \
+	    FLAT=$(VIEWS_WORK)/flat_func_$$name.tsv FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/top_trial_timing.tcl > $(TOP_TRIAL)/timing_$$name.log 2>&1 \
+	    || status=1; grep "^TOP TRIAL" $(TOP_TRIAL)/timing_$$name.log || { tail -5 $(TOP_TRIAL)/timing_$$name.log; status=1; }; \
+	  grep "^\[WARNING" $(TOP_TRIAL)/timing_$$name.log | sort | uniq -c; done; \
+	  cat $(TOP_TRIAL)/timing_slow.txt; exit $$status
 
 # LAYOUT CHECKS
 # Skew, insertion delay and port registers at SS and FF, clock slew at TT, from
@@ -439,6 +553,39 @@ gate-enable-check-bad:
 	@grep -q "GATE ENABLE MISMATCH fir at .* in run workload: registered ., unregistered ." $(GATE_BAD)/sim.log || \
 	  { echo "gate enable check failed on the inverted select for another reason"; tail -5 $(GATE_BAD)/sim.log; exit 1; }
 	@echo "gate enable check fails on an inverted FIR lane select, as it must"
+
+# MUTANT SURVIVOR PROOFS
+# Each survivor is checked in its own unit, as a miter of the RTL and a mutated
+# copy under the stimulus rules of its written argument, and two more proofs
+# check rules that other units must keep. The gated clocks of a unit are
+# written as enables on its root. A proof passes only on PASS within its
+# time-out, and the same proof with its rule dropped must first fail on an
+# assertion.
+FORMAL_WORK   ?= build/verif/formal
+FORMAL_PROOFS  = prove-clocks-hold prove-error-stale prove-replay-framing \
+                 prove-update-reset prove-sequencer-load
+
+.PHONY: prove-survivors formal-copies $(FORMAL_PROOFS)
+prove-survivors: $(FORMAL_PROOFS)
+
+formal-copies:
+	@rm -rf $(FORMAL_WORK)/rtl
+	@tb/formal/copies.sh rtl $(FORMAL_WORK)/rtl
+	@cp tb/formal/*.sv tb/formal/*.sby $(FORMAL_WORK)/rtl/
+
+$(FORMAL_PROOFS): prove-%: formal-copies
+	@cd $(FORMAL_WORK)/rtl && name=$(subst -,_,$*) && \
+	  { sby -f $$name.sby bad > $$name.bad.log 2>&1; code=$$?; \
+	    if [ $$code -ne 2 ] || ! grep -q "failed assertion" $$name.bad.log; then \
+	      echo "$*: the miter without its rule gave exit $$code and no failed assertion"; \
+	      tail -5 $$name.bad.log; exit 1; fi; \
+	    echo "$*: fails without its rule, as it must ($$(grep -m1 "failed assertion" $$name.bad.log | sed 's/.*failed assertion [^ ]* at //'))"; }
+	@cd $(FORMAL_WORK)/rtl && name=$(subst -,_,$*) && \
+	  { sby -f $$name.sby prove > $$name.prove.log 2>&1; code=$$?; \
+	    grep "summary: engine\|summary: Elapsed clock" $$name.prove.log | sed 's/.*summary: /  /'; \
+	    if [ $$code -ne 0 ] || ! grep -q "DONE (PASS, rc=0)" $$name.prove.log; then \
+	      echo "$*: FAIL, $$(grep -o "DONE ([A-Z]*" $$name.prove.log | tail -1 | cut -c7-)"; exit 1; fi; \
+	    echo "$*: proved"; }
 
 # EARLY SIGN-OFF
 .PHONY: early

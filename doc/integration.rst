@@ -3,10 +3,12 @@ Dogfish-BEQ integration notes
 
 Dogfish-BEQ is one flat hard block, ``dogfish_beq``, placed eight times in the OLT DSP, once per PON port. Every instance uses the same views. The instances share nothing but the clock root, the resets and the supply, so each can be placed and timed on its own.
 
+Figures in these notes come from the signed-off final route, whose DEF has sha256 ``d62f4460f0ca``, unless a figure names another run. They are to be read again from the release run.
+
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/``.
+``make handoff`` writes the views into ``build/handoff/`` from the final database and the sign-off run of that database, whose DEF it must match. It also writes the crossing reports of requirements item 9 (see "Crossings" below).
 
 .. list-table::
    :header-rows: 1
@@ -19,36 +21,325 @@ Views
      - ASAP7, the seven SRAM macros as empty cells under their own names, because the kit has no layout for them
    * - Abstract
      - ``dogfish_beq.lef``
-     - signal pins on M4 (west and east) and M5 (north and south), supply pins on M9, M1 to M8 obstructed over the die and the keep-out on every layer
-   * - Timing models
+     - signal pins on M4 (west and east) and M5 (north and south), supply pins on M9, M1 to M8 obstructed over the die and the keep-out on every layer, symmetry X and Y
+   * - Timing models, functional mode
      - ``dogfish_beq_ss.lib``, ``dogfish_beq_ff.lib``
-     - one corner a session, from the routed database, without the driving cells of the block's own constraints
+     - one corner a session, from the routed database on the sign-off parasitics of that corner, without the driving cells of the block's own constraints
+   * - Timing models, scan shift
+     - ``dogfish_beq_shift_ss.lib``, ``dogfish_beq_shift_ff.lib``
+     - the same, on ``scan_clk`` with scan_mode and scan_en high
    * - Netlist
      - ``dogfish_beq.v``
      - the routed netlist with scan stitched
    * - Parasitics
-     - ``dogfish_beq.spef``
-     - for flat timing at the top
+     - ``dogfish_beq_ss.spef``, ``dogfish_beq_ff.spef``
+     - the sign-off extraction, for flat timing at the top (``read_spef -path`` for each instance)
    * - Constraints
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
      - the block's own, by mode
    * - Pin order
      - ``dogfish_beq.pins``
      - edge, order, position and layer of every signal pin
+   * - Scan chains
+     - ``dogfish_beq_chains.txt``
+     - every chain's registers in shift order, with their polarity and clock
+   * - Crossings
+     - ``crossings/``
+     - requirements item 9 at SS and FF, with the table ``crossings.rst``
+
+Placement and orientation
+-------------------------
+
+The block is 185.004 um wide and 142.29 um high. The abstract allows R0, MX, MY and R180. It must not be turned by 90 degrees, because M4 pins and M5 pins would then lie across their layers' directions.
+
+In R0 the PLL keep-out is the rectangle from (147.960, 0) to (185.004, 37.260) um in the block's own coordinates. It holds no cells, wires or straps of the block and is obstructed on every layer in the abstract, so the top keeps out of it too. No pin stands on its edges. ``clk_fast`` is on the south edge 2.9 um west of the keep-out.
+
+Mirroring moves the keep-out and the pin edges with it. The layer of each pin stays the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Keep-out
+     - clk_fast, rst_n, scan
+     - MAC port
+     - Capture port, clk_cap
+     - Tap output
+   * - R0
+     - southeast
+     - south
+     - north
+     - west
+     - east
+   * - MY
+     - southwest
+     - south
+     - north
+     - east
+     - west
+   * - MX
+     - northeast
+     - north
+     - south
+     - west
+     - east
+   * - R180
+     - northwest
+     - north
+     - south
+     - east
+     - west
+
+Under MY the order of the pins along the south and north edges reverses, and under MX the order along the west and east edges reverses. The top trial below placed all four orientations and read these edges back from the placed layout.
+
+Pin order file
+--------------
+
+``dogfish_beq.pins`` has one line per signal pin, after a header line that starts with ``#``. The six fields are separated by spaces.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - pin
+     - port name, with the bit index for a bus (``cap_data[17]``)
+   * - edge
+     - south, east, north or west, in R0
+   * - order
+     - position along the edge, from 1: south and north edges from west to east, west and east edges from south to north
+   * - x, y
+     - pin centre in um, in the block's own coordinates (R0)
+   * - layer
+     - M4 on the west and east edges, M5 on the south and north edges
+
+Supply pins lie over the core on M9 and are listed in the abstract only. An instance's pin positions follow from its placement: under MY, x becomes 185.004 - x, and under MX, y becomes 142.29 - y.
 
 Clocks and resets
 -----------------
 
-``clk_fast`` comes from the PLL pin on the south edge beside the keep-out. The block divides it into clk_half and clk_quarter, so the top sees only the root. ``clk_cap`` enters on the west edge from the receive chain and is asynchronous to the root.
+Each instance takes the pins below. ``clk_fast`` comes from the PLL pin on the south edge beside the keep-out. The block divides it into clk_half and clk_quarter, so the top sees only the root. ``clk_cap`` enters on the west edge from the receive chain of the instance's own PON port and is asynchronous to the root.
 
-``rst_n`` and ``cap_rst_n`` are sampled by port logic directly, so that ``mac_ready`` and the capture port are off from the next edge. The top must therefore deliver both as inputs timed to their own clock, within 30% of its period. Their release is synchronized inside the block.
+.. list-table::
+   :header-rows: 1
 
-In scan shift the top drives ``scan_mode`` and ``scan_en`` high and runs the root at 100 MHz. Chain 0 holds only the ``clk_cap`` registers, which shift on the root through the block's clock mux.
+   * - Pin
+     - Source at the top
+     - Shared by the eight instances
+     - Edge (R0)
+   * - ``clk_fast``
+     - the root, one leaf of the top's tree per instance
+     - yes, one clock
+     - south
+   * - ``clk_cap``
+     - the receive chain of the instance's port
+     - no
+     - west
+   * - ``rst_n``
+     - the chip's reset, timed to clk_fast
+     - may be
+     - south
+   * - ``cap_rst_n``
+     - the port's capture reset, timed to clk_cap
+     - no
+     - west
+   * - ``scan_mode``, ``scan_en``
+     - the test controller
+     - may be
+     - south
+
+The block's budgets assume that each clock pin is driven by ``BUFx4_ASAP7_75t_R`` and each input by ``BUFx2_ASAP7_75t_R``. The clk_fast pin loads its driver with 10.5 fF at SS (12.1 fF at FF), and clk_cap with 0.8 fF (0.9 fF). Each instance's clk_fast pin therefore needs a driver of its own (see "Top trial").
+
+Clock latency inside the block, from the pin to the registers, as the functional views give it (rising edge, 0 ps slew at the pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest (ps)
+     - Latest (ps)
+   * - clk_fast
+     - SS
+     - 172.4
+     - 239.8
+   * - clk_fast
+     - FF
+     - 108.4
+     - 157.2
+   * - clk_cap
+     - SS
+     - 142.7
+     - 174.8
+   * - clk_cap
+     - FF
+     - 83.5
+     - 105.2
+
+The port budgets count from the mean clock arrival at the port registers, so a top register that talks to the block meets its budget when it is clocked near that arrival, not near the pin. At the sign-off corners the mean arrival at the clk_fast registers is 236.0 ps at SS, 177.4 ps at TT and 145.8 ps at FF, and at the clk_cap registers 163.8, 120.4 and 96.1 ps.
+
+``rst_n`` and ``cap_rst_n`` are sampled by port logic directly, so that ``mac_ready`` and the capture port are off from the next edge. The top must therefore deliver both as inputs timed to their own clock, within 30% of its period. Their release is synchronized inside the block. Each reset must stay low for at least 16 cycles of its own clock (15.1 ns for ``rst_n``, 20.5 ns for ``cap_rst_n``), with both clocks running, because each reset also reaches the other side of the burst buffer through a synchronizer.
+
+Timing at the boundary
+----------------------
+
+The views carry the block's setup and hold checks with its own 5% on-chip variation, but their clock-to-output arcs are nominal. The top must therefore derate every instance's cell delays as the block does (``set_timing_derate -early -cell_delay 0.95`` and ``-late -cell_delay 1.05`` on the instances) and must not derate the check arcs. Without that derate the outputs read 19 to 31 ps optimistic at SS, in setup and in hold.
+
+We compared each view with flat timing of the routed block on the same parasitics (``make check-views``). Both sides use the block's own clocks, drivers, loads and port budgets. The view is one instance in a netlist of its own, with the budgets' reference latency added to its input and output delays, and with the derate above. A port whose slack through the view exceeds its flat slack by more than 3 ps fails the check. The table gives the worst bit of each group. Setup is how long before the clock edge at the block's clock pin the data must reach the input pin, and hold how long after that edge it must stay. Clock-to-output counts from the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Mode, corner
+     - Setup slack, flat / view (ps)
+     - Hold slack, flat / view (ps)
+     - View optimistic by, setup / hold (ps)
+     - At the pin, flat / view (ps)
+   * - north inputs
+     - functional, SS
+     - 165.8 / 166.3
+     - 55.9 / 56.7
+     - 1.0 / 1.0
+     - setup 20.5 / 20.0, hold 151.4 / 150.5
+   * - north output
+     - functional, SS
+     - 276.5 / 277.0
+     - 130.9 / 131.7
+     - 0.5 / 0.8
+     - clock-to-output 423.1 / 422.6 max, 354.2 / 354.9 min
+   * - east outputs
+     - functional, SS
+     - 214.2 / 214.7
+     - 131.4 / 132.3
+     - 1.1 / 1.1
+     - clock-to-output 580.4 / 579.9 max, 354.7 / 355.6 min
+   * - west inputs
+     - functional, SS
+     - 470.1 / 470.6
+     - 49.7 / 50.9
+     - 0.6 / 2.7
+     - setup 23.5 / 23.0, hold 84.7 / 83.5
+   * - resets
+     - functional, SS
+     - 121.1 / 122.0
+     - 54.7 / 55.9
+     - 0.9 / 1.2
+     - setup 310.1 / 309.9, hold 147.4 / 146.6
+   * - scan outputs
+     - functional, SS
+     - 219.8 / 219.9
+     - 143.4 / 144.1
+     - 1.0 / 1.0
+     - clock-to-output 667.4 / 667.3 max, 366.7 / 367.3 min
+   * - north inputs
+     - functional, FF
+     - 304.1 / 304.6
+     - 19.0 / 19.0
+     - 0.7 / 0.2
+     - setup -18.6 / -19.2, hold 107.2 / 107.1
+   * - north output
+     - functional, FF
+     - 363.4 / 363.1
+     - 62.0 / 62.7
+     - -0.2 / 0.7
+     - clock-to-output 237.1 / 237.3 max, 204.2 / 204.9 min
+   * - east outputs
+     - functional, FF
+     - 374.8 / 374.8
+     - 59.3 / 59.9
+     - 0.1 / 0.8
+     - clock-to-output 320.6 / 320.7 max, 201.5 / 202.0 min
+   * - west inputs
+     - functional, FF
+     - 567.2 / 567.3
+     - 14.5 / 15.1
+     - 0.1 / 2.0
+     - setup -2.8 / -2.8, hold 60.5 / 59.9
+   * - resets
+     - functional, FF
+     - 348.4 / 349.0
+     - 17.5 / 18.1
+     - 0.6 / 0.6
+     - setup 139.3 / 139.3, hold 93.4 / 93.3
+   * - scan outputs
+     - functional, FF
+     - 432.2 / 431.8
+     - 59.6 / 60.2
+     - 0.3 / 0.8
+     - clock-to-output 355.9 / 356.3 max, 201.8 / 202.3 min
+   * - scan inputs
+     - shift, SS
+     - 6458.4 / 6458.3
+     - 28.2 / 35.1
+     - 1.1 / 6.9
+     - setup -7.6 / -7.4, hold 172.8 / 166.0
+   * - scan outputs
+     - shift, SS
+     - 6281.7 / 6281.8
+     - 149.6 / 150.3
+     - 1.0 / 1.0
+     - clock-to-output 667.4 / 667.3 max, 366.7 / 367.3 min
+   * - scan inputs
+     - shift, FF
+     - 6585.3 / 6584.1
+     - 12.0 / 17.1
+     - 0.7 / 5.1
+     - setup -38.3 / -37.1, hold 108.7 / 103.5
+   * - scan outputs
+     - shift, FF
+     - 6497.2 / 6496.7
+     - 65.2 / 65.7
+     - 0.2 / 0.8
+     - clock-to-output 355.9 / 356.3 max, 201.8 / 202.3 min
+
+The functional views follow flat timing to within 1.1 ps in setup and 2.7 ps in hold, the latter at the west inputs at SS. The shift views read hold at the scan inputs up to 6.9 ps better than flat timing at SS (5.1 ps at FF), at eight of the sixteen chains. We have not found the cause. The top must therefore keep these hold margins on the views:
+
+- 7 ps at every scan input in shift mode, which the check allows there.
+- 3 ps, the check's tolerance, at every other input pin.
+
+The scan inputs are left out of the functional comparison. Their setup and hold are timed flat only because the scan flops' checks carry no condition on scan_en, and in functional mode those paths are false. There the functional views read up to 86 ps optimistic in setup, at the chains whose first register is clocked by clk_half or clk_quarter (29 ps at clk_half, 86 ps at clk_quarter). No functional input reaches a register of those clocks today, but a new layout where one does would show the same error, and the check would fail on it.
+
+In shift mode only the scan ports are compared, on the shift views. The other ports hold still in shift, and in a first run the flat path search from one of the inputs after ``mac_data`` in the port order did not end within 8 minutes. The flat session reads the sequential cells with the clock gates' conditional arcs taken out, because with scan_en held high the timer passes no clock edge through them and leaves the registers behind the gates untimed.
+
+The check fails, as it must, on a bad view written with the block's on-chip variation taken out, so that its checks are nominal. The north inputs then read 23.0 ps optimistic in setup and 21.2 ps in hold at SS. A view written with the port drivers kept came out byte for byte the same as the real one, so the router's view writer does not count the clock port's driver into its arcs. The views are still written without the drivers.
 
 Floorplan and supply
 --------------------
 
-The PLL keep-out in the southeast corner holds no cells, wires or straps of the block, and no pin stands on its edges. Signals use M1 to M7. M8 and M9 carry the supply mesh, fed from the block's M9 pins. The static drop limit of 2% per rail is shared between the levels, because their drops add. The block uses the figure given in the README, and the rest is the top's.
+Signals use M1 to M7. M8 and M9 carry the supply mesh, fed from the block's M9 pins. The static drop limit of 2% per rail is shared between the levels, because their drops add. The block's own drop at the final route is 1.57% on VDD and 1.37% on VSS, so the top's grid may drop at most 0.43% on VDD (3.0 mV of 0.7 V) and 0.63% on VSS (4.4 mV) at each instance's M9 pins.
+
+Power
+-----
+
+One instance takes 42.5 mW at TT on the bench's workload (final route). Eight instances that all run that workload take 340 mW. The seven macros take 25.6 mW of each instance's 42.5 mW: 17.2 mW from their typical Liberty and 8.4 mW that the sign-off configuration adds per macro (1.5 mW for each register file, 0.8 mW for each RAM). The macros have typical views only, so their share, and with it the total, is an estimate. Leakage is 0.96 mW of the total at TT.
+
+Scan
+----
+
+The block has 16 chains of 5,570 registers in all. In scan shift the top drives ``scan_mode`` and ``scan_en`` high and runs ``scan_clk`` on the ``clk_fast`` pin at 100 MHz (10 ns). The dividers pass the root, and the ``clk_cap`` registers take it through the block's clock mux. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have only an inverting output, so a bit is inverted at every stage, and ``dogfish_beq_chains.txt`` gives the polarity of each register and of each chain's output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Registers
+     - Clocks in functional mode
+     - scan_out inverted
+   * - 0
+     - 551
+     - clk_cap only
+     - yes
+   * - 1, 3, 6, 8, 11, 13
+     - 334 each
+     - the synchronous clocks
+     - no
+   * - 2, 4, 5, 7, 9, 10, 12, 14, 15
+     - 335 each
+     - the synchronous clocks
+     - yes
+
+The longest chain sets the shift length at 551 clocks. All 32 scan pins are on the south edge in R0.
 
 Burst spacing
 -------------
@@ -59,3 +350,89 @@ The engine acquires one burst at a time. A burst that arrives while the engine i
 - The engine's service time per burst of eight passes, 3.99 us (2118 clk_half cycles), is the minimum sustained spacing between the ends of two preambles. Bursts that keep to it each end within 4.5 us.
 - A pair of bursts that starts with the engine idle may come as close as 3.49 us (1854 cycles). The second burst then ends later by the difference, so only the first pair after an idle engine may use the closer bound. A third burst must again keep the sustained spacing from the second.
 - A preamble that finds both banks full is dropped and counted. Closer bursts are queued and late, never lost, while a bank is free.
+
+Crossings
+---------
+
+``make handoff`` writes the crossing report of requirements item 9 into ``crossings/``, at SS and FF on the sign-off parasitics of each corner:
+
+- ``paths_slow.tsv`` and ``paths_fast.tsv``, every path between clk_fast, clk_half and clk_quarter with its slack and the reason of any exception
+- ``skew_slow.tsv`` and ``skew_fast.tsv``, the skew at the registers and clock-gate enables of those paths
+- ``slow.log`` and ``fast.log``, with each corner's verdict
+- ``crossings.rst``, a table of them by clock pair and corner, which ``make crossings-doc`` also writes into the documents
+
+On the final route no timing exception applies to a path between the synchronous clocks. The report passes at FF and fails at SS, where the clock-gate enables of two pairs see more skew than the 80 ps limit, while the registers stay within it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launch, capture
+     - Registers, SS / FF (ps)
+     - Gates, SS / FF (ps)
+   * - clk_half, clk_fast
+     - 53.0 / 26.4
+     - -107.3 / -59.7
+   * - clk_quarter, clk_half
+     - -36.8 / -38.9
+     - -113.9 / -69.5
+
+``make handoff`` therefore stops with an error on the final route, after every file has been written. A release layout must pass at both corners.
+
+Top trial
+---------
+
+``make top-trial`` tries the views as a top owner would. It generates a netlist of eight instances, in which every pin of every instance has a top port of its own, and reads it into the router with the abstract, the technology and cell LEFs and both functional views. The router places the instances in a die of 840.0 x 344.6 um, two rows of four with 20 um channels, in the orientations R0, MY, R0, MY below MX, R180, MX, R180. The timer then reads the placed DEF with the abstract and one view per session, and times every port of every instance with the block's budgets, one clk_fast on the eight clock ports, an asynchronous clk_cap per instance, and the cell derate above. Top wires are ideal.
+
+We ran it on the final route's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Read
+     - Warnings
+   * - Placement, in the router
+     - technology LEF, RVT cell LEF (for the site), ``dogfish_beq.lef``, ``dogfish_beq_ss.lib`` then ``dogfish_beq_ff.lib``, the netlist of eight instances
+     - STA-9719, the second view's cell is already in the first library, so its pins come from the first view and its delays from the last. IFP-0028, the trial's core corner snapped to the site grid.
+   * - Timing at SS, in OpenROAD
+     - INVBUF cells of SS for the port drivers, ``dogfish_beq_ss.lib``, the technology, cell and block LEFs, the placed DEF
+     - none
+   * - Timing at FF, in OpenROAD
+     - the same with the FF files
+     - none
+
+STA-9719 is what a placer that reads both corners must give, and it does no harm there. The timer must read one view per corner, in a session or a scene of its own, or the fast view takes the slow view's delays. The abstract raised no warning, and the router placed every orientation without overlap, with the pin edges and keep-out as the table in "Placement and orientation" gives them.
+
+All eight instances gave the same slacks, at both corners, and none is negative. They equal those of the single instance in "Timing at the boundary". The scan inputs are timed here in functional mode too, where their paths are false.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SS setup / hold (ps)
+     - FF setup / hold (ps)
+   * - north inputs
+     - 166.3 / 56.7
+     - 304.6 / 19.0
+   * - north output
+     - 277.0 / 131.7
+     - 363.1 / 62.7
+   * - east outputs
+     - 214.7 / 132.3
+     - 374.8 / 59.9
+   * - west inputs
+     - 470.6 / 50.9
+     - 567.3 / 15.1
+   * - resets
+     - 122.0 / 55.9
+     - 349.0 / 18.1
+   * - scan inputs, functional mode
+     - 381.3 / 50.8
+     - 510.2 / 20.8
+   * - scan outputs, functional mode
+     - 219.9 / 144.1
+     - 431.8 / 60.2
+
+A first trial tied the eight clk_fast pins to one top port, and so did rst_n, scan_en and scan_mode, each with the block's single driver. The clock then reached the instances late, and at SS hold fell to -79.4 ps at the north inputs, -52.5 ps at the resets and -75.8 ps at the scan inputs. The netlist now gives every pin its own port.
+
+The trial leaves out the top's wires, tree and buffers, and it times the views only. Flat timing of the eight instances (their netlists with ``read_spef -path`` for each) was not run.

@@ -5,8 +5,10 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 # TIMING VIEW OF ONE CORNER
 # One corner a session: with several loaded, the fast view takes the slow
 # corner's clock-to-output. Both memories have a typical view only, which
-# serves at every corner.
-proc write_corner_view { corner } {
+# serves at every corner. The parasitics are the sign-off extraction of the
+# same corner, so that the view and flat timing rest on the same wires. The
+# shift views time the scan ports on scan_clk, as the top needs them in shift.
+proc write_corner_view { corner mode } {
   global final out platform
   set tag [dict get { slow SS fast FF } $corner]
   foreach vt { LVT RVT SLVT } {
@@ -19,13 +21,14 @@ proc write_corner_view { corner } {
   read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
   read_liberty $platform/lib/NLDM/fakeram7_64x256.lib
   read_db $final/6_final.odb
-  read_spef $final/6_final.spef
+  read_spef $::env(HANDOFF_SPEF)
 
   set ::clock_tree_built 1
+  set ::handoff_mode $mode
   source $::env(HANDOFF_SDC)
   set_propagated_clock [all_clocks]
 
-  set name dogfish_beq_[string tolower $tag]
+  set name dogfish_beq_[expr { $mode eq "shift" ? "shift_" : "" }][string tolower $tag]
   write_timing_model -library_name $name -cell_name dogfish_beq $out/$name.lib
   utl::info FLW 960 "Timing view $name.lib, worst setup slack [format %.1f [expr { [sta::worst_slack_cmd max] * 1e12 }]] ps"
 }
@@ -64,6 +67,16 @@ proc write_abstract { } {
 
   set obs [string first "\n  OBS\n" $text]
   if { $obs < 0 } { utl::error FLW 961 "write_abstract_lef gave no obstructions" }
+
+  # The tool gives no symmetry, which leaves a placer only R0. The block may be
+  # mirrored either way but not turned, because its layers keep their
+  # directions.
+  if { ![regexp {\n  SYMMETRY } $text] } {
+    if { ![regsub {\n(  SIZE [^\n]*)\n} $text "\n\\1\n  SYMMETRY X Y ;\n" text] } {
+      utl::error FLW 965 "write_abstract_lef gave no SIZE"
+    }
+    set obs [string first "\n  OBS\n" $text]
+  }
   set lef [open $out/dogfish_beq.lef w]
   puts -nonewline $lef [string range $text 0 $obs]
   puts $lef "  OBS"
@@ -131,6 +144,7 @@ proc write_pins { block file_name } {
 
 switch $::env(HANDOFF_STEP) {
   abstract { write_abstract }
-  slow - fast { write_corner_view $::env(HANDOFF_STEP) }
-  default { utl::error FLW 963 "HANDOFF_STEP is $::env(HANDOFF_STEP), not abstract, slow or fast" }
+  slow - fast { write_corner_view $::env(HANDOFF_STEP) func }
+  shift_slow - shift_fast { write_corner_view [string range $::env(HANDOFF_STEP) 6 end] shift }
+  default { utl::error FLW 963 "HANDOFF_STEP is $::env(HANDOFF_STEP), not abstract, slow, fast, shift_slow or shift_fast" }
 }
