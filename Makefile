@@ -418,7 +418,7 @@ SIGNOFF_ARGS ?=
 signoff: $(BUILD)/6_final.def
 	@test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS); status=$$?; \
-	  for check in layout-checks check-floorplan scan-sim xcheck gate-enable-check cell-kinds; do $(MAKE) -k $$check || status=1; done; exit $$status
+	  for check in layout-checks check-floorplan scan-sim xcheck gate-enable-check prove-survivors cell-kinds; do $(MAKE) -k $$check || status=1; done; exit $$status
 
 # FLOW CHECKS
 # Unmatched constraints, unconstrained endpoints, illegal macros and open
@@ -607,3 +607,4 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) xcheck
 	$(MAKE) gate-enable-check
+	$(MAKE) prove-survivors
