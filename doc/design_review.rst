@@ -1,7 +1,7 @@
 Dogfish-BEQ design review
 =========================
 
-The plan's review against the requirements, made before any design work, found the faults below. Each finding was worked through as a concrete failing case, and the plan was changed where the case held. A second reading of the plan and the requirements added the cases R1 to R6. The last column names the bench run (``+test=NAME``) or flow run that covers each row. Every run named here passes on the current design.
+The plan's review against the requirements, made before any design work, found the faults below. Each finding was worked through as a concrete failing case, and the plan was changed where the case held. A second reading of the plan and the requirements added the cases R1 to R6, and a reading of the RTL change after freeze added C1 to C7. The last column names the bench run (``+test=NAME``) or flow run that covers each row. Every run named here passes on the current design.
 
 First review
 ------------
@@ -123,3 +123,53 @@ Second reading
      - medium
      - Only a converged burst writes back. A failure leaves the word as it was, shows converged = 0 in the header, and makes the ONU's age long so that its next burst starts with the largest step from the last good taps.
      - bench ``failure``
+
+RTL change after freeze
+-----------------------
+
+The crossing report found the FIR, error and tap-update lane gates beyond 80 ps from the launching register of another clock. The plan's Clock-gate enables section and the fixed outline were then read against the requirements alone, by a reader with no part in the change. Each case was worked through edge by edge on the plan's text. The figures in the last column are from the closure run (run records, closure).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A flop that takes the clock beside its gate is balanced with the gate, 110 ps ahead of the registers behind it, so the crossing skew moves to the new flop.
+     - high
+     - The three flops are on the ungated branch of their clock and are balanced with its other leaves, as the plan now states.
+     - crossing report, SS and FF: ``lanes_open`` at 230.2 ps and ``load_toggle_half`` at 210 ps against clk_fast and clk_half leaves from 203 to 264 ps at SS, worst crossing skew 57.1 ps (closure run)
+   * - C2
+     - If ``div_count`` is clocked at the root beside the divider gates, the select reaches the clk_half flops before the clk_half edge, so a load is seen one edge late or early.
+     - medium
+     - ``div_count`` is a balanced clk_fast leaf, and the plan now says it must be. Its path into the clk_half flops is a crossing at a leaf register.
+     - crossing report: ``div_count[1]`` at 248.0 ps at SS, -37.8 ps from the clk_half flops, 126.7 ps of hold slack at SS (closure run)
+   * - C3
+     - The next-value paths are timed at one cycle of the faster clock, half the budget of the register they predict.
+     - medium
+     - No exception. The logic before the flops is one gate deep, and the slack is shown.
+     - crossing report, SS: 394.3 ps of setup slack into ``lanes_open`` and 1,348.3 ps into ``load_toggle_half`` (closure run)
+   * - C4
+     - A next value taken before the source register's reset, clear or clock gate differs from the value the register takes, so the gate gains or loses edges after a reset.
+     - medium
+     - Each next value includes its register's reset. The replay line and flags are on the ungated clk_half and cleared only by ``rst_half``, and the sequencer's toggle changes only in the step state or in reset. An assertion compares each registered enable with the old expression at every edge of the gate's clock.
+     - gate-enable check (``make gate-enable-check``, all twelve runs, no mismatch in 778,939 clk_fast and 389,329 clk_half edges per unit), four-state reset check, bench ``reset_fast`` and ``reset_cap``
+   * - C5
+     - A functional gate outside the plan's table may still take an enable from another clock.
+     - medium
+     - The plan lists the other gates: the capture write gate is on clk_cap with a clk_cap enable, and the divider gates take clk_fast enables. The crossing report times every path between the synchronous clocks into any gate enable and counts it against 80 ps.
+     - crossing report, both corners (no gate among the crossing endpoints)
+   * - C6
+     - If the reset that forces a gate open comes from another clock, it is itself a crossing that ends at the gate.
+     - none
+     - Did not hold: ``rst_fast`` and ``rst_half`` are registers on their own clocks, so the reset terms are paths inside one clock.
+     - crossing report, both corners (no gate among the crossing endpoints)
+   * - C7
+     - The utilization band of 53.0% to 54.0% fails a netlist 0.1 point smaller that still rounds to 53%.
+     - low
+     - Kept. The requirements give 53% as the floor, and with the outline fixed a smaller netlist would start below it. The check reports the figure to two decimals (53.09% for the frozen netlist, 53.05% after this change, closure run).
+     - floorplan check

@@ -79,3 +79,27 @@ placement parasitics and ideal clocks unless the record says otherwise.
      - none (the same global route)
      - 0 (router), 0 beyond the stock classes (deck)
      - 61,184 placed cells, 7,998 um2; die 185.0 x 142.3 um
+   * - `closure <closure.rst>`_ (``7492d55``, trial)
+     - GDS, crossing report, gate enables registered
+     - +75.0 (SS, ECO's extraction)
+     - 0
+     - +10.5 at FF in function, +10.9 in scan shift (ECO's extraction)
+     - not read
+     - not run
+     - 59,865 placed cells; die 185.0 x 142.3 um, fixed
+   * - `closure <closure.rst>`_ (hold margin 5 ps, trial)
+     - GDS, ECO
+     - +114.2 (SS, ECO's extraction)
+     - 0
+     - +10.5 at FF in function, +10.0 in scan shift (ECO's extraction)
+     - not read
+     - not run
+     - 59,857 placed cells; die 185.0 x 142.3 um
+   * - `closure <closure.rst>`_ (``d42927d``)
+     - sign-off, SIGNOFF PASS, every own check passing
+     - +85.2 (SS, sign-off)
+     - 0
+     - +15.0 at FF in function, +4.2 in scan shift
+     - none short of tracks (38 gcell edges one over the adjusted capacity)
+     - 0 (router), 0 beyond the stock classes (deck)
+     - 59,865 placed cells, 7,822 um2; die 185.0 x 142.3 um
