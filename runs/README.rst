@@ -103,3 +103,11 @@ placement parasitics and ideal clocks unless the record says otherwise.
      - none short of tracks (38 gcell edges one over the adjusted capacity)
      - 0 (router), 0 beyond the stock classes (deck)
      - 59,865 placed cells, 7,822 um2; die 185.0 x 142.3 um
+   * - `release <release.rst>`_ (``d98a9a0``)
+     - release 1.0: SIGNOFF PASS, also with --release, every own check and the hand-off passing
+     - +85.2 (SS, sign-off)
+     - 0
+     - +15.0 at FF in function, +4.2 in scan shift
+     - none short of tracks (the closure run's layout, to the byte)
+     - 0 (router), 0 beyond the stock classes (deck)
+     - 59,865 placed cells, 7,822 um2; die 185.0 x 142.3 um
