@@ -3,7 +3,7 @@ Dogfish-BEQ integration notes
 
 Dogfish-BEQ is one flat hard block, ``dogfish_beq``, placed eight times in the OLT DSP, once per PON port. Every instance uses the same views. The instances share nothing but the clock root, the resets and the supply, so each can be placed and timed on its own.
 
-Figures in these notes come from the closure run at commit ``d42927d``, whose DEF has sha256 ``223f56fabf1b``, unless a figure names another run. The few figures kept from the earlier final route, whose DEF has sha256 ``d62f4460f0ca``, say so. All are to be read again from the release run.
+Figures in these notes come from the closure run at commit ``d42927d``, whose DEF has sha256 ``223f56fabf1b``, unless a figure names another run. The few figures kept from the earlier final route, whose DEF has sha256 ``d62f4460f0ca``, say so. The release run of version 1.0 at commit ``d98a9a0`` rebuilt the same layout to the byte and gave the same views, crossing reports and trial.
 
 Views
 -----

@@ -62,7 +62,7 @@ Open:
 - Hold in scan shift at FF is +4.2 ps at the capture data inputs, the thinnest figure in the block: the ECO mends to 10 ps on its own extraction, and sign-off reads these port paths about 6 ps worse.
 - Figures that rest on the SRAM macros' typical-only Liberty (macro paths at SS and FF, and the macros' share of power, 25.6 of 42.5 mW) are estimates.
 
-RTL freeze: the RTL was frozen at `4d271f4`. The crossing report then required one change, which registers the gate enables (`7492d55`, plan section Clock-gate enables, design review cases C1 to C7). The RTL is frozen again at `7492d55`.
+RTL freeze: the RTL was frozen at `4d271f4`. The crossing report then required one change, which registers the gate enables (`7492d55`; Dogfish-BEQ plan, Clock-gate enables; Dogfish-BEQ design review, RTL change after freeze). The RTL is frozen again at `7492d55`.
 
 ## Building and testing
 
