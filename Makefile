@@ -45,7 +45,7 @@ $(BUILD)/place.stamp: FORCE $(BUILD)/floorplan.odb
 SDC_FILES := $(filter-out constraints/handoff.sdc,$(wildcard constraints/*.sdc))
 
 $(BUILD)/cts.stamp: FORCE $(BUILD)/place.odb
-	$(call stamp,$(BUILD)/place.odb $(BUILD)/place.sdc flow/config.mk flow/cts.tcl flow/clock_util.tcl flow/cts_repair.tcl $(SDC_FILES),)
+	$(call stamp,$(BUILD)/place.odb $(BUILD)/place.sdc flow/config.mk flow/cts.tcl flow/clock_util.tcl flow/cts_repair.tcl flow/scan.tcl flow/hold_classes.tcl $(SDC_FILES),)
 
 $(BUILD)/grt.stamp: FORCE $(BUILD)/cts.odb
 	$(call stamp,$(BUILD)/cts.odb $(BUILD)/cts.sdc flow/config.mk flow/grt.tcl flow/picture.tcl,)
@@ -57,7 +57,7 @@ $(BUILD)/eco.stamp: FORCE $(BUILD)/route.odb
 	$(call stamp,$(BUILD)/route.odb $(BUILD)/route.sdc flow/config.mk flow/eco.tcl flow/clock_util.tcl $(SDC_FILES),)
 
 $(BUILD)/final.stamp: FORCE $(BUILD)/eco.odb
-	$(call stamp,$(BUILD)/eco.odb $(BUILD)/eco.sdc flow/config.mk flow/final.tcl,)
+	$(call stamp,$(BUILD)/eco.odb $(BUILD)/eco.sdc flow/config.mk flow/final.tcl flow/scan.tcl flow/write_chains.tcl $(FLOW_SDC),)
 
 # SYNTHESIS
 .PHONY: synth
@@ -169,6 +169,9 @@ $(BUILD)/6_final.def: $(BUILD)/final.stamp $(BUILD)/eco.odb
 	$(ORFS) do-gds
 	for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.gds 6_final.spef; do \
 	  cp $(RESULTS)/$$file $(BUILD)/$$file; done
+	ODB_FILE=$(BUILD)/6_final.odb CHAIN_FILE=$(BUILD)/chains_final.txt SDC_FILE=$(FLOW_SDC) FLOW_HOME=$(FLOW_HOME) \
+	  FLOW_SCRIPTS=$(abspath flow) SCAN_CHAINS=16 $(PNR_RUN) flow/write_chains.tcl > $(BUILD)/chains_final.log 2>&1 \
+	  || { tail -5 $(BUILD)/chains_final.log; exit 1; }
 
 gds: $(BUILD)/6_final.def
 
@@ -186,7 +189,9 @@ picture: $(BUILD)/6_final.def
 # The cells that each stage adds or removes, from the synthesized netlist to
 # the final database, by the names and masters that the flow's steps give
 # them. The ECO's function pass is saved only as a database, so its DEF is
-# written here. KINDS_BUILD takes the stages of another build.
+# written here. The hold cells of the final database are then split by the
+# pass that added them and by the first register, macro pin or output port
+# that their output reaches. KINDS_BUILD takes the stages of another build.
 KINDS_BUILD ?= $(BUILD)
 KINDS_OUT   ?= $(KINDS_BUILD)/cell_kinds
 KINDS_BAD   := tests/cases/cell_kinds_bad
@@ -203,8 +208,9 @@ cell-kinds: $(KINDS_BUILD)/6_final.def cell-kinds-bad
 	  --stage final=$(KINDS_BUILD)/6_final.def > $(KINDS_OUT)/cell_kinds.txt; \
 	  status=$$?; cat $(KINDS_OUT)/cell_kinds.txt; exit $$status
 
-# The bad case adds a cell at global route under a name that no step of the
-# flow gives: the count must fail on it.
+# The first bad case adds a cell at global route under a name that no step of
+# the flow gives, and the second adds two hold cells at the clock tree, one of
+# which drives nothing. The count must fail on each of them.
 cell-kinds-bad:
 	@mkdir -p $(KINDS_OUT)
 	@if $(CELL_KINDS) --netlist $(KINDS_BAD)/synth.v \
@@ -215,6 +221,15 @@ cell-kinds-bad:
 	@grep -q "^CELL KINDS FAIL: grt split12 (BUFx4_ASAP7_75t_R) matches no kind$$" $(KINDS_OUT)/cell_kinds_bad.log || \
 	  { echo "cell count failed on the bad input for another reason"; cat $(KINDS_OUT)/cell_kinds_bad.log; exit 1; }
 	@echo "cell count fails on a cell of no kind, as it must"
+	@if $(CELL_KINDS) --netlist $(KINDS_BAD)/synth.v \
+	  $(foreach stage,floorplan scan place,--stage $(stage)=$(KINDS_BAD)/floorplan.def) \
+	  $(foreach stage,cts grt route eco_func eco_shift final,--stage $(stage)=$(KINDS_BAD)/hold_dangling.def) \
+	  > $(KINDS_OUT)/cell_kinds_bad_hold.log 2>&1; then \
+	  echo "cell count passed a hold cell that drives nothing"; exit 1; fi
+	@grep -q "^CELL KINDS FAIL: hold cell hold2 (BUFx2_ASAP7_75t_R) reaches no register, macro or output port$$" \
+	  $(KINDS_OUT)/cell_kinds_bad_hold.log || \
+	  { echo "cell count failed on the dangling hold cell for another reason"; cat $(KINDS_OUT)/cell_kinds_bad_hold.log; exit 1; }
+	@echo "cell count fails on a hold cell that drives nothing, as it must"
 
 # HAND-OFF VIEWS
 # The views for the chip's top level, from the final database: the abstract,
@@ -244,7 +259,7 @@ handoff: $(BUILD_FINAL)/6_final.def
 	cp $(BUILD_FINAL)/6_final.gds $(HANDOFF)/dogfish_beq.gds
 	cp $(PARASITICS)/SS.spef $(HANDOFF)/dogfish_beq_ss.spef
 	cp $(PARASITICS)/FF.spef $(HANDOFF)/dogfish_beq_ff.spef
-	cp $(BUILD_FINAL)/chains.txt $(HANDOFF)/dogfish_beq_chains.txt
+	cp $(BUILD_FINAL)/chains_final.txt $(HANDOFF)/dogfish_beq_chains.txt
 	cp constraints/func.sdc constraints/shift.sdc \
 	  $$(sed -n 's|^source \$$constraints/|constraints/|p' constraints/func.sdc constraints/shift.sdc | sort -u) $(HANDOFF)/constraints/
 	$(MAKE) --no-print-directory check-handoff
@@ -461,10 +476,12 @@ check-floorplan-bad: $(BUILD)/place.odb
 # checked at scan_out and at each register against the chain list. The bad
 # case swaps two registers of the list, and the simulation must name them.
 SCAN_NETLIST    ?= $(firstword $(wildcard $(BUILD)/6_final.v) $(BUILD)/place.v)
-SCAN_CHAIN_LIST ?= $(BUILD)/chains.txt
+SCAN_CHAIN_LIST ?= $(if $(wildcard $(BUILD)/6_final.v),$(BUILD)/chains_final.txt,$(BUILD)/chains.txt)
 SCAN_WORK       := build/verif/scan
 SCAN_SETUP       = python3 tb/scan_setup.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAIN_LIST) \
                    --models $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+SCAN_BAD_REGISTER := u_capture.port_data[7]$$_DFF_P_
 
 .PHONY: scan-sim scan-sim-bad
 scan-sim: scan-sim-bad
@@ -481,6 +498,15 @@ scan-sim-bad:
 	@grep -q "^chain 1 position 1[01] " $(SCAN_WORK)/bad/sim.log || \
 	  { echo "scan simulation failed on the bad chain list for another reason"; tail -5 $(SCAN_WORK)/bad/sim.log; exit 1; }
 	@echo "scan simulation fails on a chain list with two registers swapped, as it must"
+	$(SCAN_SETUP) --select-data '$(SCAN_BAD_REGISTER)' --out $(SCAN_WORK)/select
+	@if $(NETLIST_SIM_RUN) -f $(SCAN_WORK)/select/files.f --top beq_scan_tb > $(SCAN_WORK)/select/sim.log 2>&1; then \
+	  echo "scan simulation passed with a capture port register taking D"; exit 1; fi
+	@first=$$(awk -v name='$(SCAN_BAD_REGISTER)' '$$1 == 0 && $$3 == name { print $$2 }' $(SCAN_CHAIN_LIST)); \
+	  found=$$(sed -n 's/^chain \([0-9]*\) position \([0-9]*\) .*/\1 \2/p' $(SCAN_WORK)/select/sim.log | sort -n -k2 | head -1); \
+	  test -n "$$first" && test "$${found% *}" = 0 && test "$${found#* }" -ge "$$first" || \
+	  { echo "scan simulation failed with a register taking D for another reason ($$found, register at $$first)"; \
+	    tail -5 $(SCAN_WORK)/select/sim.log; exit 1; }
+	@echo "scan simulation fails when a capture port register takes its D input in shift, as it must"
 
 # FOUR-STATE RESET CHECK
 # One burst from unknown registers and memories: mac_ready and tap_valid must

@@ -62,14 +62,16 @@ proc clock_buffer_after { net cell point name } {
   return [[ord::get_db_block] findInst [get_full_name $inst]]
 }
 
-# Registers that a port reaches through repeaters alone, either way.
-proc clock_port_registers { patterns } {
+# Registers that a port reaches through repeaters alone, either way, or only
+# those of ports of one direction.
+proc clock_port_registers { patterns { direction "" } } {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set name [$bterm getName]
     set match 0
     foreach pattern $patterns { if { [string match $pattern $name] } { set match 1 } }
     if { !$match || [$bterm getNet] eq "NULL" } { continue }
+    if { $direction ne "" && [$bterm getIoType] ne $direction } { continue }
     if { [$bterm getIoType] eq "INPUT" } {
       lappend found {*}[clock_port_loads [$bterm getNet] 4]
     } else {
@@ -213,4 +215,40 @@ proc clock_macro_pins {} {
     }
   }
   return $pins
+}
+
+# The memories' typical view at SS, against the kit's own flops, may hold up to
+# the SS margin more than it says. The repair works at FF, so the SS slack at
+# the macro inputs is checked here.
+proc clock_memory_margin_check { corner margin applied } {
+  set needed [expr { $margin - $applied }]
+  set inputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } { continue }
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  set paths [find_timing_paths -corner $corner -path_delay min -to $inputs -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $paths] == 0 } { utl::error FLW 941 "No hold path ends at a memory input" }
+  set slack [expr { [[lindex $paths 0] slack] * 1e12 }]
+  utl::info FLW 942 [format "Memory inputs at %s: worst hold slack %.1f ps, %.1f ps needed" $corner $slack $needed]
+  if { $slack < $needed } {
+    utl::error FLW 943 [format "Memory inputs at %s miss the memory hold margin by %.1f ps" $corner [expr { $needed - $slack }]]
+  }
+}
+
+# The net that many repeater levels above net, stopping below a gate or the
+# root.
+proc clock_ancestor { net levels } {
+  for { set level 0 } { $level < $levels } { incr level } {
+    set driver [$net getFirstDriverInst]
+    if { $driver eq "NULL" || ![clock_is_repeater $driver] } { break }
+    set input [$driver findITerm A]
+    if { $input eq "NULL" || [$input getNet] eq "NULL" } { break }
+    set net [$input getNet]
+  }
+  return $net
 }

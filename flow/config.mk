@@ -73,6 +73,7 @@ export CLOCK_TREE_CELLS         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_AS
                                   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CLOCK_MAX_SKEW           = 40
 export CLOCK_BALANCE_TOLERANCE  = 12
+export MACRO_CLOCK_LEVELS       = 2
 
 # TIMING REPAIR AFTER THE TREE
 # Both corners are loaded, so setup is repaired at SS and hold at FF.
@@ -81,7 +82,8 @@ export POST_CTS_TCL             = $(FLOW_SCRIPTS)/cts_repair.tcl
 export REPAIR_SDC               = $(SDC_FILE)
 export SETUP_SLACK_MARGIN       = 10
 export HOLD_SLACK_MARGIN        = 15
-export MEMORY_HOLD_MARGIN       = 50
+export MEMORY_HOLD_MARGIN_FAST  = 0
+export MEMORY_HOLD_MARGIN_SLOW  = 31
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/grt.tcl

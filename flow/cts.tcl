@@ -93,25 +93,33 @@ foreach gate $gates net $divided {
   incr index
 }
 
-# PORT REGISTER BRANCH
-# The north and east port registers get a branch of their own, taken off the
-# fast trunk at the corner, which lies nearer to them than the centre does. It
-# is delayed below to the array mean.
-set port_registers [clock_port_registers { mac_* tap_* }]
+# PORT REGISTER BRANCHES
+# The north and east port registers get branches of their own, taken off the
+# fast trunk at the corner, which lies nearer to them than the centre does.
+# The output registers are delayed below to the array mean. The input registers
+# stay up to two tolerances ahead of the mean of every clk_fast register, from
+# which the port budgets count, because an input may change right after that
+# mean and must not reach them within their hold time.
 set fast_tap [dict get $taps fast]
-set port_pins {}
-foreach inst $port_registers {
-  set pin [$inst findITerm CLK]
-  if { [$pin getNet] eq $fast_tap } { lappend port_pins [get_pins [$inst getName]/CLK] }
-}
-set branch [insert_buffer -buffer_cell $branch_cell -load_pins $port_pins \
-  -location [list $corner_x [expr { $corner_y + 3.0 }]] -buffer_name clk_fast_ports -net_name clk_fast_ports]
-set port_branch [$block findInst [get_full_name $branch]]
 set trunk_net [[[dict get $trunk_ends fast] findITerm A] getNet]
-[$port_branch findITerm A] disconnect
-[$port_branch findITerm A] connect $trunk_net
-dict set taps ports [[$port_branch getFirstOutput] getNet]
-utl::info FLW 931 "Port register branch: [llength $port_pins] registers"
+set branches {}
+foreach { name direction location } [list \
+    ports OUTPUT [list $corner_x [expr { $corner_y + 3.0 }]] \
+    inputs INPUT [list [expr { $corner_x - 2.0 }] [expr { $corner_y + 3.0 }]]] {
+  set pins {}
+  foreach inst [clock_port_registers { mac_* tap_* } $direction] {
+    set pin [$inst findITerm CLK]
+    if { [$pin getNet] eq $fast_tap } { lappend pins [get_pins [$inst getName]/CLK] }
+  }
+  set branch [insert_buffer -buffer_cell $branch_cell -load_pins $pins \
+    -location $location -buffer_name clk_fast_$name -net_name clk_fast_$name]
+  set branch [$block findInst [get_full_name $branch]]
+  [$branch findITerm A] disconnect
+  [$branch findITerm A] connect $trunk_net
+  dict set taps $name [[$branch getFirstOutput] getNet]
+  dict set branches $name [list $branch $pins]
+  utl::info FLW 931 "Port register branch $name: [llength $pins] registers"
+}
 
 # CAPTURE CLOCK
 # The clock mux goes beside the clk_cap pin on the west edge, so clk_cap has
@@ -143,18 +151,17 @@ clock_tree_synthesis -clk_nets [lmap net [dict values $taps] { $net getName }] \
 
 # MACROS ON THE REGISTER TREE
 # A macro clock pin loads as much as 60 register pins. Each gets a buffer of
-# its own beside it, driven from the level above the nearest register leaf, so
-# the macro is clocked as that leaf's registers are; a weak driver there is
-# made as strong as a branch buffer.
+# its own beside it, driven from MACRO_CLOCK_LEVELS repeater levels above the
+# nearest register leaf: one clocks it as the leaf's registers are, two clocks
+# it one level ahead of them. Hold at the macro inputs then comes from the clock, not from
+# buffers, and the paths into the macros have over a nanosecond to give. The
+# drivers above keep their size, so the registers below them keep their
+# arrival.
 foreach entry $macro_pins {
   lassign $entry iterm net
   set leaf [clock_nearest_leaf $net $iterm]
   set leaf_driver [$leaf getFirstDriverInst]
-  set parent [[$leaf_driver findITerm A] getNet]
-  set parent_driver [$parent getFirstDriverInst]
-  if { [regexp {^BUFx[2-8]_} [[$parent_driver getMaster] getName]] } {
-    $parent_driver swapMaster [[ord::get_db] findMaster $branch_cell]
-  }
+  set source [clock_ancestor $leaf $::env(MACRO_CLOCK_LEVELS)]
   $iterm connect $leaf
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   lassign [$iterm getAvgXY] ok pin_x pin_y
@@ -163,8 +170,8 @@ foreach entry $macro_pins {
     -buffer_name clk_macro -net_name clk_macro]
   set buffer [$block findInst [get_full_name $buffer]]
   [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $parent
-  utl::info FLW 932 "$name below [$parent getName]"
+  [$buffer findITerm A] connect $source
+  utl::info FLW 932 "$name below [$source getName]"
 }
 
 # BALANCE
@@ -195,12 +202,20 @@ foreach gate $gates {
 
 set array_pins {}
 foreach inst [clock_registers [list [dict get $taps fast]]] { lappend array_pins [get_pins [$inst getName]/CLK] }
-foreach { name branch pins } [list root $root_branch $root_pins ports $port_branch $port_pins] {
+set fast_pins $array_pins
+foreach inst [concat $root_registers [clock_registers [list [dict get $taps inputs] [dict get $taps ports]]]] {
+  lappend fast_pins [get_pins [$inst getName]/CLK]
+}
+set targets [list root array ports array inputs all]
+foreach { name branch pins } [list root $root_branch $root_pins \
+    ports {*}[dict get $branches ports] inputs {*}[dict get $branches inputs]] {
   for { set round 0 } { $round < 24 } { incr round } {
-    set target [clock_mean $array_pins]
+    set reference [dict get $targets $name]
+    set target [clock_mean [expr { $reference eq "all" ? $fast_pins : $array_pins }]]
     set mean [clock_mean $pins]
-    utl::info FLW 934 [format "Branch %s: %.1f ps against the array's %.1f" $name $mean $target]
-    if { $mean >= $target - $tolerance } { break }
+    utl::info FLW 934 [format "Branch %s: %.1f ps against the %s mean %.1f" $name $mean $reference $target]
+    if { $reference eq "all" && $mean >= $target - 2 * $tolerance } { break }
+    if { $reference ne "all" && $mean >= $target - $tolerance } { break }
     clock_delay_before $branch $delay_cell clk_${name}_balance [list [expr { $corner_x - 4.0 }] [expr { $corner_y + 1.0 }]]
     estimate_parasitics -placement
   }

@@ -21,7 +21,7 @@ source $platform/setRC.tcl
 set ::clock_tree_built 1
 source $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
-set_clock_uncertainty -hold [expr { 8 + $::env(MEMORY_HOLD_MARGIN) }] [clock_macro_pins]
+set_clock_uncertainty -hold [expr { 8 + $::env(MEMORY_HOLD_MARGIN_FAST) }] [clock_macro_pins]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # MARGINS
@@ -57,6 +57,7 @@ proc eco_figures { stage } {
 # BEFORE
 if { ![eco_figures before] } {
   puts "ECO nothing to mend"
+  clock_memory_margin_check slow $::env(MEMORY_HOLD_MARGIN_SLOW) $::env(MEMORY_HOLD_MARGIN_FAST)
   write_db $::env(ODB_OUT)
   exit
 }
@@ -105,4 +106,5 @@ global_connect
 
 # AFTER
 eco_figures after
+clock_memory_margin_check slow $::env(MEMORY_HOLD_MARGIN_SLOW) $::env(MEMORY_HOLD_MARGIN_FAST)
 write_db $::env(ODB_OUT)

@@ -286,3 +286,131 @@ proc scan_write_chains { chain_count chain_file } {
   }
   close $out
 }
+
+# CHAIN ORDER BY CLOCK LEAF
+# Once the tree stands, each chain keeps its flops but visits them leaf by leaf,
+# from the latest clock arrival to the earliest, so that no scan input is
+# clocked after the flop that feeds it by more than the spread inside one
+# leaf. Shift has ten nanoseconds for every hop, so the longer hops cost no
+# setup. The arrivals are the late ones of the flow's timing session.
+proc scan_chain_members { block c } {
+  set net [[$block findBTerm "scan_in\[$c\]"] getNet]
+  set members {}
+  set head ""
+  while { 1 } {
+    set next [scan_next $net]
+    if { [llength $next] != 1 } { break }
+    set inst [lindex [lindex $next 0] 0]
+    if { $head eq "" } { set head [[$inst findITerm SI] getNet] }
+    lappend members $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  return [list $head $members $net]
+}
+
+proc scan_nearest_first { insts x y } {
+  set ordered {}
+  while { [llength $insts] } {
+    set best 0
+    set best_distance 1e30
+    set index 0
+    foreach inst $insts {
+      lassign [$inst getLocation] inst_x inst_y
+      set distance [expr { abs($inst_x - $x) + abs($inst_y - $y) }]
+      if { $distance < $best_distance } {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set inst [lindex $insts $best]
+    set insts [lreplace $insts $best $best]
+    lappend ordered $inst
+    lassign [$inst getLocation] x y
+  }
+  return $ordered
+}
+
+proc scan_order_by_leaf { insts } {
+  set leaves {}
+  foreach inst $insts {
+    dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set keyed {}
+  dict for { leaf members } $leaves {
+    set sum 0.0
+    foreach inst $members { set sum [expr { $sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise] }] }
+    lappend keyed [list [expr { $sum / [llength $members] }] $members]
+  }
+  set ordered {}
+  set x 0
+  set y 0
+  foreach item [lsort -real -decreasing -index 0 $keyed] {
+    set members [scan_nearest_first [lindex $item 1] $x $y]
+    lappend ordered {*}$members
+    lassign [[lindex $members end] getLocation] x y
+  }
+  return $ordered
+}
+
+proc scan_restitch_by_leaf { chain_count } {
+  set block [ord::get_db_block]
+  set domain_of {}
+  foreach inst [$block getInsts] {
+    if { [string match SDF* [[$inst getMaster] getName]] } { dict set domain_of [$inst getName] [scan_clocks $inst] }
+  }
+  for { set c 0 } { $c < $chain_count } { incr c } {
+    lassign [scan_chain_members $block $c] head members tail
+    set output [$block findBTerm "scan_out\[$c\]"]
+    if { $head eq "" || ![scan_reaches $tail [$output getNet]] } {
+      utl::error FLW 908 "Scan chain $c can't be traced before it is ordered again"
+    }
+
+    # rising-edge flops first, and no chain ends on a first synchronizer stage
+    set rising {}
+    set falling {}
+    foreach inst $members {
+      if { [string match SDFL* [[$inst getMaster] getName]] } { lappend falling $inst } else { lappend rising $inst }
+    }
+    set chain [concat [scan_order_by_leaf $rising] [scan_order_by_leaf $falling]]
+    set length [llength $chain]
+    for { set k [expr { $length - 1 }] } { $k > 0 && [scan_first_stage [lindex $chain $k] $domain_of] } { incr k -1 } {}
+    if { $k != $length - 1 } {
+      set chain [concat [lrange $chain 0 [expr { $k - 1 }]] [lrange $chain [expr { $k + 1 }] end] [list [lindex $chain $k]]]
+    }
+
+    # the old tail keeps its functional loads and hands the path to scan_out over
+    set old_inputs {}
+    foreach inst $members {
+      set si [$inst findITerm SI]
+      lappend old_inputs [[$si getNet] getName]
+      $si disconnect
+    }
+    set tail_loads {}
+    foreach iterm [$tail getITerms] {
+      if { ![$iterm isInputSignal] } { continue }
+      set out [[$iterm getInst] getFirstOutput]
+      if { $out ne "NULL" && [$out getNet] ne "NULL" && [scan_reaches [$out getNet] [$output getNet]] } {
+        lappend tail_loads $iterm
+      }
+    }
+    set previous $head
+    foreach inst $chain {
+      [$inst findITerm SI] connect $previous
+      set previous [scan_net_of $block [$inst findITerm QN]]
+    }
+    if { [llength [$tail getBTerms]] } {
+      $output disconnect
+      $output connect $previous
+    }
+    foreach iterm $tail_loads {
+      $iterm disconnect
+      $iterm connect $previous
+    }
+    foreach name [lsort -unique $old_inputs] {
+      set net [$block findNet $name]
+      if { $net ne "NULL" && $net ne $head } { scan_remove_dead $net }
+    }
+    utl::info FLW 909 "Scan chain $c: $length flops ordered by clock leaf"
+  }
+}
