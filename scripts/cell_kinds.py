@@ -35,23 +35,35 @@ KINDS = [
     Kind("placement repair", {"place"}, r"(rebuffer|load_slew)\d+$", ANY, True,
          "GPL_TIMING_DRIVEN, library slew and load limits"),
     Kind("clock tree, own trunks and branches", {"cts"},
-         r"clk_((fast|half|quarter)_trunk|(fast|half|quarter|root|ports)_balance|root_registers|fast_ports|shift|macro)\d*$",
+         r"clk_((fast|half|quarter)_trunk|(fast|half|quarter|root|ports|inputs)_balance|root_registers|fast_(ports|inputs)|shift|macro)\d*$",
          ANY, True, "CLOCK_TRUNK_CELL, CLOCK_BRANCH_CELL, CLOCK_DELAY_CELL, CLOCK_BALANCE_TOLERANCE"),
     Kind("clock tree, tree builder", {"cts"}, r"clkbuf_", ANY, True, "CLOCK_TREE_CELLS, CLOCK_MAX_SKEW"),
     Kind("setup repair", {"cts", "grt"}, r"(rebuffer|load_slew)\d+$", ANY, True, "SETUP_SLACK_MARGIN"),
     Kind("setup repair, rebuilt logic", {"cts", "grt"}, r"remap\d+$", ANY, True, "SETUP_SLACK_MARGIN"),
-    Kind("hold repair", {"cts", "grt"}, r"hold\d+$", ANY, True, "HOLD_SLACK_MARGIN, memory clock pins"),
+    Kind("hold repair", {"cts", "grt"}, r"hold\d+$", ANY, True,
+         "HOLD_SLACK_MARGIN, memory clock pins, MACRO_CLOCK_LEVELS, chains ordered by clock leaf"),
     Kind("ECO setup and slew repair", {"eco_func", "eco_shift"}, r"(rebuffer|remap|load_slew)\d+$", ANY, True,
          "ECO setup margin"),
     Kind("ECO hold repair", {"eco_func", "eco_shift"}, r"hold\d+$", ANY, True, "ECO hold margin, memory clock pins"),
 ]
 MACRO = re.compile(r"fake(ram|regfile)")
 
+# HOLD ENDPOINTS
+HOLD = re.compile(r"hold\d+$")
+PASSES = {"cts": "flow repair", "grt": "flow repair", "eco_func": "ECO function", "eco_shift": "ECO shift"}
+PASS_COLUMNS = ["flow repair", "ECO function", "ECO shift"]
+ENDPOINT = re.compile(r"SDF|DFF|ICG|fake")
+BUFFER = re.compile(r"(BUF|INV|CKINV|HB)")
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN"}
+UNIT_TITLES = {"fir": "FIR", "error": "error", "tap_out": "tap output", "sequencer": "sequencer",
+               "update": "tap update", "parser": "parser", "replay": "replay", "capture": "capture",
+               "store": "tap store", "clocks": "clocks"}
+
 # SETTINGS
 CONFIG_NAMES = [
-    "SETUP_SLACK_MARGIN", "HOLD_SLACK_MARGIN", "MEMORY_HOLD_MARGIN", "GPL_TIMING_DRIVEN", "PLACE_DENSITY",
+    "SETUP_SLACK_MARGIN", "HOLD_SLACK_MARGIN", "GPL_TIMING_DRIVEN", "PLACE_DENSITY",
     "CLOCK_TREE_CELLS", "CLOCK_MAX_SKEW", "CLOCK_TRUNK_CELL", "CLOCK_BRANCH_CELL", "CLOCK_DELAY_CELL",
-    "CLOCK_BALANCE_TOLERANCE", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "SCAN_CHAINS",
+    "CLOCK_BALANCE_TOLERANCE", "MACRO_CLOCK_LEVELS", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "SCAN_CHAINS",
 ]
 
 
@@ -94,24 +106,160 @@ def read_def(path):
     return cells
 
 
+class Netlist:
+    def __init__(self, path, masters):
+        text = read_text(path)
+        self.masters = masters
+
+        # PORTS
+        section = re.search(r"^PINS (\d+) ;(.*?)^END PINS", text, re.MULTILINE | re.DOTALL)
+        if not section:
+            raise Failure(f"no PINS section in {path}")
+        self.ports = {}
+        for entry in re.split(r"^[ \t]*- ", section.group(2), flags=re.MULTILINE)[1:]:
+            direction = re.search(r"\+ DIRECTION (\w+)", entry)
+            if not direction:
+                raise Failure(f"port {entry.split()[0]} of {path} has no direction")
+            self.ports[entry.split()[0].replace("\\", "")] = direction.group(1)
+        if len(self.ports) != int(section.group(1)):
+            raise Failure(f"{path} declares {section.group(1)} pins and holds {len(self.ports)}")
+
+        # NETS
+        # A net's connections can run over several lines before its USE and
+        # routing, which never begin a line with a dash.
+        section = re.search(r"^NETS (\d+) ;(.*?)^END NETS", text, re.MULTILINE | re.DOTALL)
+        if not section:
+            raise Failure(f"no NETS section in {path}")
+        self.net_pins = {}
+        self.cell_pins = collections.defaultdict(list)
+        entry = re.compile(r"^[ \t]*- (\S+)((?:\s*\([^()]*\))*)", re.MULTILINE)
+        for match in entry.finditer(section.group(2)):
+            net = match.group(1)
+            pins = []
+            for cell, pin in re.findall(r"\(\s*(\S+)\s+(\S+)[^()]*\)", match.group(2)):
+                cell, pin = cell.replace("\\", ""), pin.replace("\\", "")
+                if cell == "*":
+                    continue
+                if cell != "PIN" and cell not in masters:
+                    raise Failure(f"net {net} of {path} connects {cell}, which is not a component")
+                if cell == "PIN" and pin not in self.ports:
+                    raise Failure(f"net {net} of {path} connects port {pin}, which is not a pin")
+                pins.append((cell, pin))
+                if cell != "PIN":
+                    self.cell_pins[cell].append((pin, net))
+            self.net_pins[net] = pins
+        if len(self.net_pins) != int(section.group(1)):
+            raise Failure(f"{path} declares {section.group(1)} nets and holds {len(self.net_pins)}")
+
+    def drives(self, cell, pin):
+        if cell == "PIN":
+            return self.ports[pin] == "INPUT"
+        if self.masters[cell].startswith("fake"):
+            return pin.startswith("rd_out")
+        return pin in OUTPUT_PINS
+
+    def outputs(self, cell):
+        return [net for pin, net in self.cell_pins[cell] if self.drives(cell, pin)]
+
+    def inputs(self, cell):
+        return [net for pin, net in self.cell_pins[cell] if not self.drives(cell, pin)]
+
+    def endpoint(self, cell):
+        # Breadth first, so the nearest register, macro or port wins. Endpoints
+        # equally near go by the order of the pins in the DEF.
+        seen = set()
+        nets = self.outputs(cell)
+        while nets:
+            following = []
+            for net in nets:
+                if net in seen:
+                    continue
+                seen.add(net)
+                for sink, pin in self.net_pins[net]:
+                    if self.drives(sink, pin):
+                        continue
+                    if sink == "PIN":
+                        if self.ports[pin] == "OUTPUT":
+                            return sink, pin
+                    elif ENDPOINT.match(self.masters[sink]):
+                        return sink, pin
+                    else:
+                        following.extend(self.outputs(sink))
+            nets = following
+        return None
+
+    def from_port(self, cell, pin):
+        net = next(net for name, net in self.cell_pins[cell] if name == pin)
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            drivers = [(name, port) for name, port in self.net_pins[net] if self.drives(name, port)]
+            if len(drivers) != 1:
+                return False
+            driver = drivers[0][0]
+            if driver == "PIN":
+                return True
+            if not (BUFFER.match(self.masters[driver]) or HOLD.match(driver)):
+                return False
+            inputs = self.inputs(driver)
+            if len(inputs) != 1:
+                return False
+            net = inputs[0]
+        return False
+
+
+def unit_title(cell):
+    unit = cell.split(".")[0]
+    if unit.startswith("u_"):
+        unit = unit[2:]
+    return UNIT_TITLES.get(unit, unit)
+
+
+def endpoint_class(netlist, cell, pin):
+    if cell == "PIN":
+        return "output port"
+    master = netlist.masters[cell]
+    if master == "fakeram7_64x256":
+        return "tap-store macro input"
+    if master == "fakeregfile_128x64":
+        return "buffer macro input"
+    if master.startswith("ICG"):
+        return "clock gate enable"
+    if master.startswith(("SDF", "DFF")):
+        if pin == "SI":
+            return f"scan input, {unit_title(cell)}"
+        if pin == "SE":
+            return "scan enable"
+        if pin == "D":
+            if cell.startswith("u_capture.") and netlist.from_port(cell, pin):
+                return "capture port register D"
+            return f"other D, {unit_title(cell)}"
+    return "other"
+
+
+def config_value(config, name, path):
+    match = re.search(rf"^export {name}\s*\??=\s*((?:.*\\\n)*.*)$", config, re.MULTILINE)
+    if not match:
+        raise Failure(f"{name} is not set in {path}")
+    return " ".join(match.group(1).replace("\\\n", " ").split())
+
+
 def read_settings(config_path, eco_path):
     config = read_text(config_path)
-    settings = {}
-    for name in CONFIG_NAMES:
-        match = re.search(rf"^export {name}\s*\??=\s*((?:.*\\\n)*.*)$", config, re.MULTILINE)
-        if not match:
-            raise Failure(f"{name} is not set in {config_path}")
-        settings[name] = " ".join(match.group(1).replace("\\\n", " ").split())
+    settings = {name: config_value(config, name, config_path) for name in CONFIG_NAMES}
     eco = read_text(eco_path)
     for name in ("setup_margin", "hold_margin"):
         match = re.search(rf"^set {name} (\S+)", eco, re.MULTILINE)
         if not match:
             raise Failure(f"{name} is not set in {eco_path}")
         settings[f"ECO {name}"] = match.group(1)
-    uncertainty = re.search(r"set_clock_uncertainty -hold \[expr \{ (\d+) \+ \$::env\(MEMORY_HOLD_MARGIN\)", eco)
+
+    # The ECO names the memory margin it adds, so take whichever one that is.
+    uncertainty = re.search(r"set_clock_uncertainty -hold \[expr \{ (\d+) \+ \$::env\((MEMORY_HOLD_MARGIN\w*)\)", eco)
     if not uncertainty:
         raise Failure(f"no hold uncertainty on the memory clock pins in {eco_path}")
-    settings["memory"] = int(uncertainty.group(1)) + int(settings["MEMORY_HOLD_MARGIN"])
+    margin = config_value(config, uncertainty.group(2), config_path)
+    settings["memory"] = int(uncertainty.group(1)) + int(margin)
     return settings
 
 
@@ -153,6 +301,7 @@ def main():
         previous = read_netlist(args.netlist)
         origin = {name: "macros" if MACRO.match(master) else "synthesized" for name, master in previous.items()}
         synthesized = sum(1 for kind in origin.values() if kind == "synthesized")
+        added_at = {}
         rows = []
         unknown = []
         swapped = 0
@@ -168,6 +317,7 @@ def main():
                         unknown.append(f"{stage} {name} ({master})")
                         continue
                     origin[name] = kind
+                    added_at[name] = stage
                     added[kind] += 1
                 elif previous[name] != master:
                     if previous[name].startswith("DFF") and master.startswith("SDF"):
@@ -179,6 +329,7 @@ def main():
                     removed[origin.pop(name)] += 1
             rows.append((stage, added, removed, resized))
             previous = cells
+        final_cells = cells
         if unknown:
             for line in unknown[:10]:
                 print(f"CELL KINDS FAIL: {line} matches no kind")
@@ -237,6 +388,45 @@ def main():
 
     if placed != total:
         print(f"CELL KINDS FAIL: the stages add up to {total:,} placed cells and the final database holds {placed:,}")
+        return 1
+
+    # HOLD CELLS BY ENDPOINT
+    try:
+        netlist = Netlist(paths["final"], final_cells)
+        hold = collections.Counter()
+        dangling = []
+        for name, master in sorted(final_cells.items()):
+            if not HOLD.match(name):
+                continue
+            if added_at.get(name) not in PASSES:
+                raise Failure(f"{name} ({master}) was not added by a hold repair pass")
+            reached = netlist.endpoint(name)
+            if reached is None:
+                dangling.append(f"{name} ({master})")
+                continue
+            hold[endpoint_class(netlist, *reached), PASSES[added_at[name]]] += 1
+        if dangling:
+            for line in dangling[:10]:
+                print(f"CELL KINDS FAIL: hold cell {line} reaches no register, macro or output port")
+            raise Failure(f"{len(dangling)} hold cells have no endpoint")
+    except Failure as error:
+        print(f"CELL KINDS FAIL: {error}")
+        return 1
+
+    print()
+    print("Hold repair cells by endpoint class and pass\n")
+    line = "{:<40} {:>14} {:>14} {:>14} {:>9}"
+    print(line.format("endpoint class", *PASS_COLUMNS, "total"))
+    for label in sorted({label for label, _ in hold}):
+        counts = [hold[label, column] for column in PASS_COLUMNS]
+        print(line.format(label, *(f"{count:,}" for count in counts), f"{sum(counts):,}"))
+    counts = [sum(count for (_, column), count in hold.items() if column == passed) for passed in PASS_COLUMNS]
+    print(line.format("total", *(f"{count:,}" for count in counts), f"{sum(counts):,}"))
+    print()
+
+    expected = final["hold repair"] + final["ECO hold repair"]
+    if sum(counts) != expected:
+        print(f"CELL KINDS FAIL: {sum(counts):,} hold cells are classed and the final database holds {expected:,}")
         return 1
     print(f"CELL KINDS PASS: every cell has a kind, {placed:,} placed cells")
     return 0

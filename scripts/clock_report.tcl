@@ -69,8 +69,9 @@ set ::clock_tree_built 1
 if { [catch { source $sdc } message] } { fail "$sdc stops: $message" }
 set_propagated_clock [all_clocks]
 
-# REGISTER LATENCIES
-# Rising-edge registers only; clock gates and macros are no sinks of the tree.
+# SINK LATENCIES
+# Rising-edge registers and the macros' clock pins. Clock gates are no sinks of
+# the tree.
 set latency {}
 foreach pin [all_registers -clock_pins -rise_clock [all_clocks]] {
   set cell [get_cells -of_objects $pin]
@@ -84,6 +85,24 @@ foreach pin [all_registers -clock_pins -rise_clock [all_clocks]] {
   dict set latency [get_name $clocks] [get_full_name $cell] [expr { ($early + $late) / 2 }]
   dict set clock_pin [get_full_name $cell] $pin
 }
+
+set macros {}
+set macro_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![[$inst getMaster] isBlock] } { continue }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    set clocks [get_property $pin clocks]
+    if { [llength $clocks] != 1 } { continue }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if { $early eq "" || $late eq "" } { fail "[get_full_name $pin] has no clock arrival" }
+    dict set latency [get_name $clocks] [get_full_name $pin] [expr { ($early + $late) / 2 }]
+    dict set clock_pin [get_full_name $pin] $pin
+    dict set macro_pins [get_full_name $pin] 1
+    dict incr macros [get_name $clocks]
+  }
+}
+if { [dict size $macros] == 0 } { fail "no macro clock pin has a clock" }
 
 proc mean { values } { expr { [tcl::mathop::+ {*}$values] / [llength $values] } }
 
@@ -102,7 +121,7 @@ foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_cou
 
 # FIGURES BY CLOCK
 set misses {}
-puts [format "%-12s %7s %9s %9s %9s %9s %7s %11s %11s" clock registers min_ps mean_ps max_ps skew_ps ports port_min_ps port_max_ps]
+puts [format "%-12s %7s %7s %9s %9s %9s %9s %7s %11s %11s" clock sinks macros min_ps mean_ps max_ps skew_ps ports port_min_ps port_max_ps]
 foreach clock { clk_fast clk_half clk_quarter clk_cap } {
   if { ![dict exists $latency $clock] } {
     lappend misses "$clock reaches no register"
@@ -112,7 +131,8 @@ foreach clock { clk_fast clk_half clk_quarter clk_cap } {
   set values [dict values $times]
   set low [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
-  set average [mean $values]
+  # the port budgets count from the registers' mean, as sign-off's do
+  set average [mean [dict values [dict filter $times script { sink time } { expr { ![dict exists $macro_pins $sink] } }]]]
   set skew [expr { $high - $low }]
   set offsets {}
   dict for { register time } $times {
@@ -120,7 +140,8 @@ foreach clock { clk_fast clk_half clk_quarter clk_cap } {
   }
   set port_low [expr { [llength $offsets] ? [tcl::mathfunc::min {*}$offsets] : 0.0 }]
   set port_high [expr { [llength $offsets] ? [tcl::mathfunc::max {*}$offsets] : 0.0 }]
-  puts [format "%-12s %7d %9.1f %9.1f %9.1f %9.1f %7d %11.1f %11.1f" $clock [llength $values] \
+  set macro_count [expr { [dict exists $macros $clock] ? [dict get $macros $clock] : 0 }]
+  puts [format "%-12s %7d %7d %9.1f %9.1f %9.1f %9.1f %7d %11.1f %11.1f" $clock [llength $values] $macro_count \
     $low $average $high $skew [llength $offsets] $port_low $port_high]
 
   if { $skew > $skew_limit } { lappend misses [format "%s skew %.1f ps over %.0f" $clock $skew $skew_limit] }

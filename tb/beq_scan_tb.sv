@@ -95,6 +95,21 @@ module beq_scan_tb;
     end
   end
 
+  // CAPTURE PORTS
+  // The shift constraints drop the hold check at the capture port registers'
+  // D pins, because scan_en selects SI there. New values at every edge of the
+  // shift clock, the rising one included, must never reach a register.
+  bit capture_toggle;
+
+  always @(clk_fast) begin
+    if (capture_toggle) begin
+      for (int word = 0; word < 8; word++)
+        cap_data[32 * word +: 32] = $urandom;
+      cap_valid = $urandom;
+      cap_start = $urandom;
+    end
+  end
+
   // SHIFT
   // Every register sits on the root in shift mode, so one clock moves all
   // chains. A register at position p holds the bit driven p + 1 shifts ago,
@@ -115,6 +130,8 @@ module beq_scan_tb;
     mac_data = '0;
     mac_valid = 1'b0;
     lfsr = 32'h1d87_2b41;
+    void'($urandom(32'h5ca9));
+    capture_toggle = 1'b1;
     out_errors = 0;
     register_errors = 0;
     out_checks = 0;

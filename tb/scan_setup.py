@@ -77,6 +77,17 @@ def write_cells(folder, models):
     return [target] + written
 
 
+def select_data(netlist, register, target):
+    """A copy of the netlist in which one register's scan enable is tied low."""
+    text = netlist.read_text()
+    instance = re.compile(r"(\s\\" + re.escape(register) + r"\s+\(.*?\.SE\()[^)]*(\))", re.S)
+    text, count = instance.subn(lambda match: match.group(1) + "1'b0" + match.group(2), text, count=1)
+    if count != 1:
+        sys.exit(f"{register}: no scan enable found in {netlist}")
+    target.write_text(text)
+    return target
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--chains", required=True)
@@ -85,6 +96,8 @@ def main():
     parser.add_argument("--out", required=True, type=pathlib.Path)
     parser.add_argument("--swap", metavar="CHAIN:POSITION",
                         help="swap the names of this register and the next, for a list that must fail")
+    parser.add_argument("--select-data", metavar="REGISTER",
+                        help="hold this register's scan enable low, so that it takes D, for a run that must fail")
     args = parser.parse_args()
 
     chains, registers, outputs = read_chains(args.chains)
@@ -98,10 +111,15 @@ def main():
         line[position + 1] = (position + 1, first, second_invert)
     args.out = args.out.resolve()
     args.out.mkdir(parents=True, exist_ok=True)
+    if args.select_data and not any(name == args.select_data for line in registers.values() for _, name, _ in line):
+        sys.exit(f"{args.select_data}: not on any chain")
     write_include(args.out / "scan_chains.svh", chains, registers, outputs)
     cells = write_cells(args.out / "cells", args.models)
     memories = sorted((ROOT / "sim").glob("*.sv"))
-    files = [*cells, *memories, pathlib.Path(args.netlist).resolve(), ROOT / "tb" / "beq_scan_tb.sv"]
+    netlist = pathlib.Path(args.netlist).resolve()
+    if args.select_data:
+        netlist = select_data(netlist, args.select_data, args.out / "netlist.v")
+    files = [*cells, *memories, netlist, ROOT / "tb" / "beq_scan_tb.sv"]
     (args.out / "files.f").write_text(f"+incdir+{args.out.resolve()}\n" + "".join(f"{f}\n" for f in files))
     print(f"{len(chains)} chains, {sum(len(r) for r in registers.values())} registers from {args.chains}")
     return 0
