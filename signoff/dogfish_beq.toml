@@ -31,7 +31,7 @@ model = ["sim/fakeram7_64x256.sv"]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "the scan flops are swapped in after the floorplan, stitched by location after global placement and ordered by clock leaf after the tree"
 
 # CROSSINGS
 # Only the Gray pointers and the two domain resets cross between clk_cap and
