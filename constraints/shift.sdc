@@ -26,13 +26,3 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# CAPTURE PORT REGISTERS
-set capture_port_pins [get_pins {u_capture.port_data*/D u_capture.port_valid*/D u_capture.port_start*/D}]
-if {[llength $capture_port_pins] != 258} {
-    error "the capture port registers' D pins are 258, the pattern finds [llength $capture_port_pins]"
-}
-# With scan_en held high these flops take SI, so cap_data, cap_valid and
-# cap_start never reach them in this mode. Their D pins keep the setup check
-# and drop the hold check, here only. The scan shift simulation drives the
-# three ports with new values at every edge and still checks each register.
-set_false_path -hold -to $capture_port_pins

@@ -96,9 +96,8 @@ module beq_scan_tb;
   end
 
   // CAPTURE PORTS
-  // The shift constraints drop the hold check at the capture port registers'
-  // D pins, because scan_en selects SI there. New values at every edge of the
-  // shift clock, the rising one included, must never reach a register.
+  // scan_en holds every flop on SI, so new values at every edge of the shift
+  // clock, the rising one included, must never reach a register.
   bit capture_toggle;
 
   always @(clk_fast) begin
