@@ -379,33 +379,35 @@ proc scan_restitch_by_leaf { chain_count } {
       set chain [concat [lrange $chain 0 [expr { $k - 1 }]] [lrange $chain [expr { $k + 1 }] end] [list [lindex $chain $k]]]
     }
 
-    # the old tail keeps its functional loads and hands the path to scan_out over
+    # Only the port's own buffer moves to the new tail. Buffers between the old
+    # tail and that buffer may also drive functional loads, so they stay.
     set old_inputs {}
     foreach inst $members {
       set si [$inst findITerm SI]
       lappend old_inputs [[$si getNet] getName]
       $si disconnect
     }
-    set tail_loads {}
-    foreach iterm [$tail getITerms] {
-      if { ![$iterm isInputSignal] } { continue }
-      set out [[$iterm getInst] getFirstOutput]
-      if { $out ne "NULL" && [$out getNet] ne "NULL" && [scan_reaches [$out getNet] [$output getNet]] } {
-        lappend tail_loads $iterm
-      }
+    set port_net [$output getNet]
+    set port_driver [[$port_net getFirstOutput] getInst]
+    foreach iterm [$port_net getITerms] {
+      if { [$iterm isInputSignal] } { utl::error FLW 910 "scan_out\[$c\] also drives [[$iterm getInst] getName]" }
     }
     set previous $head
     foreach inst $chain {
       [$inst findITerm SI] connect $previous
       set previous [scan_net_of $block [$inst findITerm QN]]
     }
-    if { [llength [$tail getBTerms]] } {
+    if { [lsearch -exact $members $port_driver] >= 0 } {
       $output disconnect
       $output connect $previous
-    }
-    foreach iterm $tail_loads {
-      $iterm disconnect
-      $iterm connect $previous
+    } else {
+      set port_input [$port_driver findITerm A]
+      if { $port_input eq "NULL" || ![clock_is_repeater $port_driver] } {
+        utl::error FLW 911 "scan_out\[$c\] is driven by [$port_driver getName], not by a buffer or a scan flop"
+      }
+      lappend old_inputs [[$port_input getNet] getName]
+      $port_input disconnect
+      $port_input connect $previous
     }
     foreach name [lsort -unique $old_inputs] {
       set net [$block findNet $name]
