@@ -292,8 +292,29 @@ Clock budgets
    * - Clock slew at a register, typical corner
      - 60 ps
      - sign-off limit for ASAP7
+   * - Hold margin at the memory inputs, on top of their view
+     - 0 ps at FF, 31 ps at SS
+     - derived below from the kit's own sequential cells
 
 The root and the dividers sit in the corner by the keep-out, about 90 um of wire from the array centre, so the three synchronous trunks run side by side on upper layers with strong buffers, and the earlier trunk is delayed until the mean arrivals at the crossing registers agree.
+
+The sinks of a clock are the clock pins of its registers and of the macros. Clock gates and the divider gates are pins the clock passes through, not sinks. Every sink counts in the skew of its clock, and the skew limit applies at every crossing register, a macro that captures or launches another clock's data among them.
+
+The north and east port registers sit on two branches of their own, taken off the fast trunk at the corner. The output registers (``tap_data``, ``tap_valid``, ``mac_ready``) are delayed to the array mean as before. The input registers (``mac_data``, ``mac_valid``) stay between one and two balance tolerances (12 to 24 ps at SS) ahead of the mean of every clk_fast register. The port budgets count from that mean, and an input may change right after it, so an early input register needs no hold buffers while the port limit of 30 ps still holds.
+
+Hold at the memories
+~~~~~~~~~~~~~~~~~~~~
+
+The memories have a typical view only, with a flat hold of 50 ps at every input. We bound their hold at the other corners by the kit's own sequential cells. For every flop, latch and clock gate of the LVT, RVT and SLVT libraries we took the largest hold figure of each table at TT, SS and FF. At FF the largest is at most 0.92 of the TT figure (SLVT), and at SS at most 1.61 (LVT). Scaled the same way, the memories hold at most 46 ps at FF and 81 ps at SS. The view's 50 ps therefore covers FF, where hold is repaired, and SS needs 31 ps more. The repair therefore aims each macro input at the view's 50 ps plus the 8 ps hold uncertainty and the flow's hold margin (15 ps after the tree, 10 ps in the ECO) at FF, as at every other endpoint. The flow stops after the repair and again after the ECO, which times the routed database on its own extraction, if a macro input has less than 31 ps of hold slack at SS. The 10% derate on the memories' own delays stays. Their clock-to-output and setup are not scaled by corner, so every figure that rests on them remains an estimate.
+
+Each macro clock pin gets a buffer of its own beside it. The buffer is driven from two repeater levels above the nearest register leaf of the pin's own clock, and never from above a clock gate, so the macro is clocked one tree level ahead of the registers around it. Hold at the macro inputs then comes mostly from the clock, and the repair still covers what is left at FF. The paths into the macros have 1.28 to 3.76 ns, so the earlier clock costs no setup that matters. The read paths out of the macros lose the offset in hold, which the repair covers as well. The offset is bounded by the 80 ps skew limits above. The clock report counts each macro clock pin in its domain's skew at SS and FF, and the crossing report counts it at the tap store against the clk_half registers of the tap update, whose data it takes on clk_quarter. Either report fails a layout in which a macro clock pin breaks the limit.
+
+Scan chain order
+~~~~~~~~~~~~~~~~
+
+The chains are stitched by location after global placement, before the tree exists. Once the tree is built, each chain keeps its registers and is stitched again leaf by leaf, from the latest clock arrival to the earliest, and by distance inside a leaf. The arrivals are the late ones at SS in the flow's timing session. In shift the divided clocks pass the same gate cells open, so chains 1 to 15 see the same tree and the same order of arrivals. Chain 0 holds only clk_cap registers, which shift through the clock mux on one tree, so their order holds there too. A scan input is then clocked no later than the register before it, apart from the spread inside one leaf, so shift needs no hold buffers between neighbours. The hops between leaves are longer, and shift has 10 ns for each. Leaves whose arrivals differ by a few picoseconds can swap order between SS and FF, and the rules that rising-edge registers come first and that no chain ends on a first synchronizer stage can force a hop against the order. The shift-mode hold repair of the ECO covers such hops, and sign-off times every scan input in shift at SS and FF. No lock-up latch is needed. The chain list is written from the final database.
+
+In scan shift, ``scan_en`` is held high, so every flop takes SI and the D pins of the 258 capture port registers capture nothing. Their hold check from ``cap_data``, ``cap_valid`` and ``cap_start`` still stands in shift, because sign-off keeps the hold check of every clocked port. Through the clock mux these registers take the shift clock about 25 ps after the mean of all registers at FF, so the ECO's shift pass repairs those ports. The scan shift simulation runs on the final routed netlist. It drives the three ports with new values at every edge of the shift clock and checks every register, and it fails when one of those registers takes its D input.
 
 Convergence
 -----------
