@@ -173,3 +173,58 @@ The crossing report found the FIR, error and tap-update lane gates beyond 80 ps 
      - low
      - Kept. The requirements give 53% as the floor, and with the outline fixed a smaller netlist would start below it. The check reports the figure to two decimals (53.09% for the frozen netlist, 53.05% after this change, closure run).
      - floorplan check
+
+Hold recovery
+-------------
+
+Release 1.0 carried 9,675 hold cells. The plan's changes that remove their causes (Clock budgets, Hold at the memories, Scan chain order, with a shift-mode exception at the capture port registers that was later taken out) were read against the requirements alone, by a reader with no part in the change, and each case was worked through on the plan's text. The figures in the last column are from the release 1.1 closure run (run records, hold recovery).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The macro clock offset had no stated bound. A macro one level ahead of a leaf at the early end of its domain could push the domain or the tap-store crossing past 80 ps.
+     - high
+     - The offset is one tree level and is bounded by the skew limits. The clock report counts every macro clock pin in its domain's skew, and the crossing report counts the tap store at the clk_half crossing. Hold left over at FF is still repaired.
+     - clock report with the seven macros' eleven clock pins counted: worst skew 53.4 ps at SS and 34.3 ps at FF (clk_cap); crossing report 44.3 and 24.3 ps (closure run)
+   * - M2
+     - The 31 ps SS margin at the memory inputs is checked only by the flow, so a routed database that skipped the ECO would go unchecked, and the repair target could be read two ways.
+     - medium
+     - The ECO checks the margin on its own extraction of the routed database, also when it has nothing to mend. The plan states the repair target at FF.
+     - worst hold slack at the macro inputs at SS 96.0 ps after the ECO's function pass and 96.9 ps after its shift pass, against 31 ps (closure run)
+   * - M3
+     - The memories' clock-to-output and setup keep the typical view with a 10% derate, while their hold is scaled by the kit's ratio, so read-path hold at FF and setup at SS rest on an estimate.
+     - medium
+     - Not fixed. No corner views exist for the memories. The repair covers read-path hold at FF with the offset, sign-off times both, and every figure that rests on the memories stays marked as an estimate.
+     - sign-off slack, SS and FF; listed as open
+   * - M4
+     - With the north input registers 12 ps ahead of the mean, an input that changes right after the mean could still miss hold, and constraints without a minimum input delay would hide it.
+     - medium
+     - Did not hold as a fault: the functional constraints keep a minimum input delay of 0 ps from the mean on ``mac_data`` and ``mac_valid``, and the repair stays on at these D pins.
+     - tree stage's hold table: 37 north input registers below the 15 ps margin before repair, none after; sign-off's worst hold at FF is +15.3 ps, at the east port registers (closure run)
+   * - M5
+     - The scan order by arrival did not say which mode and corner the arrivals come from, and leaves a few picoseconds apart can swap between SS and FF.
+     - medium
+     - The plan names the SS arrivals of the flow's session, explains why they hold in shift for chains 1 to 15 and for chain 0, and leaves the rest to the ECO's shift-mode repair. Sign-off times every scan input in shift at SS and FF.
+     - hold buffers at scan inputs: 133 against 2,745 at release 1.0, 11 of them from the shift pass; sign-off hold in shift +15.3 ps at FF (closure run)
+   * - M6
+     - If every sink counted in skew, the clock gates 110 ps ahead of their registers would break the 80 ps limit.
+     - medium
+     - The plan defines the sinks as register and macro clock pins, and the gates as pins the clock passes through.
+     - clock report (gates left out, macros in)
+   * - M7
+     - The macro clock buffer's source did not name the clock, so a two-clock buffer macro could take the wrong one.
+     - low
+     - The source is the nearest leaf of the pin's own clock, never above a clock gate. The clock report takes each macro pin under the one clock that reaches it.
+     - clock report, four buffer macros under clk_cap and clk_half, three tap-store macros under clk_quarter
+   * - M8
+     - A shift-mode hold exception at the capture port registers' D pins is sound only if each of the 258 registers is a scan flop whose SE is ``scan_en``.
+     - low
+     - The exception was taken out, because sign-off keeps the hold check of every clocked port. The ports are repaired in shift like any other. The scan shift simulation still drives them at every edge on the final routed netlist, and fails when one of those registers takes D.
+     - scan shift simulation of the closure run's netlist: 56,155 scan_out and 39,011 register checks, none failed; the bad case fails at the register with SE tied low or later

@@ -111,3 +111,27 @@ placement parasitics and ideal clocks unless the record says otherwise.
      - none short of tracks (the closure run's layout, to the byte)
      - 0 (router), 0 beyond the stock classes (deck)
      - 59,865 placed cells, 7,822 um2; die 185.0 x 142.3 um
+   * - `hold_recovery <hold_recovery.rst>`_ (trials)
+     - GDS, ECO, hold buffers by endpoint class
+     - +67.3 and +41.8 (SS, ECO's extraction)
+     - 0
+     - 4,003 and 1,965 hold buffers (with a shift-mode exception later taken out)
+     - not read
+     - not run
+     - 53,675 and 52,353 placed cells
+   * - `hold_recovery <hold_recovery.rst>`_ (``9f2734d``)
+     - sign-off, SIGNOFF FAIL: equiv and rtl (283 registers changed by the chain reordering), power and ir (workload failed on the final netlist)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 53,267 placed cells
+   * - `hold_recovery <hold_recovery.rst>`_ (``84e86f0``)
+     - closure of release 1.1: SIGNOFF PASS, every own check passing
+     - +73.4 (SS, sign-off)
+     - 0
+     - +15.3 at FF in function and in scan shift; 2,856 hold buffers
+     - none short of tracks (22 gcell edges one over the adjusted capacity)
+     - 0 (router), 0 beyond the stock classes (deck)
+     - 53,479 placed cells, 7,306 um2; die 185.0 x 142.3 um
