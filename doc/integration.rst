@@ -3,7 +3,7 @@ Dogfish-BEQ integration notes
 
 Dogfish-BEQ is one flat hard block, ``dogfish_beq``, placed eight times in the OLT DSP, once per PON port. Every instance uses the same views. The instances share nothing but the clock root, the resets and the supply, so each can be placed and timed on its own.
 
-Figures in these notes come from the closure run at commit ``d42927d``, whose DEF has sha256 ``223f56fabf1b``, unless a figure names another run. The few figures kept from the earlier final route, whose DEF has sha256 ``d62f4460f0ca``, say so. The release run of version 1.0 at commit ``d98a9a0`` rebuilt the same layout to the byte and gave the same views, crossing reports and trial.
+Figures in these notes come from the release 1.1 closure run at commit ``84e86f0``, whose DEF has sha256 ``37474722cbaf``, unless a figure names another run. A few figures come from an earlier layout, the final route whose DEF has sha256 ``d62f4460f0ca``, and say so. The release run of version 1.1 at commit ``818aa23`` rebuilt the same layout to the byte.
 
 Views
 -----
@@ -148,7 +148,7 @@ Each instance takes the pins below. ``clk_fast`` comes from the PLL pin on the s
      - may be
      - south
 
-The block's budgets assume that each clock pin is driven by ``BUFx4_ASAP7_75t_R`` and each input by ``BUFx2_ASAP7_75t_R``. The clk_fast pin loads its driver with 10.5 fF at SS (12.1 fF at FF), and clk_cap with 0.8 fF (0.9 fF). Each instance's clk_fast pin therefore needs a driver of its own (see "Top trial").
+The block's budgets assume that each clock pin is driven by ``BUFx4_ASAP7_75t_R`` and each input by ``BUFx2_ASAP7_75t_R``. The clk_fast pin loads its driver with 10.4 fF at SS (12.0 fF at FF), and clk_cap with 0.8 fF (0.9 fF). Each instance's clk_fast pin therefore needs a driver of its own (see "Top trial").
 
 Clock latency inside the block, from the pin to the registers, as the functional views give it (rising edge, 0 ps slew at the pin):
 
@@ -161,22 +161,22 @@ Clock latency inside the block, from the pin to the registers, as the functional
      - Latest (ps)
    * - clk_fast
      - SS
-     - 170.0
-     - 240.8
+     - 167.8
+     - 236.9
    * - clk_fast
      - FF
-     - 105.6
-     - 151.6
+     - 105.3
+     - 146.4
    * - clk_cap
      - SS
-     - 147.1
-     - 168.3
+     - 159.4
+     - 180.1
    * - clk_cap
      - FF
-     - 84.9
-     - 99.9
+     - 94.4
+     - 106.9
 
-The port budgets count from the mean clock arrival at the registers of the port's clock, so a top register that talks to the block meets its budget when it is clocked near that arrival, not near the pin. In the clock report of the closure run the mean arrival at the clk_fast registers is 238.0 ps at SS, 179.7 ps at TT and 148.2 ps at FF, and at the clk_cap registers 164.5, 120.1 and 95.6 ps.
+The port budgets count from the mean clock arrival at the registers of the port's clock, so a top register that talks to the block meets its budget when it is clocked near that arrival, not near the pin. In the clock report of the release 1.1 closure run the mean arrival at the clk_fast registers is 236.2 ps at SS, 178.0 ps at TT and 146.6 ps at FF, and at the clk_cap registers 175.0, 128.1 and 102.3 ps.
 
 ``rst_n`` and ``cap_rst_n`` are sampled by port logic directly, so that ``mac_ready`` and the capture port are off from the next edge. The top must therefore deliver both as inputs timed to their own clock, within 30% of its period. Their release is synchronized inside the block. Each reset must stay low for at least 16 cycles of its own clock (15.1 ns for ``rst_n``, 20.5 ns for ``cap_rst_n``), with both clocks running, because each reset also reaches the other side of the burst buffer through a synchronizer.
 
@@ -198,128 +198,128 @@ We compared each view with flat timing of the routed block on the same parasitic
      - At the pin, flat / view (ps)
    * - north inputs
      - functional, SS
-     - 112.2 / 112.9
-     - 70.6 / 71.4
-     - 1.0 / 1.0
-     - setup 71.9 / 71.2, hold 138.2 / 137.5
+     - 150.6 / 151.3
+     - 76.5 / 77.2
+     - 1.0 / 0.9
+     - setup 35.5 / 34.8, hold 130.5 / 129.8
    * - north output
      - functional, SS
-     - 244.2 / 244.6
-     - 156.4 / 157.2
-     - 0.3 / 0.8
-     - clock-to-output 457.6 / 457.3 max, 381.3 / 382.1 min
+     - 249.5 / 250.0
+     - 156.8 / 157.7
+     - 0.5 / 0.9
+     - clock-to-output 450.3 / 449.8 max, 379.8 / 380.7 min
    * - east outputs
      - functional, SS
-     - 208.7 / 209.1
-     - 138.6 / 139.5
-     - 1.0 / 1.1
-     - clock-to-output 588.1 / 587.7 max, 363.5 / 364.3 min
+     - 231.0 / 231.4
+     - 132.8 / 133.7
+     - 1.1 / 1.1
+     - clock-to-output 563.8 / 563.4 max, 355.8 / 356.7 min
    * - west inputs
      - functional, SS
-     - 364.2 / 364.5
-     - 86.9 / 88.2
-     - 0.6 / 2.6
-     - setup 118.7 / 118.4, hold 54.4 / 53.1
+     - 336.2 / 336.4
+     - 126.9 / 127.9
+     - 0.6 / 2.2
+     - setup 133.5 / 133.3, hold 25.7 / 24.7
    * - resets
      - functional, SS
-     - 97.4 / 98.5
-     - 69.8 / 70.6
-     - 1.2 / 1.1
-     - setup 333.9 / 337.1, hold 139.1 / 138.2
+     - 93.4 / 94.5
+     - 68.6 / 69.4
+     - 1.1 / 0.8
+     - setup 363.6 / 363.5, hold 138.4 / 137.6
    * - scan outputs
      - functional, SS
-     - 226.9 / 226.9
-     - 140.4 / 141.4
-     - 1.0 / 1.2
-     - clock-to-output 662.6 / 662.6 max, 334.2 / 334.3 min
+     - 294.1 / 294.3
+     - 165.1 / 166.1
+     - 0.8 / 1.2
+     - clock-to-output 593.3 / 593.2 max, 372.8 / 372.9 min
    * - north inputs
      - functional, FF
-     - 282.2 / 282.8
-     - 27.9 / 28.0
+     - 297.2 / 297.8
+     - 29.5 / 29.6
      - 0.7 / 0.1
-     - setup 0.6 / 0.0, hold 100.4 / 100.3
+     - setup -12.7 / -13.3, hold 97.2 / 97.1
    * - north output
      - functional, FF
-     - 348.6 / 348.3
-     - 74.9 / 75.4
+     - 350.3 / 349.9
+     - 74.5 / 75.0
      - -0.3 / 0.6
-     - clock-to-output 254.5 / 254.8 max, 219.1 / 219.7 min
+     - clock-to-output 251.1 / 251.4 max, 217.2 / 217.7 min
    * - east outputs
      - functional, FF
-     - 376.2 / 376.0
-     - 64.3 / 65.0
-     - 0.2 / 0.8
-     - clock-to-output 321.9 / 322.1 max, 208.6 / 209.2 min
+     - 383.8 / 383.7
+     - 61.3 / 62.0
+     - 0.1 / 0.8
+     - clock-to-output 312.6 / 312.7 max, 204.0 / 204.7 min
    * - west inputs
      - functional, FF
-     - 519.6 / 519.6
-     - 34.3 / 34.8
-     - 0.1 / 1.7
-     - setup 38.4 / 38.4, hold 45.3 / 44.8
+     - 509.2 / 509.0
+     - 51.3 / 51.8
+     - 0.2 / 1.6
+     - setup 41.6 / 41.8, hold 34.5 / 34.0
    * - resets
      - functional, FF
-     - 337.5 / 338.1
-     - 37.2 / 37.2
-     - 0.6 / 0.4
-     - setup 158.1 / 164.1, hold 91.1 / 91.1
+     - 330.6 / 331.2
+     - 36.6 / 36.5
+     - 0.7 / 0.3
+     - setup 165.4 / 165.3, hold 90.1 / 90.2
    * - scan outputs
      - functional, FF
-     - 444.7 / 444.4
-     - 60.4 / 61.2
-     - 0.5 / 0.7
-     - clock-to-output 346.0 / 346.3 max, 178.4 / 178.4 min
+     - 472.5 / 472.2
+     - 70.6 / 71.4
+     - 0.3 / 0.8
+     - clock-to-output 316.5 / 316.8 max, 200.9 / 200.9 min
    * - scan inputs
      - shift, SS
-     - 6442.3 / 6442.9
-     - 55.5 / 56.9
-     - 1.1 / 4.9
-     - setup 8.8 / 8.1, hold 146.2 / 144.7
+     - 6446.5 / 6447.5
+     - 81.9 / 83.3
+     - 1.2 / 5.3
+     - setup -1.4 / -2.4, hold 123.8 / 122.4
    * - scan outputs
      - shift, SS
-     - 6286.4 / 6286.4
-     - 147.6 / 148.6
-     - 1.5 / 1.2
-     - clock-to-output 662.6 / 662.6 max, 365.2 / 366.3 min
+     - 6361.5 / 6361.7
+     - 166.4 / 167.4
+     - 1.3 / 1.2
+     - clock-to-output 593.3 / 593.2 max, 388.1 / 389.1 min
    * - scan inputs
      - shift, FF
-     - 6569.1 / 6569.1
-     - 20.4 / 21.0
-     - 0.7 / 4.4
-     - setup -21.9 / -21.9, hold 101.7 / 101.1
+     - 6564.8 / 6564.8
+     - 33.2 / 33.6
+     - 0.7 / 4.3
+     - setup -22.4 / -22.4, hold 92.5 / 92.0
    * - scan outputs
      - shift, FF
-     - 6506.8 / 6506.5
-     - 66.6 / 67.3
-     - 0.4 / 0.8
-     - clock-to-output 346.0 / 346.3 max, 204.7 / 205.4 min
+     - 6541.0 / 6540.7
+     - 71.6 / 72.4
+     - 0.2 / 0.8
+     - clock-to-output 316.5 / 316.8 max, 213.3 / 214.1 min
 
-The functional views follow flat timing to within 1.2 ps in setup (the resets at SS) and 2.6 ps in hold (the west inputs at SS). At cap_rst_n the views are pessimistic in setup instead, by 3.2 ps at SS and 6.0 ps at FF.
+The functional views follow flat timing to within 1.1 ps in setup (the east outputs and the resets at SS) and 2.2 ps in hold (the west inputs at SS).
 
-The shift views follow flat timing to within 1.5 ps at the scan outputs, but read hold at the scan inputs up to 4.9 ps better than flat timing at SS (4.4 ps at FF). Only scan_in[6] and scan_in[12] go beyond the check's tolerance at SS, and only scan_in[6] at FF. We have not found the cause. We keep the 7 ps margin at the scan inputs, because it still covers these figures and the final route's views read up to 6.9 ps there. The top must therefore keep these hold margins on the views:
+The shift views follow flat timing to within 1.3 ps at the scan outputs, but read hold at the scan inputs up to 5.3 ps better than flat timing at SS (4.3 ps at FF). Only scan_in[6] and scan_in[12] go beyond the check's tolerance, at both corners. We have not found the cause. We keep the 7 ps margin at the scan inputs, because it still covers these figures and the final route's views read up to 6.9 ps there. The top must therefore keep these hold margins on the views:
 
 - 7 ps at every scan input in shift mode, which the check allows there.
 - 3 ps, the check's tolerance, at every other input pin.
 
-The scan inputs are left out of the functional comparison. Their setup and hold are timed flat only because the scan flops' checks carry no condition on scan_en, and in functional mode those paths are false. There the functional views read up to 86 ps optimistic in setup, at the chains whose first register is clocked by clk_half or clk_quarter (29 ps at clk_half, 86 ps at clk_quarter). No functional input reaches a register of those clocks today, but a new layout where one does would show the same error, and the check would fail on it.
+The scan inputs are left out of the functional comparison. Their setup and hold are timed flat only because the scan flops' checks carry no condition on scan_en, and in functional mode those paths are false. In this layout chains 1 to 15 start at a clk_fast register, and the functional views read every scan input within 1.2 ps of flat timing in setup. In the release 1.0 layout (the closure run at commit ``d42927d``, DEF sha256 ``223f56fabf1b``), where some chains started at a clk_half or clk_quarter register, the functional views read those chains' scan inputs up to 86 ps optimistic in setup (29 ps at clk_half, 86 ps at clk_quarter). No functional input reaches a register of those clocks today, but a layout where one does could show the same error, and the check would fail on it.
 
 In shift mode only the scan ports are compared, on the shift views. The other ports hold still in shift, and in a first run on the final route the flat path search from one of the inputs after ``mac_data`` in the port order did not end within 8 minutes. The flat session reads the sequential cells with the clock gates' conditional arcs taken out, because with scan_en held high the timer passes no clock edge through them and leaves the registers behind the gates untimed.
 
-The check fails, as it must, on a bad view written with the block's on-chip variation taken out, so that its checks are nominal. The north inputs then read 26.5 ps optimistic in setup and 23.1 ps in hold at SS. On the final route, a view written with the port drivers kept came out byte for byte the same as the real one, so the router's view writer does not count the clock port's driver into its arcs. The views are still written without the drivers.
+The check fails, as it must, on a bad view written with the block's on-chip variation taken out, so that its checks are nominal. The north inputs then read 24.3 ps optimistic in setup and 20.4 ps in hold at SS. On the final route, a view written with the port drivers kept came out byte for byte the same as the real one, so the router's view writer does not count the clock port's driver into its arcs. The views are still written without the drivers.
 
 Floorplan and supply
 --------------------
 
-Signals use M1 to M7. M8 and M9 carry the supply mesh, fed from the block's M9 pins. The static drop limit of 2% per rail is shared between the levels, because their drops add. The block's own static drop is 1.57% on VDD and 1.58% on VSS, so the top's grid may drop at most 0.43% on VDD (3.0 mV of 0.7 V) and 0.42% on VSS (2.9 mV) at each instance's M9 pins.
+Signals use M1 to M7. M8 and M9 carry the supply mesh, fed from the block's M9 pins. The static drop limit of 2% per rail is shared between the levels, because their drops add. The block's own static drop is 1.57% on VDD and 1.32% on VSS, so the top's grid may drop at most 0.43% on VDD (3.0 mV of 0.7 V) and 0.68% on VSS (4.8 mV) at each instance's M9 pins.
 
 Power
 -----
 
-One instance takes 42.5 mW at TT on the bench's workload. Eight instances that all run that workload take 340 mW. The seven macros take 25.6 mW of each instance's 42.5 mW: 17.2 mW from their typical Liberty and 8.4 mW that the sign-off configuration adds per macro (1.5 mW for each register file, 0.8 mW for each RAM). The macros have typical views only, so their share, and with it the total, is an estimate. Leakage is 0.96 mW of the total at TT.
+One instance takes 42.4 mW at TT on the bench's workload. Eight instances that all run that workload take 339 mW. The seven macros take 25.6 mW of each instance's 42.4 mW: 17.2 mW from their typical Liberty and 8.4 mW that the sign-off configuration adds per macro (1.5 mW for each register file, 0.8 mW for each RAM). The macros have typical views only, so their share, and with it the total, is an estimate. Leakage is 0.99 mW of the total at TT.
 
 Scan
 ----
 
-The block has 16 chains of 5,573 registers in all. In scan shift the top drives ``scan_mode`` and ``scan_en`` high and runs ``scan_clk`` on the ``clk_fast`` pin at 100 MHz (10 ns). The dividers pass the root, and the ``clk_cap`` registers take it through the block's clock mux. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have only an inverting output, so a bit is inverted at every stage, and ``dogfish_beq_chains.txt`` gives the polarity of each register and of each chain's output.
+The block has 16 chains of 5,573 registers in all. In scan shift the top drives ``scan_mode`` and ``scan_en`` high and runs ``scan_clk`` on the ``clk_fast`` pin at 100 MHz (10 ns). The dividers pass the root, and the ``clk_cap`` registers take it through the block's clock mux. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and its registers are ordered by clock leaf after the clock tree is built. The scan flops have only an inverting output, so a bit is inverted at every stage, and ``dogfish_beq_chains.txt`` gives the polarity of each register and of each chain's output.
 
 .. list-table::
    :header-rows: 1
@@ -363,7 +363,7 @@ Crossings
 - ``slow.log`` and ``fast.log``, with each corner's verdict
 - ``crossings.rst``, a table of them by clock pair and corner, which ``make crossings-doc`` also writes into the documents
 
-No timing exception applies to a path between the synchronous clocks. The clock-gate enables of crossing paths are registered in the gate's own clock, and no crossing path ends at a gate. The report passes at SS and FF, with 10,544 crossing checks timed at each corner and none cut. The worst skew at the crossing registers stays within the 80 ps limit:
+No timing exception applies to a path between the synchronous clocks. The clock-gate enables of crossing paths are registered in the gate's own clock, and no crossing path ends at a gate. The report passes at SS and FF, with 6,886 crossing checks timed at each corner and none cut. Skew is the capture register's clock latency less the launch register's. The largest skew in magnitude at the crossing registers stays within the 80 ps limit, and at FF two clock pairs share it with opposite signs:
 
 .. list-table::
    :header-rows: 1
@@ -372,11 +372,14 @@ No timing exception applies to a path between the synchronous clocks. The clock-
      - Worst register skew (ps)
      - Launch, capture
    * - SS
-     - 57.3
+     - 45.8
      - clk_half, clk_fast
    * - FF
-     - 35.0
-     - clk_half, clk_fast
+     - -24.6
+     - clk_fast, clk_half
+   * - FF
+     - 24.6
+     - clk_half, clk_quarter
 
 A release layout must pass at both corners.
 
@@ -385,7 +388,7 @@ Top trial
 
 ``make top-trial`` tries the views as a top owner would. It generates a netlist of eight instances, in which every pin of every instance has a top port of its own, and reads it into the router with the abstract, the technology and cell LEFs and both functional views. The router places the instances in a die of 840.0 x 344.6 um, two rows of four with 20 um channels, in the orientations R0, MY, R0, MY below MX, R180, MX, R180. The timer then reads the placed DEF with the abstract and one view per session, and times every port of every instance with the block's budgets, one clk_fast on the eight clock ports, an asynchronous clk_cap per instance, and the cell derate above. Top wires are ideal.
 
-We ran it on the closure run's views.
+We ran it on the views of the release 1.1 closure run.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +408,7 @@ We ran it on the closure run's views.
 
 STA-9719 is what a placer that reads both corners must give, and it does no harm there. The timer must read one view per corner, in a session or a scene of its own, or the fast view takes the slow view's delays. The abstract raised no warning, and the router placed every orientation without overlap, with the pin edges and keep-out as the table in "Placement and orientation" gives them.
 
-All eight instances gave the same slacks, at both corners, and none is negative. They equal the view slacks of the single instance in "Timing at the boundary" to within 0.1 ps, the only difference being the north output's setup slack at SS (244.5 ps here, 244.6 ps there). The scan inputs are timed here in functional mode too, where their paths are false.
+All eight instances gave the same slacks, at both corners, and none is negative. They equal the view slacks of the single instance in "Timing at the boundary" to within 0.1 ps, the only difference being the north output's setup slack at FF (350.0 ps here, 349.9 ps there). The scan inputs are timed here in functional mode too, where their paths are false.
 
 .. list-table::
    :header-rows: 1
@@ -414,26 +417,26 @@ All eight instances gave the same slacks, at both corners, and none is negative.
      - SS setup / hold (ps)
      - FF setup / hold (ps)
    * - north inputs
-     - 112.9 / 71.4
-     - 282.8 / 28.0
+     - 151.3 / 77.2
+     - 297.8 / 29.6
    * - north output
-     - 244.5 / 157.2
-     - 348.3 / 75.4
+     - 250.0 / 157.7
+     - 350.0 / 75.0
    * - east outputs
-     - 209.1 / 139.5
-     - 376.0 / 65.0
+     - 231.4 / 133.7
+     - 383.7 / 62.0
    * - west inputs
-     - 364.5 / 88.2
-     - 519.6 / 34.8
+     - 336.4 / 127.9
+     - 509.0 / 51.8
    * - resets
-     - 98.5 / 70.6
-     - 338.1 / 37.2
+     - 94.5 / 69.4
+     - 331.2 / 36.5
    * - scan inputs, functional mode
-     - 363.6 / 64.1
-     - 492.3 / 27.1
+     - 376.1 / 84.6
+     - 498.4 / 34.6
    * - scan outputs, functional mode
-     - 226.9 / 141.4
-     - 444.4 / 61.2
+     - 294.3 / 166.1
+     - 472.2 / 71.4
 
 A first trial on the final route's views tied the eight clk_fast pins to one top port, and so did rst_n, scan_en and scan_mode, each with the block's single driver. The clock then reached the instances late, and at SS hold fell to -79.4 ps at the north inputs, -52.5 ps at the resets and -75.8 ps at the scan inputs. The netlist now gives every pin its own port.
 
