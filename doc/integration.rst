@@ -3,7 +3,7 @@ Dogfish-BEQ integration notes
 
 Dogfish-BEQ is one flat hard block, ``dogfish_beq``, placed eight times in the OLT DSP, once per PON port. Every instance uses the same views. The instances share nothing but the clock root, the resets and the supply, so each can be placed and timed on its own.
 
-Figures in these notes come from the release 1.1 closure run at commit ``84e86f0``, whose DEF has sha256 ``37474722cbaf``, unless a figure names another run. A few figures come from an earlier layout, the final route whose DEF has sha256 ``d62f4460f0ca``, and say so. The release run of version 1.1 at commit ``818aa23`` rebuilt the same layout to the byte.
+Figures in these notes come from the release 1.1 closure run at commit ``84e86f0``, whose DEF has sha256 ``37474722cbaf``, unless a figure names another run. A few figures come from an earlier layout, the final route whose DEF has sha256 ``d62f4460f0ca``, and say so. The release run of version 1.1 at commit ``818aa23`` rebuilt the same layout to the byte and gave the same views, crossing reports, view comparison and trial.
 
 Views
 -----

@@ -135,3 +135,11 @@ placement parasitics and ideal clocks unless the record says otherwise.
      - none short of tracks (22 gcell edges one over the adjusted capacity)
      - 0 (router), 0 beyond the stock classes (deck)
      - 53,479 placed cells, 7,306 um2; die 185.0 x 142.3 um
+   * - `release_1_1 <release_1_1.rst>`_ (``818aa23``)
+     - release 1.1: SIGNOFF PASS, also with --release, every own check and the hand-off passing
+     - +73.4 (SS, sign-off)
+     - 0
+     - +15.3 at FF in function and in scan shift; 2,856 hold buffers
+     - none short of tracks (the closure run's layout, to the byte)
+     - 0 (router), 0 beyond the stock classes (deck)
+     - 53,479 placed cells, 7,306 um2; die 185.0 x 142.3 um
