@@ -69,7 +69,8 @@ of the tree stage's database, in each mode.
   after its clock at FF, and the SI pin holds about 6 ps, so a hop inside
   one leaf has some 22 ps of hold slack. The chains were stitched by
   location before the tree, so a hop often went from an early leaf to a late
-  one, up to 58 ps later (clk_half tap update into the east port registers).
+  one, up to 58 ps later in the hold check with its derates (clk_half tap
+  update into the east port registers).
   After the tree each chain is now stitched again leaf by leaf from the
   latest arrival to the earliest (plan, Scan chain order). No lock-up latch
   was needed.
@@ -80,14 +81,15 @@ of the tree stage's database, in each mode.
   258 D pins, since ``scan_en`` holds every flop on SI there. Sign-off
   refused it (below), so the check stays and the ECO repairs it. The
   functional check needs the other 615 cells because ``cap_data`` may change
-  right after the clk_cap mean (minimum input delay 0 ps). Neither has a
-  cause that we can remove without easing a constraint.
+  right after the clk_cap mean (minimum input delay 0 ps), a cause we can't
+  remove without easing a constraint. The shift part would need a faster
+  shift branch to the mux, which broke detailed routing in a trial (below).
 - Other D pins, 1,190 cells. The parser's 203 are the north input registers,
   which sat about 12 ps after the clk_fast mean at FF on the output
   registers' branch. They now have a branch of their own, 12 to 24 ps ahead
-  of the mean at SS. The tap output's 181 come from the 52 ps between the
-  sequencer's clk_quarter leaves and the east port registers. The FIR's 586
-  are clk_half to clk_fast crossings into the operand registers, where
+  of the mean at SS. The tap output's 181 come from the 52 ps, in the hold
+  check with its derates, between the sequencer's clk_quarter leaves and the
+  east port registers. The FIR's 586 are clk_half to clk_fast crossings into the operand registers, where
   clk_fast lands about 16 ps after clk_half at FF although the trunks are
   balanced at SS. Both stay: the trunk balance is set on the late SS
   arrivals, where setup binds.
