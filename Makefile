@@ -394,12 +394,17 @@ top-trial:
 CLOCK_REPORT = FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl
 
 .PHONY: layout-checks clock-report clock-report-bad crossing-report slvt-share slvt-share-bad
-layout-checks: clock-report clock-report-bad crossing-report slvt-share slvt-share-bad
+layout-checks: clock-report clock-report-bad clock-report-shift-bad crossing-report slvt-share slvt-share-bad
 
 clock-report: $(BUILD)/6_final.def
-	@status=0; for corner in slow fast typical; do \
-	  DESIGN=$(BUILD)/6_final.def CORNER=$$corner $(CLOCK_REPORT) > $(BUILD)/clock_$$corner.log 2>&1 || status=1; \
-	  sed -n '/^clock /,$$p' $(BUILD)/clock_$$corner.log; done; exit $$status
+	@status=0; for corner in slow fast typical; do rm -f $(BUILD)/clock_$$corner.sinks; \
+	  DESIGN=$(BUILD)/6_final.def CORNER=$$corner SINKS=$(BUILD)/clock_$$corner.sinks $(CLOCK_REPORT) \
+	    > $(BUILD)/clock_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^clock /,$$p' $(BUILD)/clock_$$corner.log; done; \
+	for corner in slow fast; do \
+	  DESIGN=$(BUILD)/6_final.def CORNER=$$corner MODE=shift SINKS=$(BUILD)/clock_$$corner.sinks $(CLOCK_REPORT) \
+	    > $(BUILD)/clock_shift_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^clock /,$$p' $(BUILD)/clock_shift_$$corner.log; done; exit $$status
 
 # The placed layout has no tree: the check must fail on it.
 clock-report-bad: $(BUILD)/place.def
@@ -408,6 +413,22 @@ clock-report-bad: $(BUILD)/place.def
 	@grep -q "^CLOCK REPORT FAIL: at slow" $(BUILD)/clock_bad.log || \
 	  { echo "clock report failed on the bad input for another reason"; tail -5 $(BUILD)/clock_bad.log; exit 1; }
 	@echo "clock report fails on the layout without a tree, as it must"
+
+# With the kit's own clock gate cells the registers behind the gates get no
+# edge in shift: the check must fail on the registers timed.
+.PHONY: clock-report-shift-bad
+clock-report-shift-bad: $(BUILD)/6_final.def
+	@rm -f $(BUILD)/clock_shift_bad.sinks
+	@DESIGN=$(BUILD)/6_final.def CORNER=slow SINKS=$(BUILD)/clock_shift_bad.sinks $(CLOCK_REPORT) \
+	  > $(BUILD)/clock_shift_bad_function.log 2>&1 || \
+	  { echo "clock report failed in function ahead of the shift case"; tail -5 $(BUILD)/clock_shift_bad_function.log; exit 1; }
+	@if DESIGN=$(BUILD)/6_final.def CORNER=slow MODE=shift KIT_CELLS=1 SINKS=$(BUILD)/clock_shift_bad.sinks \
+	  $(CLOCK_REPORT) > $(BUILD)/clock_shift_bad.log 2>&1; then \
+	  echo "clock report passed shift with the kit's clock gate cells"; exit 1; fi
+	@grep -q "^  registers timed in shift, fewer than in function" $(BUILD)/clock_shift_bad.log || \
+	  { echo "clock report failed in shift with the kit's cells for another reason"; tail -5 $(BUILD)/clock_shift_bad.log; exit 1; }
+	@grep "^  registers timed in shift" $(BUILD)/clock_shift_bad.log
+	@echo "clock report fails in shift with the kit's clock gate cells, as it must"
 
 crossing-report: $(BUILD)/6_final.def
 	FLOW_HOME=$(FLOW_HOME) scripts/crossing_reports.sh $(BUILD)/6_final.def $(BUILD)/crossing \
