@@ -454,7 +454,44 @@ SIGNOFF_ARGS ?=
 signoff: $(BUILD)/6_final.def
 	@test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS); status=$$?; \
-	  for check in layout-checks check-floorplan scan-sim xcheck gate-enable-check prove-survivors cell-kinds; do $(MAKE) -k $$check || status=1; done; exit $$status
+	  for check in layout-checks check-floorplan scan-sim xcheck gate-enable-check prove-survivors cell-kinds ir-split; do $(MAKE) -k $$check || status=1; done; exit $$status
+
+# DROP BY LAYER
+# The static drop of each rail, split by layer group: each run of the solver
+# makes one more group ideal, from the mesh down to the rails. It takes the
+# instance power of the last sign-off run, and stops unless its own solution
+# of the whole grid is sign-off's. It fails above the block's share of the
+# drop, 1.0% per rail, which sign-off does not judge. IR_GRID builds the grid
+# of other scripts on the layout first, to judge a grid on a placement made
+# without it.
+IR_SIGNOFF ?= build/signoff/dogfish_beq
+IR_GRID    ?=
+IR_SPLIT    = FLOW_HOME=$(FLOW_HOME) python3 scripts/ir_split.py --jobs 7 --limit 1.0
+IR_BAD     := tests/cases/ir_bad
+
+.PHONY: ir-split ir-split-bad
+ir-split: $(BUILD)/6_final.def ir-split-bad
+	$(IR_SPLIT) $(BUILD)/ir_split --design $(BUILD)/6_final.def --power $(IR_SIGNOFF)/power/instances.tsv \
+	  --probe u_buf1.u_macro --region 40,20,100,60 \
+	  $(if $(IR_GRID),--grid $(IR_GRID),--signoff $(IR_SIGNOFF)/ir) > $(BUILD)/ir_split.txt; \
+	  status=$$?; cat $(BUILD)/ir_split.txt; exit $$status
+
+# The worse rail's drop as a picture beside the layout's, from the last
+# sign-off run.
+.PHONY: ir-map
+ir-map: $(BUILD)/6_final.def
+	python3 scripts/ir_map.py $(IR_SIGNOFF)/ir $(BUILD)/ir_drop.png --def $(BUILD)/6_final.def
+	cp $(BUILD)/ir_drop.png doc/ir_drop.png
+
+# Release 1.1's grid, built on this layout, drops more than the share.
+ir-split-bad: $(BUILD)/6_final.def
+	@if $(IR_SPLIT) $(BUILD)/ir_split_bad --whole --design $(BUILD)/6_final.def \
+	  --power $(IR_SIGNOFF)/power/instances.tsv --grid $(IR_BAD) > $(BUILD)/ir_split_bad.txt 2>&1; then \
+	  echo "the drop split passed release 1.1's grid"; exit 1; fi
+	@grep -q "^IR SPLIT FAIL: VDD drops" $(BUILD)/ir_split_bad.txt || \
+	  { echo "the drop split failed on release 1.1's grid for another reason"; tail -5 $(BUILD)/ir_split_bad.txt; exit 1; }
+	@grep "^VDD: worst\|^VSS: worst" $(BUILD)/ir_split_bad.txt
+	@echo "the drop split fails on release 1.1's grid, as it must"
 
 # FLOW CHECKS
 # Unmatched constraints, unconstrained endpoints, illegal macros and open

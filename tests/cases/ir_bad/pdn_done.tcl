@@ -1,0 +1,1 @@
+foreach obstruction $::m7_bands { odb::dbObstruction_destroy $obstruction }
