@@ -17,6 +17,30 @@ set_clock_uncertainty -hold [expr { 8 + $::env(MEMORY_HOLD_MARGIN_FAST) }] [cloc
 estimate_parasitics -placement
 scan_restitch_by_leaf $::env(SCAN_CHAINS)
 
+# SCAN HOPS
+# The new order jumps from leaf to leaf, and each SI pin now hangs straight on
+# the QN net of the flop ahead of it, which also drives functional logic. A hop
+# longer than SCAN_HOP_LENGTH gets a buffer beside that flop, so the long wire
+# loads the buffer instead of the functional path.
+set block [ord::get_db_block]
+set hops {}
+foreach inst [$block getInsts] {
+  if { ![string match SDF* [[$inst getMaster] getName]] } { continue }
+  set net [[$inst findITerm SI] getNet]
+  if { $net eq "NULL" } { continue }
+  set driver [$net getFirstDriverInst]
+  if { $driver eq "NULL" || ![clock_is_register $driver] } { continue }
+  lassign [clock_location $driver] x y
+  lassign [clock_location $inst] load_x load_y
+  if { abs($x - $load_x) + abs($y - $load_y) > $::env(SCAN_HOP_LENGTH) } { lappend hops [list $inst $x $y] }
+}
+foreach hop $hops {
+  lassign $hop inst x y
+  insert_buffer -buffer_cell $::env(SCAN_HOP_CELL) -load_pins [get_pins [$inst getName]/SI] \
+    -location [list $x $y] -buffer_name scan_hop -net_name scan_hop
+}
+utl::info FLW 912 "Scan hops over $::env(SCAN_HOP_LENGTH) um: [llength $hops] buffers"
+
 # REPAIR
 estimate_parasitics -placement
 hold_classes "before repair" $::env(HOLD_SLACK_MARGIN)

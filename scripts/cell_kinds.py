@@ -38,6 +38,7 @@ KINDS = [
          r"clk_((fast|half|quarter)_trunk|(fast|half|quarter|root|ports|inputs)_balance|root_registers|fast_(ports|inputs)|shift|macro)\d*$",
          ANY, True, "CLOCK_TRUNK_CELL, CLOCK_BRANCH_CELL, CLOCK_DELAY_CELL, CLOCK_BALANCE_TOLERANCE"),
     Kind("clock tree, tree builder", {"cts"}, r"clkbuf_", ANY, True, "CLOCK_TREE_CELLS, CLOCK_MAX_SKEW"),
+    Kind("scan hop buffers", {"cts"}, r"scan_hop\d*$", ANY, True, "SCAN_HOP_LENGTH, SCAN_HOP_CELL"),
     Kind("setup repair", {"cts", "grt"}, r"(rebuffer|load_slew)\d+$", ANY, True, "SETUP_SLACK_MARGIN"),
     Kind("setup repair, rebuilt logic", {"cts", "grt"}, r"remap\d+$", ANY, True, "SETUP_SLACK_MARGIN"),
     Kind("hold repair", {"cts", "grt"}, r"hold\d+$", ANY, True,
@@ -63,12 +64,12 @@ UNIT_TITLES = {"fir": "FIR", "error": "error", "tap_out": "tap output", "sequenc
 CONFIG_NAMES = [
     "SETUP_SLACK_MARGIN", "HOLD_SLACK_MARGIN", "GPL_TIMING_DRIVEN", "PLACE_DENSITY",
     "CLOCK_TREE_CELLS", "CLOCK_MAX_SKEW", "CLOCK_TRUNK_CELL", "CLOCK_BRANCH_CELL", "CLOCK_DELAY_CELL",
-    "CLOCK_BALANCE_TOLERANCE", "MACRO_CLOCK_LEVELS", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "SCAN_CHAINS",
+    "CLOCK_BALANCE_TOLERANCE", "MACRO_CLOCK_LEVELS", "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y", "SCAN_CHAINS", "SCAN_HOP_LENGTH",
 ]
 
 
 UNITS = {"SETUP_SLACK_MARGIN": " ps", "HOLD_SLACK_MARGIN": " ps", "CLOCK_MAX_SKEW": " ps",
-         "CLOCK_BALANCE_TOLERANCE": " ps", "MACRO_ROWS_HALO_X": " um", "MACRO_ROWS_HALO_Y": " um"}
+         "CLOCK_BALANCE_TOLERANCE": " ps", "MACRO_ROWS_HALO_X": " um", "MACRO_ROWS_HALO_Y": " um", "SCAN_HOP_LENGTH": " um"}
 
 
 class Failure(Exception):
