@@ -157,6 +157,25 @@ proc clock_delay_before { inst cell name point } {
   return [[ord::get_db_block] findInst [get_full_name $inserted]]
 }
 
+# Takes out a delay buffer that clock_delay_before put in.
+proc clock_delay_remove { delay } {
+  set input [[$delay findITerm A] getNet]
+  set output [[$delay getFirstOutput] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] ne $delay } { lappend loads $iterm }
+  }
+  odb::dbInst_destroy $delay
+  foreach iterm $loads { $iterm connect $input }
+  odb::dbNet_destroy $output
+}
+
+# Midway between the earliest and the latest late arrival.
+proc clock_middle { pins } {
+  set times [lmap pin $pins { get_property $pin arrival_max_rise }]
+  return [expr { ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2 }]
+}
+
 proc clock_mean { pins } {
   set sum 0.0
   foreach pin $pins { set sum [expr { $sum + [get_property $pin arrival_max_rise] }] }

@@ -215,9 +215,26 @@ foreach { name branch pins } [list root $root_branch $root_pins \
     set mean [clock_mean $pins]
     utl::info FLW 934 [format "Branch %s: %.1f ps against the %s mean %.1f" $name $mean $reference $target]
     if { $reference eq "all" && $mean >= $target - 2 * $tolerance } { break }
-    if { $reference ne "all" && $mean >= $target - $tolerance } { break }
-    clock_delay_before $branch $delay_cell clk_${name}_balance [list [expr { $corner_x - 4.0 }] [expr { $corner_y + 1.0 }]]
+    if { $reference eq "all" } {
+      clock_delay_before $branch $delay_cell clk_${name}_balance [list [expr { $corner_x - 4.0 }] [expr { $corner_y + 1.0 }]]
+      estimate_parasitics -placement
+      continue
+    }
+
+    # The branches to the array mean are centred on it by the middle of their
+    # registers' range, which spans the north and east edges. A last delay
+    # that would overshoot by more than it makes up is taken out again.
+    set middle [clock_middle $pins]
+    if { $middle >= $target - $tolerance } { break }
+    set delay [clock_delay_before $branch $delay_cell clk_${name}_balance [list [expr { $corner_x - 4.0 }] [expr { $corner_y + 1.0 }]]]
     estimate_parasitics -placement
+    set after [clock_middle $pins]
+    if { $after - $target > $target - $middle } {
+      clock_delay_remove $delay
+      estimate_parasitics -placement
+      utl::info FLW 934 [format "Branch %s: middle %.1f ps, a delay would take it to %.1f" $name $middle $after]
+      break
+    }
   }
 }
 unset_case_analysis [get_ports { scan_en scan_mode }]
