@@ -74,6 +74,7 @@ export CLOCK_TREE_CELLS         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_AS
 export CLOCK_MAX_SKEW           = 40
 export CLOCK_BALANCE_TOLERANCE  = 12
 export MACRO_CLOCK_LEVELS       = 2
+export MACRO_READ_CLOCK_LEVELS  = 1
 
 # TIMING REPAIR AFTER THE TREE
 # Both corners are loaded, so setup is repaired at SS and hold at FF.

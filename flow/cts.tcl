@@ -156,12 +156,17 @@ clock_tree_synthesis -clk_nets [lmap net [dict values $taps] { $net getName }] \
 # it one level ahead of them. Hold at the macro inputs then comes from the clock, not from
 # buffers, and the paths into the macros have over a nanosecond to give. The
 # drivers above keep their size, so the registers below them keep their
-# arrival.
+# arrival. The buffer macros' read clocks stay on their leaf's level: in shift
+# every register is on scan_clk, and one level ahead they came 80.7 ps before
+# the capture registers, which shift through the clock mux, at SS. Their
+# few read inputs take the hold repair instead.
 foreach entry $macro_pins {
   lassign $entry iterm net
   set leaf [clock_nearest_leaf $net $iterm]
   set leaf_driver [$leaf getFirstDriverInst]
-  set source [clock_ancestor $leaf $::env(MACRO_CLOCK_LEVELS)]
+  set levels $::env(MACRO_CLOCK_LEVELS)
+  if { [[$iterm getMTerm] getName] eq "rclk" } { set levels $::env(MACRO_READ_CLOCK_LEVELS) }
+  set source [clock_ancestor $leaf $levels]
   $iterm connect $leaf
   set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   lassign [$iterm getAvgXY] ok pin_x pin_y
