@@ -268,6 +268,113 @@ TAPS was chosen from one synthesis at each allowed value (runs, first synthesis)
 - The clock root and the three divider gates stand west of the keep-out beside the ``clk_fast`` pin, with the scan pins further west on the south edge.
 - Every macro stands on a whole row and a whole M4 pitch (2.16 um), so that its M4 pins lie on the routing tracks.
 
+Power grid
+----------
+
+The requirements allow a static drop of 2% per rail, and the drops of the block and of the top add. The block keeps to 1.0% and leaves the other 1.0% to the top. Sign-off measures the drop at TT and 0.7 V on the workload's power, so the block's share is 7.0 mV there, and the drop split (``make ir-split``) fails a layout that goes beyond it. The grid aims at 5 mV at the worst point, so that 2 mV remain for a large clock buffer that a placement puts at a rail's far end. At SS, 0.63 V and 100 C the dynamic power falls by the square of the supply and the leakage rises about sevenfold, which gives about 64 mA per rail against 60.5 mA at TT. A drop of 5 mV at TT is then about 5.3 mV, still under 1% of 0.63 V.
+
+The block is fed at its M9 pins, and the drop is what the current loses on its way down from the M9 straps. The top holds each M9 strap at the supply along its length. Fed only at the block's edge, a strap would lose 16 mV in its own middle. The top's grid must therefore reach every M9 strap at points no more than about 35 um apart, and that drop is part of the top's share (integration notes, Floorplan and supply).
+
+The currents are sign-off's power on the workload at TT. Of the 42.4 mW (60.5 mA per rail), the four buffer macros draw 20.7 mW and the three tap-store macros 4.9 mW. Each macro's figure is its typical Liberty power plus the 1.5 mW (register file) or 0.8 mW (RAM) that sign-off adds. The requirements give those 1.5 and 0.8 mW as the macros' whole power, so the 25.6 mW overstates the memories by about 17 mW, and we keep it because it is the safe figure. The buffer macros then draw 26 uA/um2 on 1,124 um2, twenty times the 1.3 uA/um2 of the standard cells (16.8 mW on about 17,800 um2). The FIR lanes run at about twice the standard-cell average.
+
+.. list-table:: Layers of the grid
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width
+     - Pitch of a pair
+     - Resistance
+   * - M1 and M2
+     - rails on every row edge
+     - 0.018 um
+     - 0.54 um (VDD)
+     - 27.9 ohm/um both together
+   * - M5
+     - straps over the rows, and one pair at the west edge
+     - 0.12 um
+     - 5.4 um
+     - 3.86 ohm/um
+   * - M5, macro grid
+     - straps over each macro, joined to its M4 pins
+     - 0.12 um
+     - 2.16 um
+     - 3.86 ohm/um
+   * - M6
+     - straps, each under the M8 strap of its net
+     - 0.288 um
+     - 10.8 um
+     - 1.32 ohm/um
+   * - M6, buffer macros
+     - straps over each buffer macro
+     - 0.288 um
+     - 4.32 um
+     - 1.32 ohm/um
+   * - M7
+     - short pieces from M6 up to M8 at each crossing
+     - 0.544 um
+     - 10.8 um
+     - 0.74 ohm/um
+   * - M7, buffer macros
+     - straps over each buffer macro, up to every M8 strap
+     - 0.544 um
+     - 2.16 um
+     - 0.74 ohm/um
+   * - M8 and M9
+     - mesh, power only, M9 straps are the block's supply pins
+     - 1.6 um
+     - 10.8 um
+     - 0.25 ohm/um
+
+The sheet resistances are the platform's resistance per um times the minimum width (M1 1.268, M2 0.832, M5 0.463, M6 0.380, M7 0.401 ohm per square). The platform gives M8 and M9 none, so they take M7's, which is also sign-off's figure. The cuts have 17.2 ohm (V1 to V3), 11.8 ohm (V4, V5), 8.2 ohm (V6, V7) and 6.3 ohm (V8) each.
+
+We derive each layer's drop for the standard cells from the average density j. A strap of pitch p that is fed at both ends of a span L drops j p R L^2 / 8, with R its resistance per um.
+
+.. list-table:: Drop per layer, standard cells at the average density
+   :header-rows: 1
+
+   * - Layer
+     - Span
+     - Estimate
+     - Share of the 5 mV
+     - Release 1.2, worst point
+   * - M1 and M2 rails
+     - 5.4 um between M5 straps
+     - 0.07 mV, and 1.5 mV under a 20 uA clock buffer 2.7 um from a strap
+     - 2.0 mV
+     - 0.78 mV
+   * - V2 to V4 stacks
+     - 3.9 uA through each
+     - 0.2 mV
+     - 0.5 mV
+     - 0.48 mV
+   * - M5
+     - 10.8 um between M6 straps
+     - 0.40 mV
+     - 1.0 mV
+     - 1.20 mV
+   * - M6
+     - 10.8 um between junctions
+     - 0.28 mV
+     - 0.8 mV
+     - 0.93 mV
+   * - M7 junctions
+     - 155 uA through each, no run along M7
+     - 0.1 mV
+     - 0.4 mV
+     - 0.19 mV
+   * - M8 and M9
+     - 10.8 um between M9 straps
+     - 0.05 mV
+     - 0.3 mV
+     - 0.13 mV
+
+The table leaves out the cut arrays at V5 to V8, whose counts the grid generator sets at each crossing. The last column is the drop split of the release 1.2 layout (``make ir-split``), which holds each via level with the layer above it, at the worst point of the block: a VDD rail in the FIR lanes at 3.70 mV (0.53%). There the density is about twice the average, and M5 and M6 exceed their shares while the rails and the junctions stay well under theirs. The worst VSS point, also in the FIR lanes, is at 3.49 mV (0.50%).
+
+The buffer macros need a grid of their own. Each draws 7.4 mA through 22 M4 pins per rail. Their M5 straps every 2.16 um carry 1.85 mA each along the macro's 33.6 um, into M6 straps every 4.32 um (0.5 mV), and M7 straps every 2.16 um take it up to each M8 strap, 10.8 um apart (0.6 mV). On the release 1.2 layout ``u_buf1`` drops 2.26 mV on VDD: 0.86 mV in its M4 pins and V4, 0.42 mV in M5, 0.24 mV in M6, 0.54 mV in the M7 straps and 0.20 mV in the mesh. The tap-store macros draw a seventeenth of that density and keep the core's M6 and M7 over their own M5 straps. The macro grid takes the place of the core's M5 to M7 within a 1 um halo round each buffer macro, and its M7 straps land on the core's M8 straps. Over the buffer block it takes about half of M7 and a fifth of M6. The buses between the two pairs of buffer macros and their logic cross that block, and global route judges what is left.
+
+Release 1.1 had M5 straps 10.8 um apart, the M6 pair 0.1 um apart under an M8 pair 2.6 um apart, and no M6 or M7 of its own over the macros. Its worst point was the buffer macro ``u_buf1`` at 11.0 mV (1.57%), where the M7 junctions took 4.4 mV, M6 3.2 mV and M5 1.9 mV, because the VDD junction ran 3.2 um along M7 and the block's third of the current came up through a tenth of its junctions. The worst VSS point, 9.2 mV beside a macro clock buffer, lost 7.9 mV in its rails, which ran 11 um from the west edge's only strap to the buffer macros, whose halo had cut the next one.
+
 Clock budgets
 -------------
 
@@ -300,19 +407,19 @@ The root and the dividers sit in the corner by the keep-out, about 90 um of wire
 
 The sinks of a clock are the clock pins of its registers and of the macros. Clock gates and the divider gates are pins the clock passes through, not sinks. Every sink counts in the skew of its clock, and the skew limit applies at every crossing register, a macro that captures or launches another clock's data among them.
 
-The north and east port registers sit on two branches of their own, taken off the fast trunk at the corner. The output registers (``tap_data``, ``tap_valid``, ``mac_ready``) are delayed to the array mean as before. The input registers (``mac_data``, ``mac_valid``) stay between one and two balance tolerances (12 to 24 ps at SS) ahead of the mean of every clk_fast register. The port budgets count from that mean, and an input may change right after it, so an early input register needs no hold buffers while the port limit of 30 ps still holds.
+The north and east port registers sit on two branches of their own, taken off the fast trunk at the corner. The output registers (``tap_data``, ``tap_valid``, ``mac_ready``) are delayed until the middle of their arrivals lies within one balance tolerance of the array mean. Their range spans the north and east edges, about 35 ps at SS, so a branch balanced by its mean could put its latest register beyond the port limit, and a last delay cell that would overshoot by more than it makes up is taken out again. The input registers (``mac_data``, ``mac_valid``) stay between one and two balance tolerances (12 to 24 ps at SS) ahead of the mean of every clk_fast register. The port budgets count from that mean, and an input may change right after it, so an early input register needs no hold buffers while the port limit of 30 ps still holds.
 
 Hold at the memories
 ~~~~~~~~~~~~~~~~~~~~
 
 The memories have a typical view only, with a flat hold of 50 ps at every input. We bound their hold at the other corners by the kit's own sequential cells. For every flop, latch and clock gate of the LVT, RVT and SLVT libraries we took the largest hold figure of each table at TT, SS and FF. At FF the largest is at most 0.92 of the TT figure (SLVT), and at SS at most 1.61 (LVT). Scaled the same way, the memories hold at most 46 ps at FF and 81 ps at SS. The view's 50 ps therefore covers FF, where hold is repaired, and SS needs 31 ps more. The repair therefore aims each macro input at the view's 50 ps plus the 8 ps hold uncertainty and the flow's hold margin (15 ps after the tree, 10 ps in the ECO) at FF, as at every other endpoint. The flow stops after the repair and again after the ECO, which times the routed database on its own extraction, if a macro input has less than 31 ps of hold slack at SS. The 10% derate on the memories' own delays stays. Their clock-to-output and setup are not scaled by corner, so every figure that rests on them remains an estimate.
 
-Each macro clock pin gets a buffer of its own beside it. The buffer is driven from two repeater levels above the nearest register leaf of the pin's own clock, and never from above a clock gate, so the macro is clocked one tree level ahead of the registers around it. Hold at the macro inputs then comes mostly from the clock, and the repair still covers what is left at FF. The paths into the macros have 1.28 to 3.76 ns, so the earlier clock costs no setup that matters. The read paths out of the macros lose the offset in hold, which the repair covers as well. The offset is bounded by the 80 ps skew limits above. The clock report counts each macro clock pin in its domain's skew at SS and FF, and the crossing report counts it at the tap store against the clk_half registers of the tap update, whose data it takes on clk_quarter. Either report fails a layout in which a macro clock pin breaks the limit.
+Each macro clock pin gets a buffer of its own beside it. The buffer is driven from two repeater levels above the nearest register leaf of the pin's own clock, and never from above a clock gate, so the macro is clocked one tree level ahead of the registers around it. Hold at the macro inputs then comes mostly from the clock, and the repair still covers what is left at FF. The paths into the macros have 1.28 to 3.76 ns, so the earlier clock costs no setup that matters. The read paths out of the macros lose the offset in hold, which the repair covers as well. The offset is bounded by the 80 ps skew limits above. The clock report counts each macro clock pin in its domain's skew at SS and FF, and the crossing report counts it at the tap store against the clk_half registers of the tap update, whose data it takes on clk_quarter. Either report fails a layout in which a macro clock pin breaks the limit. The buffer macros' read clocks (``rclk``) are the exception. They are driven from one level above their leaf, as the leaf's registers are. In scan shift every register is on scan_clk, and the capture registers come last of all through the clock mux, so the read clocks one level ahead made scan_clk span 80.7 ps at SS. Their 32 read inputs take the hold repair instead. The clock report times scan_clk in shift with the macro clock pins counted, against the same 80 ps.
 
 Scan chain order
 ~~~~~~~~~~~~~~~~
 
-The chains are stitched by location after global placement, before the tree exists. Once the tree is built, each chain keeps its registers and is stitched again leaf by leaf, from the latest clock arrival to the earliest, and by distance inside a leaf. The arrivals are the late ones at SS in the flow's timing session. In shift the divided clocks pass the same gate cells open, so chains 1 to 15 see the same tree and the same order of arrivals. Chain 0 holds only clk_cap registers, which shift through the clock mux on one tree, so their order holds there too. A scan input is then clocked no later than the register before it, apart from the spread inside one leaf, so shift needs no hold buffers between neighbours. The hops between leaves are longer, and shift has 10 ns for each. Leaves whose arrivals differ by a few picoseconds can swap order between SS and FF, and the rules that rising-edge registers come first and that no chain ends on a first synchronizer stage can force a hop against the order. The shift-mode hold repair of the ECO covers such hops, and sign-off times every scan input in shift at SS and FF. No lock-up latch is needed. The chain list is written from the final database.
+The chains are stitched by location after global placement, before the tree exists. Once the tree is built, each chain keeps its registers and is stitched again leaf by leaf, from the latest clock arrival to the earliest, and by distance inside a leaf. The arrivals are the late ones at SS in the flow's timing session. In shift the divided clocks pass the same gate cells open, so chains 1 to 15 see the same tree and the same order of arrivals. Chain 0 holds only clk_cap registers, which shift through the clock mux on one tree, so their order holds there too. A scan input is then clocked no later than the register before it, apart from the spread inside one leaf, so shift needs no hold buffers between neighbours. The hops between leaves are longer, and shift has 10 ns for each. Leaves whose arrivals differ by a few picoseconds can swap order between SS and FF, and the rules that rising-edge registers come first and that no chain ends on a first synchronizer stage can force a hop against the order. The shift-mode hold repair of the ECO covers such hops, and sign-off times every scan input in shift at SS and FF. No lock-up latch is needed. A hop between leaves can be long, and its SI pin then hangs on the QN net of a flop that also drives functional logic. Every hop longer than 10 um therefore gets a buffer beside the driving flop, so the functional path keeps its load. Without them the FIR operand flops took up to 70 um of SI wire, and the setup repair after the tree started from -53.5 ps. The chain list is written from the final database.
 
 In scan shift, ``scan_en`` is held high, so every flop takes SI and the D pins of the 258 capture port registers capture nothing. Their hold check from ``cap_data``, ``cap_valid`` and ``cap_start`` still stands in shift, because sign-off keeps the hold check of every clocked port. Through the clock mux these registers take the shift clock about 25 ps after the mean of all registers at FF, so the ECO's shift pass repairs those ports. The scan shift simulation runs on the final routed netlist. It drives the three ports with new values at every edge of the shift clock and checks every register, and it fails when one of those registers takes its D input.
 
