@@ -1,7 +1,7 @@
 Dogfish-BEQ design review
 =========================
 
-The plan's review against the requirements, made before any design work, found the faults below. Each finding was worked through as a concrete failing case, and the plan was changed where the case held. A second reading of the plan and the requirements added the cases R1 to R6, and a reading of the RTL change after freeze added C1 to C7. The last column names the bench run (``+test=NAME``) or flow run that covers each row. Every run named here passes on the current design.
+The plan's review against the requirements, made before any design work, found the faults below. Each finding was worked through as a concrete failing case, and the plan was changed where the case held. A second reading of the plan and the requirements added the cases R1 to R6, a reading of the RTL change after freeze added C1 to C7, and readings of the hold recovery and of the power grid added M1 to M8 and P1 to P8. The last column names the bench run (``+test=NAME``) or flow run that covers each row. Every run named here passes on the current design.
 
 First review
 ------------
@@ -228,3 +228,58 @@ Release 1.0 carried 9,675 hold cells. The plan's changes that remove their cause
      - low
      - The exception was taken out, because sign-off keeps the hold check of every clocked port. The ports are repaired in shift like any other. The scan shift simulation still drives them at every edge on the final routed netlist, and fails when one of those registers takes D.
      - scan shift simulation of the closure run's netlist: 56,155 scan_out and 39,011 register checks, none failed; the bad case fails at the register with SE tied low or later
+
+Power grid
+----------
+
+Release 1.1 dropped 1.57% on VDD and 1.32% on VSS, which left the top too little of the 2% per rail. The plan's new section (Power grid) was read against the requirements alone, by a reader with no part in it, who recomputed its budgets and worked each case through on the text. The figures in the last column are from the release 1.2 run (run records, power grid).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The block's 1.0% was taken of 0.7 V at TT, while the requirements close timing at SS and 0.63 V, where 1% is 6.3 mV. Sign-off judges only the 2%, so nothing held the block to its share.
+     - high
+     - Sign-off measures the drop at TT on the workload, so the share stays 7.0 mV there. The plan shows that SS adds about 6% of current, which keeps a 5 mV drop under 1% of 0.63 V. The drop split fails a layout above 1.0% per rail, and its bad case builds release 1.1's grid on the layout.
+     - ``make ir-split``: 0.53% (3.70 mV) on VDD and 0.50% (3.49 mV) on VSS, and its own solution equals sign-off's; the bad case, release 1.1's grid built on the release layout, drops 1.57% and 1.44%
+   * - P2
+     - The grid was sized for 25.6 mW of memories, while the requirements give 8.4 mW for IR analysis, and the plan called the tap-store density a quarter of the buffer macros' where it is a seventeenth.
+     - medium
+     - Kept on purpose: sign-off adds the requirements' 1.5 and 0.8 mW to each macro's own typical power, and the larger figure is the safe one. The plan says that it overstates the memories, marks the figures that rest on the typical views as estimates, and gives the ratio right. The integration notes give the top the current per rail.
+     - sign-off power: 42.2 mW at TT, 25.6 mW of it the macros (estimate)
+   * - P3
+     - The per-layer table has no row for the via levels V5 to V8, and with few cuts at each crossing the FIR lanes could drop 6.6 mV.
+     - medium
+     - The cut arrays are the grid generator's, so the plan leaves them to measurement. The drop split holds each via level with the layer above it, at the worst points and in the FIR lanes.
+     - drop split, FIR lanes: worst point 3.70 mV, of which M6 with V5 0.93 mV and the M7 junctions with V6 and V7 0.19 mV
+   * - P4
+     - The buffer macros' path from the M4 pins to M9 was never added up, and with few cuts it came to 6.4 mV, where release 1.1 failed.
+     - high
+     - The macro grid puts M5 every 2.16 um, M6 every 4.32 um and M7 every 2.16 um over each buffer macro, up to every M8 strap. The drop split gives the whole path at ``u_buf1``.
+     - drop split at ``u_buf1``: 2.26 mV on VDD and 2.62 mV on VSS (10.98 and 7.12 mV at release 1.1)
+   * - P5
+     - The plan treats the M9 straps as sources along their whole length. Fed only at the block's edge, a strap drops 16 mV in its middle.
+     - high
+     - Not a fault of the block: sign-off feeds the block at its M9 pins, as the requirements' split between levels does. The plan and the integration notes now ask the top to reach every M9 strap at points no more than about 35 um apart, within the top's share.
+     - integration notes, Floorplan and supply
+   * - P6
+     - The plan did not say that the grid stops at the keep-out, and rails that end at the keep-out or at a macro halo can run up to 5.4 um to a strap under a large clock buffer.
+     - high
+     - The floorplan obstructs every metal in the keep-out, and the floorplan check fails a strap inside it. The grid adds an M5 pair at the west edge and one inside the rows west of the buffer macros. The drop split names the worst cell of each rail.
+     - floorplan check: no strap in the keep-out; the worst cell of each rail lies in the FIR lanes, none beside the keep-out or a macro
+   * - P7
+     - The grid's tracks were not counted, and the buses between the two pairs of buffer macros cross the block's macro grid.
+     - medium
+     - The plan states what the macro grid takes of M6 and M7. Each grid was judged at global route before detailed routing, and the core's M7 stayed at 10.8 um after the first trial.
+     - global route overflow per layer: 53 congested edges at first (36 on M6), 30 one track over at the end, all with free tracks; no router violation; signal wire 442,294 um against 437,321 um
+   * - P8
+     - M5 was given as 3.86 ohm/um from a rounded 0.46 ohm per square, M8 and M9 had no stated source, and the plan did not say how the macro grid joins the core's.
+     - low
+     - The plan gives the sheet resistances to three places, takes M8 and M9 as M7's (the platform gives none, and sign-off takes the same), and says that the macro grid replaces the core's M5 to M7 within a 1 um halo and lands on the core's M8.
+     - plan, Power grid
