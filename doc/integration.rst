@@ -3,7 +3,7 @@ Dogfish-BEQ integration notes
 
 Dogfish-BEQ is one flat hard block, ``dogfish_beq``, placed eight times in the OLT DSP, once per PON port. Every instance uses the same views. The instances share nothing but the clock root, the resets and the supply, so each can be placed and timed on its own.
 
-Figures in these notes come from the release 1.1 closure run at commit ``84e86f0``, whose DEF has sha256 ``37474722cbaf``, unless a figure names another run. A few figures come from an earlier layout, the final route whose DEF has sha256 ``d62f4460f0ca``, and say so. The release run of version 1.1 at commit ``818aa23`` rebuilt the same layout to the byte and gave the same views, crossing reports, view comparison and trial.
+Figures in these notes come from the release 1.2 run at commit ``5ab30b0``, whose DEF has sha256 ``fb936755aa1a``, unless a figure names another run. A few figures come from earlier layouts, the release 1.1 closure run (DEF sha256 ``37474722cbaf``) and the final route (DEF sha256 ``d62f4460f0ca``), and say so.
 
 Views
 -----
@@ -148,7 +148,7 @@ Each instance takes the pins below. ``clk_fast`` comes from the PLL pin on the s
      - may be
      - south
 
-The block's budgets assume that each clock pin is driven by ``BUFx4_ASAP7_75t_R`` and each input by ``BUFx2_ASAP7_75t_R``. The clk_fast pin loads its driver with 10.4 fF at SS (12.0 fF at FF), and clk_cap with 0.8 fF (0.9 fF). Each instance's clk_fast pin therefore needs a driver of its own (see "Top trial").
+The block's budgets assume that each clock pin is driven by ``BUFx4_ASAP7_75t_R`` and each input by ``BUFx2_ASAP7_75t_R``. The clk_fast pin loads its driver with 10.3 fF at SS (12.0 fF at FF), and clk_cap with 0.8 fF (0.9 fF). Each instance's clk_fast pin therefore needs a driver of its own (see "Top trial").
 
 Clock latency inside the block, from the pin to the registers, as the functional views give it (rising edge, 0 ps slew at the pin):
 
@@ -161,22 +161,22 @@ Clock latency inside the block, from the pin to the registers, as the functional
      - Latest (ps)
    * - clk_fast
      - SS
-     - 167.8
-     - 236.9
+     - 176.8
+     - 243.4
    * - clk_fast
      - FF
-     - 105.3
-     - 146.4
+     - 113.4
+     - 146.7
    * - clk_cap
      - SS
-     - 159.4
-     - 180.1
+     - 145.2
+     - 169.7
    * - clk_cap
      - FF
-     - 94.4
-     - 106.9
+     - 81.2
+     - 95.4
 
-The port budgets count from the mean clock arrival at the registers of the port's clock, so a top register that talks to the block meets its budget when it is clocked near that arrival, not near the pin. In the clock report of the release 1.1 closure run the mean arrival at the clk_fast registers is 236.2 ps at SS, 178.0 ps at TT and 146.6 ps at FF, and at the clk_cap registers 175.0, 128.1 and 102.3 ps.
+The port budgets count from the mean clock arrival at the registers of the port's clock, so a top register that talks to the block meets its budget when it is clocked near that arrival, not near the pin. In the clock report of the release 1.2 run the mean arrival at the clk_fast registers is 237.4 ps at SS, 178.6 ps at TT and 146.6 ps at FF, and at the clk_cap registers 162.9, 116.1 and 90.4 ps.
 
 ``rst_n`` and ``cap_rst_n`` are sampled by port logic directly, so that ``mac_ready`` and the capture port are off from the next edge. The top must therefore deliver both as inputs timed to their own clock, within 30% of its period. Their release is synchronized inside the block. Each reset must stay low for at least 16 cycles of its own clock (15.1 ns for ``rst_n``, 20.5 ns for ``cap_rst_n``), with both clocks running, because each reset also reaches the other side of the burst buffer through a synchronizer.
 
@@ -198,104 +198,104 @@ We compared each view with flat timing of the routed block on the same parasitic
      - At the pin, flat / view (ps)
    * - north inputs
      - functional, SS
-     - 150.6 / 151.3
-     - 76.5 / 77.2
+     - 108.3 / 109.0
+     - 118.0 / 118.9
      - 1.0 / 0.9
-     - setup 35.5 / 34.8, hold 130.5 / 129.8
+     - setup 76.6 / 76.0, hold 90.7 / 89.8
    * - north output
      - functional, SS
-     - 249.5 / 250.0
-     - 156.8 / 157.7
-     - 0.5 / 0.9
-     - clock-to-output 450.3 / 449.8 max, 379.8 / 380.7 min
+     - 242.7 / 243.0
+     - 156.4 / 157.1
+     - 0.3 / 0.7
+     - clock-to-output 458.3 / 458.0 max, 381.1 / 381.8 min
    * - east outputs
      - functional, SS
-     - 231.0 / 231.4
-     - 132.8 / 133.7
+     - 221.3 / 221.8
+     - 130.7 / 131.5
      - 1.1 / 1.1
-     - clock-to-output 563.8 / 563.4 max, 355.8 / 356.7 min
+     - clock-to-output 574.7 / 574.2 max, 355.4 / 356.2 min
    * - west inputs
      - functional, SS
      - 336.2 / 336.4
-     - 126.9 / 127.9
-     - 0.6 / 2.2
-     - setup 133.5 / 133.3, hold 25.7 / 24.7
+     - 124.2 / 125.4
+     - 0.7 / 2.5
+     - setup 147.1 / 146.8, hold 15.3 / 14.1
    * - resets
      - functional, SS
-     - 93.4 / 94.5
-     - 68.6 / 69.4
-     - 1.1 / 0.8
-     - setup 363.6 / 363.5, hold 138.4 / 137.6
+     - 85.7 / 86.6
+     - 101.4 / 102.2
+     - 0.9 / 1.2
+     - setup 370.0 / 369.8, hold 107.3 / 106.5
    * - scan outputs
      - functional, SS
-     - 294.1 / 294.3
-     - 165.1 / 166.1
-     - 0.8 / 1.2
-     - clock-to-output 593.3 / 593.2 max, 372.8 / 372.9 min
+     - 320.4 / 320.9
+     - 149.0 / 150.0
+     - 1.3 / 1.0
+     - clock-to-output 568.3 / 567.7 max, 373.7 / 374.7 min
    * - north inputs
      - functional, FF
-     - 297.2 / 297.8
-     - 29.5 / 29.6
+     - 279.1 / 279.7
+     - 47.5 / 47.6
      - 0.7 / 0.1
-     - setup -12.7 / -13.3, hold 97.2 / 97.1
+     - setup 5.7 / 5.1, hold 79.4 / 79.3
    * - north output
      - functional, FF
-     - 350.3 / 349.9
-     - 74.5 / 75.0
+     - 350.1 / 349.8
+     - 73.2 / 73.8
      - -0.3 / 0.6
-     - clock-to-output 251.1 / 251.4 max, 217.2 / 217.7 min
+     - clock-to-output 251.1 / 251.3 max, 216.2 / 216.8 min
    * - east outputs
      - functional, FF
-     - 383.8 / 383.7
-     - 61.3 / 62.0
-     - 0.1 / 0.8
-     - clock-to-output 312.6 / 312.7 max, 204.0 / 204.7 min
+     - 386.3 / 386.2
+     - 60.2 / 60.9
+     - 0.2 / 0.8
+     - clock-to-output 309.8 / 309.9 max, 203.2 / 203.8 min
    * - west inputs
      - functional, FF
-     - 509.2 / 509.0
-     - 51.3 / 51.8
-     - 0.2 / 1.6
-     - setup 41.6 / 41.8, hold 34.5 / 34.0
+     - 510.3 / 510.1
+     - 51.8 / 52.4
+     - 0.1 / 1.7
+     - setup 53.0 / 53.2, hold 22.7 / 22.2
    * - resets
      - functional, FF
-     - 330.6 / 331.2
-     - 36.6 / 36.5
-     - 0.7 / 0.3
-     - setup 165.4 / 165.3, hold 90.1 / 90.2
+     - 332.0 / 332.6
+     - 49.0 / 49.0
+     - 0.5 / 0.5
+     - setup 174.0 / 174.0, hold 77.9 / 78.0
    * - scan outputs
      - functional, FF
-     - 472.5 / 472.2
-     - 70.6 / 71.4
-     - 0.3 / 0.8
-     - clock-to-output 316.5 / 316.8 max, 200.9 / 200.9 min
+     - 483.2 / 483.0
+     - 60.5 / 61.2
+     - 0.5 / 0.7
+     - clock-to-output 305.6 / 305.8 max, 199.6 / 199.6 min
    * - scan inputs
      - shift, SS
-     - 6446.5 / 6447.5
-     - 81.9 / 83.3
-     - 1.2 / 5.3
-     - setup -1.4 / -2.4, hold 123.8 / 122.4
+     - 6417.6 / 6418.5
+     - 94.2 / 97.2
+     - 1.1 / 4.3
+     - setup 28.9 / 28.0, hold 110.8 / 107.8
    * - scan outputs
      - shift, SS
-     - 6361.5 / 6361.7
-     - 166.4 / 167.4
-     - 1.3 / 1.2
-     - clock-to-output 593.3 / 593.2 max, 388.1 / 389.1 min
+     - 6377.0 / 6378.8
+     - 152.7 / 153.7
+     - 1.8 / 1.0
+     - clock-to-output 576.5 / 574.7 max, 373.7 / 374.7 min
    * - scan inputs
      - shift, FF
-     - 6564.8 / 6564.8
-     - 33.2 / 33.6
-     - 0.7 / 4.3
-     - setup -22.4 / -22.4, hold 92.5 / 92.0
+     - 6559.2 / 6559.3
+     - 46.1 / 46.8
+     - 0.7 / 3.5
+     - setup -13.8 / -13.9, hold 77.9 / 77.2
    * - scan outputs
      - shift, FF
-     - 6541.0 / 6540.7
-     - 71.6 / 72.4
-     - 0.2 / 0.8
-     - clock-to-output 316.5 / 316.8 max, 213.3 / 214.1 min
+     - 6549.0 / 6548.8
+     - 63.5 / 64.1
+     - 0.4 / 0.7
+     - clock-to-output 305.6 / 305.8 max, 203.5 / 204.1 min
 
-The functional views follow flat timing to within 1.1 ps in setup (the east outputs and the resets at SS) and 2.2 ps in hold (the west inputs at SS).
+The functional views follow flat timing to within 1.3 ps in setup (the scan outputs at SS) and 2.5 ps in hold (the west inputs at SS).
 
-The shift views follow flat timing to within 1.3 ps at the scan outputs, but read hold at the scan inputs up to 5.3 ps better than flat timing at SS (4.3 ps at FF). Only scan_in[6] and scan_in[12] go beyond the check's tolerance, at both corners. We have not found the cause. We keep the 7 ps margin at the scan inputs, because it still covers these figures and the final route's views read up to 6.9 ps there. The top must therefore keep these hold margins on the views:
+The shift views follow flat timing to within 1.8 ps at the scan outputs, but read hold at the scan inputs up to 4.3 ps better than flat timing at SS (3.5 ps at FF). Only scan_in[6] and scan_in[12] go beyond the check's tolerance, at both corners, as in release 1.1 (5.3 ps there). We have not found the cause. We keep the 7 ps margin at the scan inputs, because it still covers these figures and the final route's views read up to 6.9 ps there. The top must therefore keep these hold margins on the views:
 
 - 7 ps at every scan input in shift mode, which the check allows there.
 - 3 ps, the check's tolerance, at every other input pin.
@@ -309,12 +309,16 @@ The check fails, as it must, on a bad view written with the block's on-chip vari
 Floorplan and supply
 --------------------
 
-Signals use M1 to M7. M8 and M9 carry the supply mesh, fed from the block's M9 pins. The static drop limit of 2% per rail is shared between the levels, because their drops add. The block's own static drop is 1.57% on VDD and 1.32% on VSS, so the top's grid may drop at most 0.43% on VDD (3.0 mV of 0.7 V) and 0.68% on VSS (4.8 mV) at each instance's M9 pins.
+Signals use M1 to M7. M8 and M9 carry the supply mesh, fed from the block's M9 pins: 17 straps of each rail, 1.6 um wide and 10.8 um apart, four of them shortened beside the keep-out. The static drop limit of 2% per rail is shared between the levels, because their drops add. The block keeps its own static drop at 1.0% per rail or less. On the release 1.2 layout it is 0.53% on VDD (3.70 mV of 0.7 V) and 0.50% on VSS (3.49 mV), at TT on the workload as sign-off measures it. The top's grid may therefore drop 1.47% on VDD (10.3 mV) and 1.50% on VSS (10.5 mV) at each instance's M9 pins, and at least 1.0% (7.0 mV) with any layout that keeps to the block's share.
+
+The block's figure holds each M9 strap at the supply along its length. The top's grid must reach every M9 strap at points no more than about 35 um apart, and that drop is part of the top's share. Fed only at the block's edge, a strap would drop about 16 mV in its own middle.
+
+Each instance draws 60.3 mA per rail at TT on the workload (42.2 mW). Of that, 36.6 mA come from the macros as sign-off counts them (below). With the requirements' 8.4 mW for the seven macros in place of 25.6 mW, an instance draws about 36 mA per rail.
 
 Power
 -----
 
-One instance takes 42.4 mW at TT on the bench's workload. Eight instances that all run that workload take 339 mW. The seven macros take 25.6 mW of each instance's 42.4 mW: 17.2 mW from their typical Liberty and 8.4 mW that the sign-off configuration adds per macro (1.5 mW for each register file, 0.8 mW for each RAM). The macros have typical views only, so their share, and with it the total, is an estimate. Leakage is 0.99 mW of the total at TT.
+One instance takes 42.2 mW at TT on the bench's workload. Eight instances that all run that workload take 338 mW. The seven macros take 25.6 mW of each instance's 42.2 mW: 17.2 mW from their typical Liberty and 8.4 mW that the sign-off configuration adds per macro (1.5 mW for each register file, 0.8 mW for each RAM). The requirements give those 8.4 mW alone as the macros' power for IR analysis, so the figure overstates the memories by about 17 mW, and the drop above with them. The macros have typical views only, so their share, and with it the total, is an estimate. Leakage is 0.95 mW of the total at TT.
 
 Scan
 ----
@@ -363,7 +367,7 @@ Crossings
 - ``slow.log`` and ``fast.log``, with each corner's verdict
 - ``crossings.rst``, a table of them by clock pair and corner, which ``make crossings-doc`` also writes into the documents
 
-No timing exception applies to a path between the synchronous clocks. The clock-gate enables of crossing paths are registered in the gate's own clock, and no crossing path ends at a gate. The report passes at SS and FF, with 6,886 crossing checks timed at each corner and none cut. Skew is the capture register's clock latency less the launch register's. The largest skew in magnitude at the crossing registers stays within the 80 ps limit, and at FF two clock pairs share it with opposite signs:
+No timing exception applies to a path between the synchronous clocks. The clock-gate enables of crossing paths are registered in the gate's own clock, and no crossing path ends at a gate. The report passes at SS and FF, with 6,986 crossing checks timed at each corner and none cut. Skew is the capture register's clock latency less the launch register's. The largest skew in magnitude at the crossing registers stays within the 80 ps limit:
 
 .. list-table::
    :header-rows: 1
@@ -372,14 +376,11 @@ No timing exception applies to a path between the synchronous clocks. The clock-
      - Worst register skew (ps)
      - Launch, capture
    * - SS
-     - 45.8
-     - clk_half, clk_fast
+     - 41.9
+     - clk_quarter, clk_half
    * - FF
-     - -24.6
-     - clk_fast, clk_half
-   * - FF
-     - 24.6
-     - clk_half, clk_quarter
+     - 22.9
+     - clk_quarter, clk_fast
 
 A release layout must pass at both corners.
 
@@ -388,7 +389,7 @@ Top trial
 
 ``make top-trial`` tries the views as a top owner would. It generates a netlist of eight instances, in which every pin of every instance has a top port of its own, and reads it into the router with the abstract, the technology and cell LEFs and both functional views. The router places the instances in a die of 840.0 x 344.6 um, two rows of four with 20 um channels, in the orientations R0, MY, R0, MY below MX, R180, MX, R180. The timer then reads the placed DEF with the abstract and one view per session, and times every port of every instance with the block's budgets, one clk_fast on the eight clock ports, an asynchronous clk_cap per instance, and the cell derate above. Top wires are ideal.
 
-We ran it on the views of the release 1.1 closure run.
+We ran it on the views of the release 1.2 run.
 
 .. list-table::
    :header-rows: 1
@@ -408,7 +409,7 @@ We ran it on the views of the release 1.1 closure run.
 
 STA-9719 is what a placer that reads both corners must give, and it does no harm there. The timer must read one view per corner, in a session or a scene of its own, or the fast view takes the slow view's delays. The abstract raised no warning, and the router placed every orientation without overlap, with the pin edges and keep-out as the table in "Placement and orientation" gives them.
 
-All eight instances gave the same slacks, at both corners, and none is negative. They equal the view slacks of the single instance in "Timing at the boundary" to within 0.1 ps, the only difference being the north output's setup slack at FF (350.0 ps here, 349.9 ps there). The scan inputs are timed here in functional mode too, where their paths are false.
+All eight instances gave the same slacks, at both corners, and none is negative. They equal the view slacks of the single instance in "Timing at the boundary" to within 0.1 ps, the only differences being the setup slack at FF of the west inputs (510.0 ps here, 510.1 ps there) and of the resets (332.5 and 332.6 ps). The scan inputs are timed here in functional mode too, where their paths are false.
 
 .. list-table::
    :header-rows: 1
@@ -417,26 +418,26 @@ All eight instances gave the same slacks, at both corners, and none is negative.
      - SS setup / hold (ps)
      - FF setup / hold (ps)
    * - north inputs
-     - 151.3 / 77.2
-     - 297.8 / 29.6
+     - 109.0 / 118.9
+     - 279.7 / 47.6
    * - north output
-     - 250.0 / 157.7
-     - 350.0 / 75.0
+     - 243.0 / 157.1
+     - 349.8 / 73.8
    * - east outputs
-     - 231.4 / 133.7
-     - 383.7 / 62.0
+     - 221.8 / 131.5
+     - 386.2 / 60.9
    * - west inputs
-     - 336.4 / 127.9
-     - 509.0 / 51.8
+     - 336.4 / 125.4
+     - 510.0 / 52.4
    * - resets
-     - 94.5 / 69.4
-     - 331.2 / 36.5
+     - 86.6 / 102.2
+     - 332.5 / 49.0
    * - scan inputs, functional mode
-     - 376.1 / 84.6
-     - 498.4 / 34.6
+     - 344.5 / 113.9
+     - 490.4 / 49.8
    * - scan outputs, functional mode
-     - 294.3 / 166.1
-     - 472.2 / 71.4
+     - 321.0 / 150.0
+     - 483.0 / 61.2
 
 A first trial on the final route's views tied the eight clk_fast pins to one top port, and so did rst_n, scan_en and scan_mode, each with the block's single driver. The clock then reached the instances late, and at SS hold fell to -79.4 ps at the north inputs, -52.5 ps at the resets and -75.8 ps at the scan inputs. The netlist now gives every pin its own port.
 
