@@ -143,3 +143,19 @@ placement parasitics and ideal clocks unless the record says otherwise.
      - none short of tracks (the closure run's layout, to the byte)
      - 0 (router), 0 beyond the stock classes (deck)
      - 53,479 placed cells, 7,306 um2; die 185.0 x 142.3 um
+   * - `power_grid <power_grid.rst>`_ (trials)
+     - three grids, each built on release 1.1's routed layout and taken through global route on its own placement; four runs to GDS for the tree on the new placement
+     - +71.3 to +85.9 (SS, the ECO's extraction)
+     - 0
+     - 3,135 to 4,165 hold buffers; the clock report failed on the port registers (30.9 and 33.5 ps), the clk_cap skew (80.5 ps) or scan_clk in shift (80.7 and 109.9 ps) before the last change
+     - 75, 28 and 53 congested edges at first; at most 34 tracks over at the end, all with free tracks
+     - 0 (router)
+     - 53,392 to 55,238 placed cells
+   * - `release_1_2 <release_1_2.rst>`_ (``5ab30b0``)
+     - release 1.2: SIGNOFF PASS in ``make signoff`` and with --release, every own check and the hand-off passing
+     - +77.8 (SS, sign-off)
+     - 0
+     - +14.2 at FF in function and in scan shift; 3,469 hold buffers
+     - none short of tracks (30 gcell edges one over the adjusted capacity)
+     - 0 (router), 0 beyond the stock classes (deck)
+     - 54,140 placed cells, 7,339 um2; die 185.0 x 142.3 um; static drop 0.53% VDD, 0.50% VSS
