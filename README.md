@@ -1,12 +1,51 @@
 # Dogfish-BEQ
 
-Dogfish-BEQ is the burst-mode blind equalizer acquirer of one PON port of a coherent OLT receiver. For each 25 GBd DP-QPSK upstream burst it captures the 256-symbol preamble into a ping-pong buffer, loads the ONU's stored taps, and replays the preamble up to eight times through a 2x2 butterfly of complex 7-tap FIRs: constrained CMA first, free CMA once the smoothed MSE of both outputs is below a threshold, and decision-directed LMS in the last passes. The converged taps go to the payload equalizer on the east port and back to the tap store. It is one flat ASAP7 block of about 53,500 placed cells (45,400 synthesized) and seven SRAM macros, clocked at 1.0625 GHz, 531.25 MHz and 265.6 MHz (synchronous) and 781.25 MHz (capture, asynchronous).
+Dogfish-BEQ is the burst-mode blind equalizer acquirer of one PON port of a coherent OLT receiver. For each 25 GBd DP-QPSK upstream burst it captures the 256-symbol preamble into a ping-pong buffer, loads the ONU's stored taps, and replays the preamble up to eight times through a 2x2 butterfly of complex 7-tap FIRs: constrained CMA first, free CMA once the smoothed MSE of both outputs is below a threshold, and decision-directed LMS in the last passes. The converged taps go to the payload equalizer on the east port and back to the tap store. It is one flat ASAP7 block of about 54,100 placed cells (45,400 synthesized) and seven SRAM macros, clocked at 1.0625 GHz, 531.25 MHz and 265.6 MHz (synchronous) and 781.25 MHz (capture, asynchronous).
 
-![Routed layout](doc/layout.png)
+| Routed layout | Static drop on VDD, 0 to 7 mV |
+|---|---|
+| ![Routed layout](doc/layout.png) | ![Static drop on VDD](doc/ir_drop.png) |
 
-**Status: signed off, release 1.1.** From a clean checkout at the release commit `818aa23`, `make signoff` rebuilds the block to GDS and the sign-off command gives SIGNOFF PASS, as does `signoff run --release`, and every own check passes (record `runs/release_1_1.rst`). Release 1.1 recovers the hold repair of release 1.0 at its causes: 2,856 hold buffers instead of 9,675, with the same limits and every target of the requirements still met, the macro clock pins now counted in the skew. The layout is the closure run's (`84e86f0`) to the byte, so the figures below hold for both runs. Later commits change only records and documents.
+**Status: signed off, release 1.2.** From a clean checkout at the release commit `5ab30b0`, `make signoff` rebuilds the block to GDS and the sign-off command gives SIGNOFF PASS, as does `signoff run --release`, and every own check passes (record `runs/release_1_2.rst`). Release 1.2 leaves the top level more than half of the static drop budget: the block drops 0.53% on VDD and 0.50% on VSS, against 1.57% and 1.32% at release 1.1, with every other target still met. Later commits change only records and documents.
+
+## Release 1.2
+
+| | |
+|---|---|
+| Version | 1.2 |
+| Commit | `5ab30b0` |
+| Run record | `runs/release_1_2.rst` (grid work: `runs/power_grid.rst`) |
+| Sign-off | `make signoff`: SIGNOFF PASS, 28 checks (its figures recorded, so no record comparison); `signoff run --release`: SIGNOFF PASS, 29 checks (record 17 of 17) |
+| Own checks | clock report in function and now in scan shift (macro clock pins counted), crossing report, SLVT share, floorplan and scan, scan shift simulation, four-state reset check, gate-enable check, survivor proofs, cell count by kind and hold buffers by endpoint class, drop split by layer: all pass |
+| Hand-off | `make handoff`, `make check-views`, `make top-trial`, `make crossings-doc`: all pass on the release database |
+
+The drop was read layer by layer from sign-off's solution (Dogfish-BEQ plan, Power grid; design review, Power grid; `runs/power_grid.rst`), and the grid was changed where the drop arose:
+
+- At the buffer macros, a third of the block's current on a twentieth of its area, the M7 junctions and M6 took 7.7 mV of 11.0 mV. Each VDD junction ran 3.2 um along M7 to an M8 strap. Each M6 strap now lies under the M8 strap of its own net, and the buffer macros have M6 and M7 straps of their own up to every M8 strap.
+- West of the buffer macros the macros' halo had cut an M5 strap, and the rails there ran 11 um from the edge's strap to the macro clock buffers (7.9 mV on VSS). The core's M5 straps now stand 5.4 um apart, with a pair inside those rows and one at the west edge.
+- `make ir-split` splits the drop of each rail by layer group, checks that its own solution is sign-off's, and fails above the block's share of 1.0% per rail, which sign-off does not judge. `make ir-map` draws the worse rail (`doc/ir_drop.png`).
+
+Two changes of the tree came with the release. The chains' order by clock leaf had hung long SI wires on the outputs of FIR operand flops, which slowed their functional paths and made the repair after the tree start from -53.5 ps; each hop over 10 um now gets a buffer beside its driving flop, and the SLVT share is back to 7.2%. The clock report now times scan_clk in shift with the clock gates' test condition taken out, and the buffer macros' read clocks hang at their leaf's level, so that scan_clk stays within 80 ps in shift (65.5 ps at SS, 84.1 ps on the release 1.1 layout).
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Static drop, VDD / VSS | 1.57% / 1.32% | 0.53% / 0.50% |
+| Hold buffers, flow and ECO, both modes | 2,856 | 3,469 |
+| Placed cells | 53,479 | 54,140 (539 scan hop buffers) |
+| Cell area | 7,306 um2 | 7,339 um2 |
+| Setup at SS, function | +73.4 ps | +77.8 ps |
+| Hold at FF, function / shift | +15.3 / +15.3 ps | +14.2 / +14.2 ps |
+| SLVT share | 14.4% | 7.2% |
+| Power at TT on the workload (estimate, typical-only macro views) | 42.38 mW | 42.21 mW |
+| Signal wire length | 437,321 um | 442,294 um |
+| Worst skew within a domain, SS / FF | 53.4 / 34.3 ps (clk_cap) | 54.9 / 33.3 ps (clk_cap) |
+| Skew within scan_clk in shift, SS / FF | 84.1 / 53.6 ps (measured since) | 65.5 / 34.0 ps |
+
+The hold buffers grew by 613 on the new placement and trees, 32 read inputs of the buffer macros among them; the record judges the loss (runs, power grid).
 
 ## Release 1.1
+
+Release 1.1 builds from its own checkout at `818aa23` (record `runs/release_1_1.rst`).
 
 | | |
 |---|---|
@@ -54,50 +93,53 @@ Release 1.0 signed off every target of the requirements at SS and FF in both mod
 
 ## Targets and results
 
-Sign-off figures are from `signoff run signoff/dogfish_beq.toml` on the release 1.1 database (commit `818aa23`, layout of the closure run at `84e86f0`), both modes, SS and FF with extracted parasitics and 5% OCV. The block is one flat level with no partition, so the sign-off command's timing is the flat timing of the whole block; no separate flat-timing run is needed. Own figures are from the project's scripts on the same database.
+Sign-off figures are from `signoff run signoff/dogfish_beq.toml --release` on the release 1.2 database (commit `5ab30b0`, layout DEF sha256 `fb936755aa1a`), both modes, SS and FF with extracted parasitics and 5% OCV. The block is one flat level with no partition, so the sign-off command's timing is the flat timing of the whole block; no separate flat-timing run is needed. Own figures are from the project's scripts on the same database.
 
 | Target (requirements item) | Limit | Measured | Source |
 |---|---|---|---|
 | Last tap word after the preamble, worst burst of the workload (1) | 4500 ns | 4430 ns | bench `workload` |
-| Setup, both modes, SS (7) | >= 0 | +73.4 ps (function), +6.16 ns (shift) | sign-off |
-| Hold, both modes, FF (7) | >= 0 | +15.3 ps (function), +15.3 ps (shift) | sign-off |
-| Skew within each domain, registers and macro clock pins, SS / FF (7) | 80 ps | 53.4 ps / 34.3 ps (clk_cap), the worst at each corner | clock report |
-| Skew between the synchronous clocks at crossing registers, macros and clock-gate enables, SS / FF (7, 9) | 80 ps | 44.3 / 24.3 ps, no crossing path ends at a gate | crossing report |
-| Insertion delay, clk_fast and clk_cap, SS (7) | 350 ps | 259.3 and 179.3 ps | clock report |
-| Insertion delay through a divider, SS (7) | 420 ps | 235.8 (clk_half), 238.6 (clk_quarter) ps | clock report |
-| Port registers from their clock's mean, SS (design review B2) | 30 ps | -12.2 to +23.1 ps | clock report |
-| Clock slew at a register, TT | 60 ps | 36.2 ps | clock report |
-| SLVT share of cells (7) | 25% | 14.4% | SLVT check |
-| Static IR drop per rail (7) | 2% | 1.57% (VDD), 1.32% (VSS) | sign-off |
+| Setup, both modes, SS (7) | >= 0 | +77.8 ps (function), +6.16 ns (shift) | sign-off |
+| Hold, both modes, FF (7) | >= 0 | +14.2 ps (function), +14.2 ps (shift) | sign-off |
+| Skew within each domain, registers and macro clock pins, SS / FF (7) | 80 ps | 54.9 ps / 33.3 ps (clk_cap), the worst at each corner | clock report |
+| Skew within scan_clk in shift, registers and macro clock pins, SS / FF (7) | 80 ps | 65.5 ps / 34.0 ps (58.3 ps / 34.0 ps among the registers, as sign-off's `clock_skew_ns` reads 58.3 ps) | clock report |
+| Skew between the synchronous clocks at crossing registers, macros and clock-gate enables, SS / FF (7, 9) | 80 ps | 43.6 / 23.2 ps, no crossing path ends at a gate | crossing report |
+| Insertion delay, clk_fast and clk_cap, SS (7) | 350 ps | 259.6 and 170.8 ps | clock report |
+| Insertion delay through a divider, SS (7) | 420 ps | 265.4 (clk_half, at a buffer macro's read clock), 230.9 (clk_quarter) ps | clock report |
+| Port registers from their clock's mean, SS (design review B2) | 30 ps | -8.8 to +22.2 ps | clock report |
+| Clock slew at a register, TT | 60 ps | 42.9 ps | clock report |
+| SLVT share of cells (7) | 25% | 7.2% | SLVT check |
+| Static IR drop per rail (7) | 2% | 0.53% (VDD, 3.70 mV), 0.50% (VSS, 3.49 mV) | sign-off |
+| The block's share of that drop, per rail (7, shared between levels) | 1.0% | 0.53% (VDD), 0.50% (VSS) | drop split |
 | Starting utilization, core less keep-out (6) | 53% | 53.05% | floorplan check |
 | Outline (locked goal) | 26,330 um2 | 26,324 um2, 185.0 x 142.3 um, fixed | sign-off |
-| Placed cells | about 50,000 | 53,479 (45,406 synthesized), 2,856 of them hold buffers | SLVT check, sign-off, cell count |
+| Placed cells | about 50,000 | 54,140 (45,406 synthesized), 3,469 of them hold buffers | SLVT check, sign-off, cell count |
 | Router violations, DRC beyond the stock classes, LVS | 0 | 0, 0, clean | sign-off |
 
-Power at TT on the workload is 42.4 mW, of which the macros take 25.6 mW (an estimate, from typical-only views). The requirements' item 9 reports come with the hand-off views (`make handoff`, folder `crossings/`): every path between the three synchronous clocks with its slack and any exception's reason (there is none between them), and the skew at the registers and gates of those paths, both corners. Their summary for the release 1.1 database, per clock pair and corner, is `doc/crossings.rst`, generated by `scripts/handoff_crossings.py` (`make crossings-doc`).
+Power at TT on the workload is 42.2 mW, of which the macros take 25.6 mW (an estimate, from typical-only views, with sign-off's 1.5 and 0.8 mW added to each macro's own power; the requirements give those alone, 8.4 mW, for IR analysis, so the drop is overstated). The requirements' item 9 reports come with the hand-off views (`make handoff`, folder `crossings/`): every path between the three synchronous clocks with its slack and any exception's reason (there is none between them), and the skew at the registers and gates of those paths, both corners. Their summary for the release 1.2 database, per clock pair and corner, is `doc/crossings.rst`, generated by `scripts/handoff_crossings.py` (`make crossings-doc`).
 
 ## Closed and open
 
 Closed:
-- Specification (`doc/plan.rst`, `doc/interface.rst`), design review with the second reading's cases, the review of the RTL change after freeze and the review of the hold recovery (`doc/design_review.rst`), integration notes for eight instances (`doc/integration.rst`).
+- Specification (`doc/plan.rst`, `doc/interface.rst`), design review with the second reading's cases, the review of the RTL change after freeze, of the hold recovery and of the power grid (`doc/design_review.rst`), integration notes for eight instances (`doc/integration.rst`).
 - Bit-exact reference model (`model/`), convergence study in the plan, and the generated cases (`tests/cases/`).
-- RTL of every unit at full size, TAPS = 7, and the self-checking testbench (`tb/`), twelve runs, all passing; coverage 100% of lines (687) and of branches (287, release run); mutants caught at the bars (28 of 30 in all, 19 of 20 in control logic), and the descriptor-expiry mutant caught by the `pairing` run.
+- RTL of every unit at full size, TAPS = 7, and the self-checking testbench (`tb/`), twelve runs, all passing; coverage 100% of lines and of branches (release run); mutants caught at the bars (28 of 30 in all, 19 of 20 in control logic), and the descriptor-expiry mutant caught by the `pairing` run.
 - Each reset alone in mid-traffic with an access in the first allowed cycle after it (`reset_fast`, `reset_cap`; testbench notes, Resets in traffic).
 - Clock-gate enables from another clock registered in the gate's own clock, with a checker that finds them equal to the old enables at every edge (`make gate-enable-check`).
 - Constraints by mode (`constraints/`), synthesis, fixed floorplan, power grid, scan insertion (16 chains), placement, clock tree, timing repair, routing, ECO and GDS stages (`flow/`), and the hand-off views with the item 9 reports, a check of the views against flat timing and a trial of eight instances (`make handoff`, `make check-views`, `make top-trial`).
 - Hold recovery (release 1.1): 2,856 hold buffers against 9,675, with the memory hold margin derived from the kit's cells, macro clocks one tree level ahead of their leaves, chains ordered by clock leaf after the tree, and the north input registers on a branch of their own; the clock report counts the macro clock pins in each domain's skew, and the cell count tables the hold buffers by endpoint class and pass (`runs/hold_recovery.rst`).
-- Own checks: floorplan and scan, four-state reset check, scan shift simulation of the routed netlist with the capture ports driven at every shift edge, clock report, crossing report, SLVT share, gate-enable check, cell count by kind with the hold buffers by endpoint class, survivor proofs, hand-off views; each is seen to fail on a bad input.
+- Power grid (release 1.2): the block drops 0.53% on VDD and 0.50% on VSS against 1.57% and 1.32%, with short junctions from M6 to M8, a grid of M5 to M7 over the buffer macros and M5 straps every 5.4 um; the drop split by layer checks its own solution against sign-off's and fails above 1.0% per rail (`runs/power_grid.rst`). The FIR repair's start after the tree is explained and fixed by buffering long scan hops (SLVT share 7.2%).
+- Own checks: floorplan and scan, four-state reset check, scan shift simulation of the routed netlist with the capture ports driven at every shift edge, clock report in function and in shift, crossing report, SLVT share, gate-enable check, cell count by kind with the hold buffers by endpoint class, survivor proofs, drop split by layer, hand-off views; each is seen to fail on a bad input.
 
 Open:
 - Mutant survivors (`tb/README.rst`): the error gate's settle term is proved unobservable at the error unit's ports by a formal miter under rules that are proved in other units or read from the RTL. The clock divider's reset hold and a tap accumulator's reset value stay written arguments; their parts inside one unit are proved (`tb/formal/`), the step across units is not. The divider argument depends on the clk_cap frequency with a small margin.
 - The unreached-branch case depends on the present timing: if the end of a pass moved by more than about 23 clk_half cycles, only the coverage check would show that the `reset_cap` sweep no longer reaches the branch.
 - The timing views read hold at the scan inputs in shift up to 4.9 ps better than flat timing (6.9 ps on the final route), for a reason not found; the integration notes ask the top to keep 7 ps there. In shift mode only the scan ports are compared with flat timing. The view's clock-to-output arcs carry no on-chip variation, so the top must derate the instances.
 - The trial of eight instances used ideal top wires, and no flat timing of the eight instances with their parasitics was run. The integrator's acceptance is outside this repository.
-- 1,460 of the hold buffers serve the capture port registers: in function because `cap_data` may change right after the clk_cap mean (minimum input delay 0 ps), and in shift (893) because these registers take the shift clock through the clock mux about 25 ps after the mean of every register at FF. A shift-mode exception was refused by sign-off, and a faster shift branch broke detailed routing (runs, hold recovery).
-- Setup repair after the new tree starts from -53.5 ps on the FIR adder tree, against -1.7 ps on release 1.0's tree; we did not find which change of the tree moved those paths. The SLVT share rose from 7.0% to 14.4% and setup slack at SS fell from +85.2 to +73.4 ps.
+- 1,560 of the hold buffers serve the capture port registers: in function because `cap_data` may change right after the clk_cap mean (minimum input delay 0 ps), and in shift (805) because these registers take the shift clock through the clock mux after every other register. A shift-mode exception was refused by sign-off, a faster shift branch on the trunk broke detailed routing (runs, hold recovery), and no size or spacing of the mux's own repeaters was faster (runs, power grid).
+- The hold buffers rose from 2,856 to 3,469 with the new grid's placement and trees; the macro clock buffers hang a fixed number of tree levels above their leaf, which gives a lead that moves with the trees' depths. A lead chosen by timing was tried and gave worse skew and more buffers (runs, power grid).
 - The memory hold margin rests on the kit's own flops standing in for the memories, whose clock-to-output and setup are not scaled by corner (design review, M3).
-- The skew within scan_clk in shift mode is measured by no report of ours: with `scan_en` held high the timer passes no clock edge through the clock gates. Sign-off's clocks check passes in both modes, and its own `clock_skew_ns` figure reads 73.9 ps, which it neither limits nor defines.
-- Figures that rest on the SRAM macros' typical-only Liberty (macro paths at SS and FF, and the macros' share of power, 25.6 of 42.4 mW) are estimates.
+- The drop figures rest on sign-off's TT corner and the workload's power; the drop at SS was not computed (the plan's margin for it is an estimate). The top must feed every M9 strap at points no more than about 35 um apart (integration notes, Floorplan and supply).
+- Figures that rest on the SRAM macros' typical-only Liberty (macro paths at SS and FF, and the macros' share of power, 25.6 of 42.2 mW, with it the drop) are estimates.
 
 RTL freeze: the RTL was frozen at `4d271f4`. The crossing report then required one change, which registers the gate enables (`7492d55`; Dogfish-BEQ plan, Clock-gate enables; Dogfish-BEQ design review, RTL change after freeze). The RTL is frozen again at `7492d55`.
 
@@ -107,7 +149,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed layout, the floorplan and scan check, the four-state reset check, the gate-enable check and the survivor proofs, each with its failing case. `make signoff` rebuilds every stage to GDS and runs the whole sign-off and the project's own checks (about 80 minutes on four threads). `make handoff` then writes the views and the item 9 reports from that database, `make check-views` compares the views with flat timing, and `make top-trial` places and times eight instances.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed layout, the floorplan and scan check, the four-state reset check, the gate-enable check and the survivor proofs, each with its failing case. `make signoff` rebuilds every stage to GDS and runs the whole sign-off and the project's own checks, the drop split by layer among them (about 80 minutes on four threads). `make ir-map` then draws the worse rail's drop from that run, and `make picture` the layout. `make handoff` then writes the views and the item 9 reports from that database, `make check-views` compares the views with flat timing, and `make top-trial` places and times eight instances.
 
 The build needs the machine's `signoff` command, which is the project's sign-off, OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator, OpenROAD, OpenSTA, KLayout, Yosys with SymbiYosys, and the team's synthesis, layout, simulation and equivalence tools, whose versions and steps are listed in `tools/README.rst`. Build output goes to `build/`.
 
@@ -119,11 +161,11 @@ The build needs the machine's `signoff` command, which is the project's sign-off
 | `sim/` | simulation models of the two SRAM macros |
 | `tb/` | testbench, four-state reset check, gate-enable checker, scan shift simulation, survivor proofs (`tb/formal/`) |
 | `model/` | reference model, burst generator, convergence study, case generator |
-| `tests/cases/` | generated bench cases, and a bad input for the floorplan check |
+| `tests/cases/` | generated bench cases, and the bad inputs of the own checks (among them release 1.1's grid for the drop split) |
 | `constraints/` | SDC by mode |
 | `flow/` | layout flow settings and hooks |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration and locked limits (pending items would stand in `signoff/pending`; there are none) |
 | `tools/` | everything that names the team's tools |
-| `doc/` | plan, interface, design review, integration notes, crossing table, layout picture |
+| `doc/` | plan, interface, design review, integration notes, crossing table, layout picture and drop map |
 | `runs/` | table of runs and a record of each run that decided something |
