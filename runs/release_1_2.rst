@@ -87,6 +87,9 @@ crossings-doc`` ran on the release run's database and its sign-off output
 - trial of eight instances: every instance with the same slacks at SS and
   FF, none negative, within 0.1 ps of the single view.
 
-The integration notes, the crossing table (``doc/crossings.rst``), the
-layout picture and the drop map (``doc/layout.png``, ``doc/ir_drop.png``)
-come from this run.
+The hand-off targets took 13 minutes. The integration notes, the crossing
+table (``doc/crossings.rst``), the layout picture and the drop map
+(``doc/layout.png``, ``doc/ir_drop.png``) come from the same layout: the
+table, the picture (``make picture``) and the map (``make ir-map`` on the
+release run's output; VDD is the worse rail, 3.70 mV) that these runs wrote
+are byte for byte the committed files.
