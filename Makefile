@@ -45,7 +45,7 @@ $(BUILD)/place.stamp: FORCE $(BUILD)/floorplan.odb
 SDC_FILES := $(filter-out constraints/handoff.sdc,$(wildcard constraints/*.sdc))
 
 $(BUILD)/cts.stamp: FORCE $(BUILD)/place.odb
-	$(call stamp,$(BUILD)/place.odb $(BUILD)/place.sdc flow/config.mk flow/cts.tcl flow/clock_util.tcl flow/cts_repair.tcl flow/scan.tcl flow/hold_classes.tcl $(SDC_FILES),)
+	$(call stamp,$(BUILD)/place.odb $(BUILD)/place.sdc flow/config.mk flow/cts.tcl flow/clock_util.tcl flow/cts_repair.tcl flow/scan.tcl flow/hold_classes.tcl flow/port_cells.tcl $(SDC_FILES),)
 
 $(BUILD)/grt.stamp: FORCE $(BUILD)/cts.odb
 	$(call stamp,$(BUILD)/cts.odb $(BUILD)/cts.sdc flow/config.mk flow/grt.tcl flow/picture.tcl,)
@@ -54,7 +54,7 @@ $(BUILD)/route.stamp: FORCE $(BUILD)/grt.odb
 	$(call stamp,$(BUILD)/grt.odb $(BUILD)/grt.sdc flow/config.mk,)
 
 $(BUILD)/eco.stamp: FORCE $(BUILD)/route.odb
-	$(call stamp,$(BUILD)/route.odb $(BUILD)/route.sdc flow/config.mk flow/eco.tcl flow/clock_util.tcl $(SDC_FILES),)
+	$(call stamp,$(BUILD)/route.odb $(BUILD)/route.sdc flow/config.mk flow/eco.tcl flow/clock_util.tcl flow/port_cells.tcl $(SDC_FILES),)
 
 $(BUILD)/final.stamp: FORCE $(BUILD)/eco.odb
 	$(call stamp,$(BUILD)/eco.odb $(BUILD)/eco.sdc flow/config.mk flow/final.tcl flow/scan.tcl flow/write_chains.tcl $(FLOW_SDC),)

@@ -87,6 +87,7 @@ export MEMORY_HOLD_MARGIN_FAST  = 0
 export MEMORY_HOLD_MARGIN_SLOW  = 31
 export SCAN_HOP_LENGTH          = 10
 export SCAN_HOP_CELL            = BUFx2_ASAP7_75t_L
+export PORT_CELL_DISTANCE       = 10
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/grt.tcl

@@ -1,6 +1,7 @@
 source $::env(FLOW_SCRIPTS)/clock_util.tcl
 source $::env(FLOW_SCRIPTS)/scan.tcl
 source $::env(FLOW_SCRIPTS)/hold_classes.tcl
+source $::env(FLOW_SCRIPTS)/port_cells.tcl
 
 # CONSTRAINTS ON THE TREE
 # The port budgets count from the mean clock arrival, which is known only now,
@@ -41,11 +42,19 @@ foreach hop $hops {
 }
 utl::info FLW 912 "Scan hops over $::env(SCAN_HOP_LENGTH) um: [llength $hops] buffers"
 
+# PORT CELLS
+# Before repair, so that it times them where they stand, and again after it,
+# for the cells that repair puts on an input's net.
+port_cells_home $::env(PORT_CELL_DISTANCE)
+detailed_placement
+
 # REPAIR
 estimate_parasitics -placement
 hold_classes "before repair" $::env(HOLD_SLACK_MARGIN)
 repair_timing_helper
+port_cells_home $::env(PORT_CELL_DISTANCE)
 detailed_placement
+port_cells_check $::env(PORT_CELL_DISTANCE)
 check_placement -verbose
 estimate_parasitics -placement
 report_tns

@@ -1,4 +1,5 @@
 source $::env(FLOW_SCRIPTS)/clock_util.tcl
+source $::env(FLOW_SCRIPTS)/port_cells.tcl
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set rules $platform/rcx_patterns.rules
@@ -81,6 +82,9 @@ extract_for_timing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# A buffer that repair puts on a data input's net goes next to its pin, as in
+# the tree stage.
+port_cells_home $::env(PORT_CELL_DISTANCE)
 detailed_placement
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] } { $inst setPlacementStatus PLACED }
@@ -105,6 +109,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 
 # AFTER
+port_cells_check $::env(PORT_CELL_DISTANCE)
 eco_figures after
 clock_memory_margin_check slow $::env(MEMORY_HOLD_MARGIN_SLOW) $::env(MEMORY_HOLD_MARGIN_FAST)
 write_db $::env(ODB_OUT)
