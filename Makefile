@@ -393,8 +393,25 @@ top-trial:
 # once on an input on which it must fail.
 CLOCK_REPORT = FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl
 
-.PHONY: layout-checks clock-report clock-report-bad crossing-report slvt-share slvt-share-bad
-layout-checks: clock-report clock-report-bad clock-report-shift-bad crossing-report slvt-share slvt-share-bad
+.PHONY: layout-checks clock-report clock-report-bad crossing-report slvt-share slvt-share-bad port-cells port-cells-bad
+layout-checks: clock-report clock-report-bad clock-report-shift-bad crossing-report slvt-share slvt-share-bad \
+               port-cells port-cells-bad
+
+# Every cell on a data input's net within PORT_CELL_DISTANCE of its pin, as the
+# flow draws them (flow/port_cells.tcl). The bad case is the placement, before
+# the tree stage draws them in.
+PORT_CELLS = python3 scripts/port_cells.py --limit $$(sed -n 's/^export PORT_CELL_DISTANCE *= *//p' flow/config.mk) \
+             --clock clk_fast --clock clk_cap
+
+port-cells: $(BUILD)/6_final.def
+	$(PORT_CELLS) $(BUILD)/6_final.def
+
+port-cells-bad: $(BUILD)/place.def
+	@if $(PORT_CELLS) $(BUILD)/place.def > $(BUILD)/port_cells_bad.log 2>&1; then \
+	  echo "the port cell check passed the placement"; exit 1; fi
+	@grep -q "^PORT CELLS FAIL: [0-9]* cells over" $(BUILD)/port_cells_bad.log || \
+	  { echo "the port cell check failed on the placement for another reason"; cat $(BUILD)/port_cells_bad.log; exit 1; }
+	@echo "the port cell check fails on the placement, as it must"
 
 clock-report: $(BUILD)/6_final.def
 	@status=0; for corner in slow fast typical; do rm -f $(BUILD)/clock_$$corner.sinks; \
