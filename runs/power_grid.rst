@@ -104,7 +104,7 @@ then at the tree and global route stages of its own placement.
      - 28 congested edges at first, 17 over by 17 tracks at the end
    * - grid 3 (released)
      - grid 2 with one M5 pair more at the west edge
-     - 0.50% / 0.49% on grid 2's placement, 0.53% / 0.50% on its own (sign-off, release run) on its own (sign-off)
+     - 0.50% / 0.49% on grid 2's placement, 0.53% / 0.50% on its own (sign-off, release run)
      - 53 congested edges at first (36 on M6), 30 one track over at the end, all with free tracks; no router violation after detailed routing
 
 Grid 1 met the aim with room to spare, so grid 2 gave back M7 in the core
