@@ -311,17 +311,12 @@ VIEWS_TIMING     = FLOW_HOME=$(FLOW_HOME)
 VIEWS_FLAT       = openroad -no_init -no_splash -threads $(THREADS) -exit scripts/views_timing.tcl
 VIEWS_VIEW       = sta -no_init -no_splash -threads $(THREADS) -exit scripts/views_timing.tcl
 VIEWS_CHECK      = python3 scripts/views_check.py --tolerance $(VIEWS_TOLERANCE)
-# The scan inputs' setup and hold in functional mode are timed flat only
-# because the scan flops' checks carry no condition on scan_en. They are
-# judged in the shift views instead.
-VIEWS_SKIP       = --skip "func:scan_in:false in functional mode, where scan_en is held low"
-# In shift mode only the scan ports are compared. The other inputs hold still
-# in shift, and the flat path search from one of them did not end.
-VIEWS_SHIFT_PORTS = scan_in* scan_out*
-# The shift views read hold at the scan inputs up to 6.9 ps better than flat
-# timing. The integration notes ask the top for 7 ps of hold margin there.
-VIEWS_MARGIN     = --margin shift:scan_in:7
-
+# Ports whose worst paths are written out in full, flat and through the view.
+VIEWS_REPORT    ?= scan_in[6] scan_in[12] cap_data[10]
+# Every port is compared in both modes, with one tolerance and no margin for
+# the top to keep. The flat session of shift mode reads the clock gates
+# without their conditional arcs (see scripts/views_timing.tcl); with those
+# arcs the search from scan_mode, held by case analysis, did not end.
 .PHONY: check-views check-views-bad
 check-views: $(BUILD_FINAL)/6_final.def
 	@mkdir -p $(VIEWS_WORK)
@@ -329,15 +324,14 @@ check-views: $(BUILD_FINAL)/6_final.def
 	  mode=$${run%%:*}; corner=$$(echo $$run | cut -d: -f2); tag=$${run##*:}; name=$${mode}_$$corner; \
 	  view=$(HANDOFF)/dogfish_beq_$$(test $$mode = shift && echo shift_)$$(echo $$tag | tr A-Z a-z).lib; \
 	  echo "views $$mode $$corner flat"; \
-	  ports=$$(test $$mode = shift && echo "$(VIEWS_SHIFT_PORTS)"); \
 	  $(VIEWS_TIMING) STEP=flat CORNER=$$corner OUT=$(VIEWS_WORK)/flat_$$name.tsv DESIGN=$(BUILD_FINAL)/6_final.def \
-	    SPEF=$(PARASITICS)/$$tag.spef SDC=constraints/$$mode.sdc PORTS="$$ports" $(VIEWS_FLAT) > $(VIEWS_WORK)/flat_$$name.log 2>&1 \
+	    SPEF=$(PARASITICS)/$$tag.spef SDC=constraints/$$mode.sdc REPORT="$(VIEWS_REPORT)" $(VIEWS_FLAT) > $(VIEWS_WORK)/flat_$$name.log 2>&1 \
 	    || { tail -5 $(VIEWS_WORK)/flat_$$name.log; exit 1; }; \
 	  echo "views $$mode $$corner view"; \
 	  $(VIEWS_TIMING) STEP=view CORNER=$$corner OUT=$(VIEWS_WORK)/view_$$name.tsv VIEW=$$view FLAT=$(VIEWS_WORK)/flat_$$name.tsv \
-	    PORTS="$$ports" $(VIEWS_VIEW) > $(VIEWS_WORK)/view_$$name.log 2>&1 || { tail -5 $(VIEWS_WORK)/view_$$name.log; exit 1; }; done
+	    REPORT="$(VIEWS_REPORT)" $(VIEWS_VIEW) > $(VIEWS_WORK)/view_$$name.log 2>&1 || { tail -5 $(VIEWS_WORK)/view_$$name.log; exit 1; }; done
 	$(MAKE) --no-print-directory check-views-bad
-	$(VIEWS_CHECK) --table $(VIEWS_WORK)/views.tsv $(VIEWS_SKIP) $(VIEWS_MARGIN) \
+	$(VIEWS_CHECK) --table $(VIEWS_WORK)/views.tsv \
 	  $(foreach run,func_slow func_fast shift_slow shift_fast,--corner $(subst _,-,$(run)):$(VIEWS_WORK)/flat_$(run).tsv:$(VIEWS_WORK)/view_$(run).tsv)
 
 # The bad case writes the slow view with the on-chip variation taken out, so
@@ -353,7 +347,7 @@ check-views-bad: $(BUILD_FINAL)/6_final.def
 	  $(PNR_RUN) flow/handoff.tcl > $(VIEWS_BAD)/write.log 2>&1 || { tail -5 $(VIEWS_BAD)/write.log; exit 1; }
 	@$(VIEWS_TIMING) STEP=view CORNER=slow OUT=$(VIEWS_BAD)/view_slow.tsv VIEW=$(VIEWS_BAD)/dogfish_beq_ss.lib \
 	  FLAT=$(VIEWS_WORK)/flat_func_slow.tsv $(VIEWS_VIEW) > $(VIEWS_BAD)/view.log 2>&1 || { tail -5 $(VIEWS_BAD)/view.log; exit 1; }
-	@if $(VIEWS_CHECK) $(VIEWS_SKIP) --corner func-slow:$(VIEWS_WORK)/flat_func_slow.tsv:$(VIEWS_BAD)/view_slow.tsv \
+	@if $(VIEWS_CHECK) --corner func-slow:$(VIEWS_WORK)/flat_func_slow.tsv:$(VIEWS_BAD)/view_slow.tsv \
 	  > $(VIEWS_BAD)/check.log 2>&1; then \
 	  echo "views check passed a view written without on-chip variation"; exit 1; fi
 	@grep -q "^FAIL  func-slow mac_data\[0\]: setup slack .* optimistic by" $(VIEWS_BAD)/check.log || \

@@ -71,6 +71,30 @@ proc slack_of {port side} {
     format %.2f $slack
 }
 
+
+# PATHS SHOWN
+# With REPORT set, the worst setup and hold path of each port it names is
+# written beside the output, with the full clock paths, slews, loads and the
+# pessimism removal, so that a flat path and a view path can be laid side by
+# side.
+proc report_ports {} {
+    if {![info exists ::env(REPORT)] || $::env(REPORT) eq ""} return
+    set file [file rootname $::out].paths
+    close [open $file w]
+    foreach pattern $::env(REPORT) {
+        foreach object [get_ports -quiet $pattern] {
+            set where [expr {[get_property $object direction] eq "input" ? "-from" : "-to"}]
+            foreach side {max min} {
+                set channel [open $file a]
+                puts $channel "### [get_full_name $object] $side"
+                close $channel
+                report_checks $where $object -path_delay $side -format full_clock_expanded \
+                    -fields {slew cap input_pins fanout} -digits 2 >> $file
+            }
+        }
+    }
+}
+
 # FLAT BLOCK
 # The block's own constraints, with each port command recorded as it runs so
 # that the view session can repeat it. An input or output delay with a
@@ -147,7 +171,7 @@ proc time_flat {} {
                 }
             }
             set_timing_derate {
-                if {"-cell_delay" in $arguments && [string is double -strict [lindex $arguments end]]} {
+                if {[string is double -strict [lindex $arguments end]]} {
                     puts $file [join [list derate $arguments] \t]
                 }
             }
@@ -170,6 +194,7 @@ proc time_flat {} {
         }
     }
     close $file
+    report_ports
     puts "VIEWS TIMING: flat block at $tag written to $out"
 }
 
@@ -247,7 +272,9 @@ proc time_view {} {
     # block's derates, so the instance takes the block's own cell derates, as
     # it must at the top. Check derates would count twice and stay unset.
     foreach row $rows {
-        if {[lindex $row 0] eq "derate"} { set_timing_derate {*}[lindex $row 1] [get_cells u_block] }
+        if {[lindex $row 0] eq "derate" && "-cell_delay" in [lindex $row 1]} {
+            set_timing_derate {*}[lindex $row 1] [get_cells u_block]
+        }
     }
     foreach row $rows {
         if {[lindex $row 0] ne "delay"} continue
@@ -266,6 +293,7 @@ proc time_view {} {
         }
     }
     close $file
+    report_ports
     puts "VIEWS TIMING: view [file tail $view] at $tag written to $out"
 }
 
