@@ -355,30 +355,66 @@ check-views-bad: $(BUILD_FINAL)/6_final.def
 	@echo "views check fails on a view written without on-chip variation, as it must"
 
 # TOP TRIAL
-# Eight instances of the abstract, two rows of four with mirrored neighbours,
-# placed by the router with both views read, then timed at SS and FF through
-# the view of each corner in a session of its own, with the port budgets of
-# the flat sessions of check-views.
-TOP_TRIAL = $(HANDOFF)/top_trial
+# Eight instances of the abstract in one row, each pin with a top port of its
+# own on the die's edge, joined by a global route of the top's wires. The top
+# is then timed in both modes at SS and FF, once through the views and once
+# flat, with each instance's routed netlist and sign-off parasitics and the
+# same top wires, each corner and mode in a session of its own, with the port
+# budgets of the block's flat sessions of check-views. A port whose slack
+# through the views is more than VIEWS_TOLERANCE ps above its flat slack
+# fails. TRIAL_INSTANCES sets the count, for a first measure of memory.
+TOP_TRIAL       ?= $(HANDOFF)/top_trial
+TRIAL_INSTANCES ?= 8
+TRIAL_RUNS       = func:slow:SS func:fast:FF shift:slow:SS shift:fast:FF
+TRIAL_TIMING     = FLOW_HOME=$(FLOW_HOME) TOP_TRIAL_DIR=$(TOP_TRIAL) HANDOFF_LEF=$(HANDOFF)/dogfish_beq.lef \
+                   $(PNR_RUN) scripts/top_trial_timing.tcl
+TRIAL_CHECK      = python3 scripts/top_trial_check.py --tolerance $(VIEWS_TOLERANCE)
 
-.PHONY: top-trial
+.PHONY: top-trial top-trial-bad
 top-trial:
-	@for corner in slow fast; do test -f $(VIEWS_WORK)/flat_func_$$corner.tsv || \
-	  { echo "no flat session in $(VIEWS_WORK): run check-views"; exit 1; }; done
+	@for run in func_slow func_fast shift_slow shift_fast; do test -f $(VIEWS_WORK)/flat_$$run.tsv || \
+	  { echo "no flat session $$run in $(VIEWS_WORK): run check-views"; exit 1; }; done
 	@mkdir -p $(TOP_TRIAL)
-	python3 scripts/top_trial_netlist.py --lef $(HANDOFF)/dogfish_beq.lef --out $(TOP_TRIAL)/top_trial.v
+	python3 scripts/top_trial_netlist.py --lef $(HANDOFF)/dogfish_beq.lef --instances $(TRIAL_INSTANCES) --out $(TOP_TRIAL)/top_trial.v
 	TOP_TRIAL_DIR=$(abspath $(TOP_TRIAL)) HANDOFF_LEF=$(abspath $(HANDOFF))/dogfish_beq.lef FLOW_HOME=$(FLOW_HOME) \
 	  HANDOFF_LIBS="$(abspath $(HANDOFF))/dogfish_beq_ss.lib $(abspath $(HANDOFF))/dogfish_beq_ff.lib" \
 	  $(PNR_RUN) flow/top_trial_place.tcl > $(TOP_TRIAL)/place.log 2>&1 || { tail -5 $(TOP_TRIAL)/place.log; exit 1; }
 	@cat $(TOP_TRIAL)/placement.txt
-	@grep "^\[WARNING" $(TOP_TRIAL)/place.log || true
-	@status=0; for corner in slow:ss fast:ff; do name=$${corner%:*}; \
-	  CORNER=$$name TOP_TRIAL_DIR=$(TOP_TRIAL) HANDOFF_LEF=$(HANDOFF)/dogfish_beq.lef VIEW=$(HANDOFF)/dogfish_beq_$${corner#*:}.lib \
-	    FLAT=$(VIEWS_WORK)/flat_func_$$name.tsv FLOW_HOME=$(FLOW_HOME) \
-	    openroad -no_init -no_splash -threads $(THREADS) -exit scripts/top_trial_timing.tcl > $(TOP_TRIAL)/timing_$$name.log 2>&1 \
-	    || status=1; grep "^TOP TRIAL" $(TOP_TRIAL)/timing_$$name.log || { tail -5 $(TOP_TRIAL)/timing_$$name.log; status=1; }; \
-	  grep "^\[WARNING" $(TOP_TRIAL)/timing_$$name.log | sort | uniq -c; done; \
-	  cat $(TOP_TRIAL)/timing_slow.txt; exit $$status
+	@for tag in ss ff; do \
+	  python3 scripts/top_trial_spef.py --top $(TOP_TRIAL)/top_wires.spef --block $(HANDOFF)/dogfish_beq_$$tag.spef \
+	    --instances $$(seq -s, -f 'u_port%g' 0 $$(($(TRIAL_INSTANCES) - 1))) \
+	    --out $(TOP_TRIAL)/joined_$$tag.spef --inner-out $(TOP_TRIAL)/inner_$$tag.spef || exit 1; done
+	@for run in $(TRIAL_RUNS); do \
+	  mode=$${run%%:*}; corner=$$(echo $$run | cut -d: -f2); tag=$$(echo $${run##*:} | tr A-Z a-z); name=$${mode}_$$corner; \
+	  view=$(HANDOFF)/dogfish_beq_$$(test $$mode = shift && echo shift_)$$tag.lib; \
+	  STEP=view MODE=$$mode CORNER=$$corner OUT=$(TOP_TRIAL)/view_$$name.tsv FLAT=$(VIEWS_WORK)/flat_$$name.tsv \
+	    VIEW=$$view REPORT="$(TRIAL_REPORT)" $(TRIAL_TIMING) > $(TOP_TRIAL)/view_$$name.log 2>&1 \
+	    || { tail -5 $(TOP_TRIAL)/view_$$name.log; exit 1; }; \
+	  STEP=flat MODE=$$mode CORNER=$$corner OUT=$(TOP_TRIAL)/flat_$$name.tsv FLAT=$(VIEWS_WORK)/flat_$$name.tsv \
+	    NETLIST=$(HANDOFF)/dogfish_beq.v BLOCK_SPEF=$(TOP_TRIAL)/inner_$$tag.spef JOINED_SPEF=$(TOP_TRIAL)/joined_$$tag.spef \
+	    DERATES=constraints/derates.sdc REPORT="$(TRIAL_REPORT)" $(TRIAL_TIMING) > $(TOP_TRIAL)/flat_$$name.log 2>&1 \
+	    || { tail -5 $(TOP_TRIAL)/flat_$$name.log; exit 1; }; \
+	  grep -h "^TOP TRIAL:" $(TOP_TRIAL)/view_$$name.log $(TOP_TRIAL)/flat_$$name.log; done
+	$(MAKE) --no-print-directory top-trial-bad
+	$(TRIAL_CHECK) --table $(TOP_TRIAL)/trial.tsv \
+	  $(foreach run,func_slow func_fast shift_slow shift_fast,--run $(subst _,-,$(run)):$(TOP_TRIAL)/flat_$(run).tsv:$(TOP_TRIAL)/view_$(run).tsv)
+
+# Top ports whose worst paths are written out in full in each session.
+TRIAL_REPORT ?= cap_data_0[10] scan_in_0[6] tap_data_3[0]
+
+# The bad case times the top at SS through the FF view: the check must find
+# the views optimistic against the flat session at SS.
+top-trial-bad:
+	@test -f $(TOP_TRIAL)/flat_func_slow.tsv || { echo "no flat session in $(TOP_TRIAL): run top-trial"; exit 1; }
+	@mkdir -p $(TOP_TRIAL)/bad
+	@STEP=view MODE=func CORNER=slow OUT=$(TOP_TRIAL)/bad/view_func_slow.tsv FLAT=$(VIEWS_WORK)/flat_func_slow.tsv \
+	  VIEW=$(HANDOFF)/dogfish_beq_ff.lib $(TRIAL_TIMING) > $(TOP_TRIAL)/bad/view.log 2>&1 \
+	  || { tail -5 $(TOP_TRIAL)/bad/view.log; exit 1; }
+	@if $(TRIAL_CHECK) --run func-slow:$(TOP_TRIAL)/flat_func_slow.tsv:$(TOP_TRIAL)/bad/view_func_slow.tsv \
+	  > $(TOP_TRIAL)/bad/check.log 2>&1; then echo "top trial check passed the FF view at SS"; exit 1; fi
+	@grep -q "^FAIL  func-slow u_port[0-9] [a-z_]*\(\[[0-9]*\]\)\?: setup slack .* optimistic by" $(TOP_TRIAL)/bad/check.log || \
+	  { echo "top trial check failed on the FF view for another reason"; tail -5 $(TOP_TRIAL)/bad/check.log; exit 1; }
+	@echo "top trial check fails on the FF view timed at SS, as it must"
 
 # LAYOUT CHECKS
 # Skew, insertion delay and port registers at SS and FF, clock slew at TT, from
