@@ -523,6 +523,24 @@ ir-split: $(BUILD)/6_final.def ir-split-bad
 	  $(if $(IR_GRID),--grid $(IR_GRID),--signoff $(IR_SIGNOFF)/ir) > $(BUILD)/ir_split.txt; \
 	  status=$$?; cat $(BUILD)/ir_split.txt; exit $$status
 
+# DROP AT SS
+# Requirements item 7 reads its targets at SS, where sign-off computes the
+# drop at TT. The instance power at SS (0.63 V, 100 C) on the workload's
+# activity of the last sign-off run, with its SS parasitics, and then the
+# whole grid solved as in the drop split, as a share of 0.63 V, judged at the
+# block's 1.0% per rail.
+IR_SS = $(BUILD)/ir_ss
+
+.PHONY: ir-ss
+ir-ss: $(BUILD)/6_final.def
+	@mkdir -p $(IR_SS)
+	CORNER=SS DESIGN=$(BUILD)/6_final.def SPEF=$(IR_SIGNOFF)/parasitics/SS.spef SDC=constraints/func.sdc \
+	  ACTIVITY=$(IR_SIGNOFF)/activity/activity.tcl OUT=$(IR_SS)/instances.tsv FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit scripts/power_corner.tcl > $(IR_SS)/power.log 2>&1 \
+	  || { tail -5 $(IR_SS)/power.log; exit 1; }
+	@grep "^POWER CORNER:" $(IR_SS)/power.log
+	$(IR_SPLIT) $(IR_SS) --whole --supply 0.63 --design $(BUILD)/6_final.def --power $(IR_SS)/instances.tsv
+
 # The worse rail's drop as a picture beside the layout's, from the last
 # sign-off run.
 .PHONY: ir-map

@@ -15,7 +15,7 @@ set power_file [setting POWER]
 set net_name [setting NET]
 set voltage_file [setting VOLTAGE_FILE]
 set ideal [setting IDEAL none]
-set volts 0.7
+set volts [setting VOLTS 0.7]
 foreach file [list $design $power_file] {
   if { ![file readable $file] } { fail "$file can't be read" }
 }

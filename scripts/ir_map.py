@@ -3,7 +3,8 @@
 
 Each pixel takes the largest drop of the instance pins inside it. The colour
 runs from dark blue at no drop through green and yellow to red at the scale's
-top, and a bar of the scale stands at the right-hand edge.
+top, and a bar of the scale stands at the right-hand edge, with its figures
+in mV and in per cent of the supply, drawn in a font of 5 x 7 dots.
 """
 
 import argparse
@@ -16,6 +17,38 @@ import numpy
 
 SUPPLY = 0.7
 RAMP = [(0.0, (20, 30, 110)), (0.35, (30, 150, 90)), (0.65, (230, 210, 40)), (1.0, (200, 30, 30))]
+
+
+# 5 x 7 dot glyphs, one string of five columns' bits per row, top row first.
+GLYPHS = {
+    "0": ["01110", "10001", "10011", "10101", "11001", "10001", "01110"],
+    "1": ["00100", "01100", "00100", "00100", "00100", "00100", "01110"],
+    "2": ["01110", "10001", "00001", "00010", "00100", "01000", "11111"],
+    "3": ["11110", "00001", "00001", "01110", "00001", "00001", "11110"],
+    "4": ["00010", "00110", "01010", "10010", "11111", "00010", "00010"],
+    "5": ["11111", "10000", "11110", "00001", "00001", "10001", "01110"],
+    "6": ["00110", "01000", "10000", "11110", "10001", "10001", "01110"],
+    "7": ["11111", "00001", "00010", "00100", "01000", "01000", "01000"],
+    "8": ["01110", "10001", "10001", "01110", "10001", "10001", "01110"],
+    "9": ["01110", "10001", "10001", "01111", "00001", "00010", "01100"],
+    ".": ["00000", "00000", "00000", "00000", "00000", "01100", "01100"],
+    "%": ["11000", "11001", "00010", "00100", "01000", "10011", "00011"],
+    "m": ["00000", "00000", "11010", "10101", "10101", "10101", "10101"],
+    "V": ["10001", "10001", "10001", "10001", "10001", "01010", "00100"],
+    " ": ["00000"] * 7,
+}
+
+
+def draw_text(pixels, text, left, top, size):
+    """Black text into an RGB array, each dot size x size pixels."""
+    for index, character in enumerate(text):
+        rows = GLYPHS[character]
+        for row, bits in enumerate(rows):
+            for column, bit in enumerate(bits):
+                if bit == "1":
+                    y = top + row * size
+                    x = left + (index * 6 + column) * size
+                    pixels[y:y + size, x:x + size] = 0
 
 
 def fail(message):
@@ -108,7 +141,25 @@ def main():
                 pixels[line, column] = colour(drop[line, column] / args.scale)
         pixels[line, columns + 4:] = colour(1.0 - line / (rows - 1))
     pixels = numpy.repeat(numpy.repeat(pixels, args.zoom, axis=0), args.zoom, axis=1)
-    write_png(args.image, pixels)
+
+    # Figures of the bar: five ticks from 0 to the scale's top, in mV and in
+    # per cent of the supply.
+    size = 2
+    labels = []
+    for tick in range(5):
+        millivolts = args.scale * tick / 4
+        labels.append((tick, f"{millivolts:.2f} mV {millivolts / (SUPPLY * 1e3) * 100:.2f}%"))
+    text_width = max(len(text) for _, text in labels) * 6 * size
+    height = pixels.shape[0]
+    margin = 7 * size
+    framed = numpy.full((height + 2 * margin, pixels.shape[1] + text_width + 16, 3), 255, dtype=numpy.int32)
+    framed[margin:margin + height, :pixels.shape[1]] = pixels
+    left = pixels.shape[1] + 6
+    for tick, text in labels:
+        centre = margin + round((height - 1) * (1 - tick / 4))
+        framed[centre, left - 6:left - 2] = 0
+        draw_text(framed, text, left, centre - (7 * size) // 2, size)
+    write_png(args.image, framed)
     print(f"{net}, the worse rail: {len(rails[net])} pins, worst {drop.max():.2f} mV, "
           f"scale 0 to {args.scale:.1f} mV, {args.image}")
 

@@ -51,7 +51,7 @@ def read_drops(path, net):
 
 def solve(args, net, index, macro_mw):
     ideal = " ".join(layers for _, layers in GROUPS[:index]) or "none"
-    environment = dict(os.environ, DESIGN=args.design, POWER=args.power, NET=net, IDEAL=ideal,
+    environment = dict(os.environ, DESIGN=args.design, POWER=args.power, NET=net, IDEAL=ideal, VOLTS=str(SUPPLY),
                        VOLTAGE_FILE=f"{args.folder}/{net}.{index}.csv", GRID=args.grid or "none")
     environment.update({f"MACRO_MW_{name}": str(value) for name, value in macro_mw.items()})
     with open(f"{args.folder}/{net}.{index}.log", "w") as log:
@@ -87,7 +87,11 @@ def main():
     parser.add_argument("--net", action="append", default=None)
     parser.add_argument("--region", help="x0,y0,x1,y1 in um: standard cells of a typical area")
     parser.add_argument("--probe", action="append", default=[], help="an instance to report as well")
+    parser.add_argument("--supply", type=float, default=0.7,
+                        help="supply voltage of the corner whose power is read, in V (default TT's 0.7)")
     args = parser.parse_args()
+    global SUPPLY
+    SUPPLY = args.supply
 
     region = [float(value) for value in args.region.split(",")] if args.region else None
     nets = args.net or ["VDD", "VSS"]
