@@ -501,7 +501,7 @@ SIGNOFF_ARGS ?=
 signoff: $(BUILD)/6_final.def
 	@test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS); status=$$?; \
-	  for check in layout-checks check-floorplan scan-sim xcheck gate-enable-check prove-survivors cell-kinds ir-split; do $(MAKE) -k $$check || status=1; done; exit $$status
+	  for check in layout-checks check-floorplan scan-sim xcheck gate-enable-check prove-survivors cell-kinds ir-split ir-ss; do $(MAKE) -k $$check || status=1; done; exit $$status
 
 # DROP BY LAYER
 # The static drop of each rail, split by layer group: each run of the solver
