@@ -427,7 +427,7 @@ CLOCK_REPORT = FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(THREADS) -e
 layout-checks: clock-report clock-report-bad clock-report-shift-bad crossing-report slvt-share slvt-share-bad \
                port-cells port-cells-bad
 
-# Every cell on a data input's net within PORT_CELL_DISTANCE of its pin, as the
+# Every cell on a data port's net within PORT_CELL_DISTANCE of its pin, as the
 # flow draws them (flow/port_cells.tcl). The bad case is the placement, before
 # the tree stage draws them in.
 PORT_CELLS = python3 scripts/port_cells.py --limit $$(sed -n 's/^export PORT_CELL_DISTANCE *= *//p' flow/config.mk) \

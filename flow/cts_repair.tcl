@@ -44,7 +44,7 @@ utl::info FLW 912 "Scan hops over $::env(SCAN_HOP_LENGTH) um: [llength $hops] bu
 
 # PORT CELLS
 # Before repair, so that it times them where they stand, and again after it,
-# for the cells that repair puts on an input's net.
+# for the cells that repair puts on a port's net.
 port_cells_home $::env(PORT_CELL_DISTANCE)
 detailed_placement
 

@@ -82,7 +82,7 @@ extract_for_timing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-# A buffer that repair puts on a data input's net goes next to its pin, as in
+# A buffer that repair puts on a data port's net goes next to its pin, as in
 # the tree stage.
 port_cells_home $::env(PORT_CELL_DISTANCE)
 detailed_placement

@@ -5,10 +5,14 @@
 # into an ideal ramp at the pin, while flat timing drives the wire itself. On
 # the release 1.2 layout that made the views read hold at the scan inputs
 # whose first cell stood 52 and 72 um from the pin about 4.3 ps better than
-# flat timing, against 0.9 ps where it stood 4 um away. Every cell on a data
-# input's net is therefore drawn to within PORT_CELL_DISTANCE um of its pin,
-# where the placer pulled it towards its loads. Clock inputs keep the cells
-# that the tree builder placed.
+# flat timing, against 0.9 ps where it stood 4 um away. An output is the same
+# seen from the other side: its arcs drive the top's wire from the pin, while
+# the real driver stands behind a wire of its own. With the top's wires in
+# the trial of eight instances, the east outputs, whose buffers stood up to
+# 170 um from their pins, read hold up to 4.1 ps better through the views
+# than flat. Every cell on a data port's net is therefore drawn to within
+# PORT_CELL_DISTANCE um of its pin, where the placer pulled it towards its
+# other pins. Clock inputs keep the cells that the tree builder placed.
 proc port_clock_sources {} {
   set sources {}
   foreach clock [all_clocks] {
@@ -17,13 +21,13 @@ proc port_clock_sources {} {
   return $sources
 }
 
-# {port instance distance} of each cell on a data input's net, in um.
+# {port instance distance} of each cell on a data port's net, in um.
 proc port_cell_distances {} {
   set block [ord::get_db_block]
   set clocks [port_clock_sources]
   set found {}
   foreach bterm [$block getBTerms] {
-    if { [$bterm getIoType] ne "INPUT" || [dict exists $clocks [$bterm getName]] } { continue }
+    if { [$bterm getIoType] ni { INPUT OUTPUT } || [dict exists $clocks [$bterm getName]] } { continue }
     set net [$bterm getNet]
     if { $net eq "NULL" || [$net getSigType] in { POWER GROUND } } { continue }
     set box [$bterm getBBox]
@@ -71,7 +75,7 @@ proc port_cells_check { limit } {
     if { $distance > $limit } { lappend far "[$inst getName] on $port at [format %.1f $distance] um" }
   }
   if { [llength $far] } {
-    utl::error FLW 972 "[llength $far] cells on data inputs stand over $limit um from their pin: [join [lrange $far 0 9] {, }]"
+    utl::error FLW 972 "[llength $far] cells on data ports stand over $limit um from their pin: [join [lrange $far 0 9] {, }]"
   }
-  utl::info FLW 973 "Every cell on a data input stands within $limit um of its pin"
+  utl::info FLW 973 "Every cell on a data port stands within $limit um of its pin"
 }

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Check that every cell on a data input's net stands near its pin.
+"""Check that every cell on a data port's net stands near its pin.
 
-A timing view gives an input pin one lumped capacitance, so a long wire
-between the pin and its first cell makes the views optimistic in hold at the
-top (see flow/port_cells.tcl). The distance is Manhattan, between the pin's
+A timing view gives an input pin one lumped capacitance and drives the top's
+wire from an output pin, so a long wire between a pin and its cell makes the
+views optimistic in hold at the top (see flow/port_cells.tcl). The distance is Manhattan, between the pin's
 centre and the cell's centre, in um, as the flow measures it.
 """
 
@@ -36,7 +36,7 @@ def main():
     section = text[text.find("\nPINS "):text.find("\nEND PINS")]
     for match in re.finditer(r"\n\s*- (\S+) \+ NET (\S+) (.*?);", section, re.S):
         body = match.group(3)
-        if "DIRECTION INPUT" not in body or "USE SIGNAL" not in body:
+        if not ("DIRECTION INPUT" in body or "DIRECTION OUTPUT" in body) or "USE SIGNAL" not in body:
             continue
         shape = re.search(r"\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)
         place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", body)
@@ -48,7 +48,7 @@ def main():
         # a die edge keep its centre there when the shape is symmetric.
         pins[match.group(2)] = (match.group(1), px + (x0 + x1) / 2, py + (y0 + y1) / 2)
     if not pins:
-        fail(f"no input pin in {options.design}")
+        fail(f"no signal pin in {options.design}")
 
     sizes = {}
     cells = {}
@@ -82,11 +82,11 @@ def main():
             if distance > options.limit:
                 far.append(f"{inst} on {port} at {distance:.1f} um")
     if not checked:
-        fail("no cell on a data input")
-    print(f"port cells: {checked} cells on data inputs, the farthest {worst[1]} at {worst[0]:.1f} um")
+        fail("no cell on a data port")
+    print(f"port cells: {checked} cells on data ports, the farthest {worst[1]} at {worst[0]:.1f} um")
     if far:
         fail(f"{len(far)} cells over {options.limit:g} um from their pin: {', '.join(far[:10])}")
-    print(f"PORT CELLS PASS: every cell on a data input within {options.limit:g} um of its pin")
+    print(f"PORT CELLS PASS: every cell on a data port within {options.limit:g} um of its pin")
 
 
 if __name__ == "__main__":
