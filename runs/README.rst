@@ -159,3 +159,19 @@ placement parasitics and ideal clocks unless the record says otherwise.
      - none short of tracks (30 gcell edges one over the adjusted capacity)
      - 0 (router), 0 beyond the stock classes (deck)
      - 54,140 placed cells, 7,339 um2; die 185.0 x 142.3 um; static drop 0.53% VDD, 0.50% VSS
+   * - `views_1_3 <views_1_3.rst>`_ (views work)
+     - the views against flat timing at every port on release 1.2's layout and on two new layouts; trials of eight instances with the top's wires, flat and through the views
+     - +75.0 and +91.9 (SS, sign-off, the two new layouts)
+     - 0
+     - +14.4 and +14.9 at FF; release 1.2's views 4.3 ps optimistic in hold at two scan inputs, the first new layout's 4.1 ps at the east outputs with the top's wires
+     - none (the trial's top: no overflow in one row, overflow in two rows of four)
+     - 0 (router)
+     - 53,809 placed cells on the release layout
+   * - `release_1_3 <release_1_3.rst>`_ (``3e66285``)
+     - release 1.3: SIGNOFF PASS in ``make signoff`` and with --release, every own check and the hand-off passing
+     - +91.9 (SS, sign-off)
+     - 0
+     - +14.9 at FF in function and in scan shift; 3,480 hold buffers
+     - none short of tracks (44 gcell edges one over the adjusted capacity)
+     - 0 (router), 0 beyond the stock classes (deck)
+     - 53,809 placed cells, 7,343 um2; die 185.0 x 142.3 um; static drop 0.55% VDD, 0.52% VSS at TT, 0.58% and 0.54% at SS

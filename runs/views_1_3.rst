@@ -123,8 +123,8 @@ buffers that repair put first on some inputs) towards their loads, up to
 net to the nearest point of the core to its pin before and after repair, the
 detailed placement legalizes it there, and the ECO does the same for a
 buffer it puts on such a net (``flow/port_cells.tcl``). ``make port-cells``
-checks the final layout, and fails on the placement, where 82 cells stand
-beyond 10 um (up to 72.4 um). The clock inputs keep the cells that the tree
+checks the final layout, and fails on the placement, where 270 cells stand
+beyond 10 um (up to 169.7 um; 82 of them on inputs, up to 72.4 um). The clock inputs keep the cells that the tree
 builder placed.
 
 Outputs, seen from the top's wires

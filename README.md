@@ -1,12 +1,62 @@
 # Dogfish-BEQ
 
-Dogfish-BEQ is the burst-mode blind equalizer acquirer of one PON port of a coherent OLT receiver. For each 25 GBd DP-QPSK upstream burst it captures the 256-symbol preamble into a ping-pong buffer, loads the ONU's stored taps, and replays the preamble up to eight times through a 2x2 butterfly of complex 7-tap FIRs: constrained CMA first, free CMA once the smoothed MSE of both outputs is below a threshold, and decision-directed LMS in the last passes. The converged taps go to the payload equalizer on the east port and back to the tap store. It is one flat ASAP7 block of about 54,100 placed cells (45,400 synthesized) and seven SRAM macros, clocked at 1.0625 GHz, 531.25 MHz and 265.6 MHz (synchronous) and 781.25 MHz (capture, asynchronous).
+Dogfish-BEQ is the burst-mode blind equalizer acquirer of one PON port of a coherent OLT receiver. For each 25 GBd DP-QPSK upstream burst it captures the 256-symbol preamble into a ping-pong buffer, loads the ONU's stored taps, and replays the preamble up to eight times through a 2x2 butterfly of complex 7-tap FIRs: constrained CMA first, free CMA once the smoothed MSE of both outputs is below a threshold, and decision-directed LMS in the last passes. The converged taps go to the payload equalizer on the east port and back to the tap store. It is one flat ASAP7 block of about 53,800 placed cells (45,400 synthesized) and seven SRAM macros, clocked at 1.0625 GHz, 531.25 MHz and 265.6 MHz (synchronous) and 781.25 MHz (capture, asynchronous).
 
 | Routed layout | Static drop on VDD, 0 to 7 mV |
 |---|---|
 | ![Routed layout](doc/layout.png) | ![Static drop on VDD](doc/ir_drop.png) |
 
-**Status: signed off, release 1.2.** From a clean checkout at the release commit `5ab30b0`, `make signoff` rebuilds the block to GDS and the sign-off command gives SIGNOFF PASS, as does `signoff run --release`, and every own check passes (record `runs/release_1_2.rst`). Release 1.2 leaves the top level more than half of the static drop budget: the block drops 0.53% on VDD and 0.50% on VSS, against 1.57% and 1.32% at release 1.1, with every other target still met. Later commits change only records and documents.
+**Status: signed off, release 1.3.** From a clean checkout at the release commit `3e66285`, `make signoff` rebuilds the block to GDS and the sign-off command gives SIGNOFF PASS, as does `signoff run --release`, and every own check passes (record `runs/release_1_3.rst`). Release 1.3 makes the timing views agree with flat timing at every port: they are within 3 ps of it, or pessimistic, in both modes at SS and FF, with no tolerance of a port's own and no margin for the top to keep, and the trial of eight instances with the top's wires, timed flat with every instance's netlist and parasitics, agrees with them. Later commits change only records and documents.
+
+## Release 1.3
+
+| | |
+|---|---|
+| Version | 1.3 |
+| Commit | `3e66285` |
+| Run record | `runs/release_1_3.rst` (view work: `runs/views_1_3.rst`) |
+| Sign-off | `make signoff`: SIGNOFF PASS, 28 checks (its figures recorded, so no record comparison); `signoff run --release`: SIGNOFF PASS, 29 checks (record 17 of 17 against release 1.2) |
+| Own checks | clock report in function and in scan shift, crossing report, SLVT share, port cells (new), floorplan and scan, scan shift simulation, four-state reset check, gate-enable check, survivor proofs, cell count by kind, drop split by layer, drop at SS (new): all pass |
+| Hand-off | `make handoff`, `make check-views` (every port, both modes, SS and FF), `make top-trial` (eight instances with the top's wires, flat and through the views), `make crossings-doc`: all pass on the release database |
+
+The views read hold at `scan_in[6]` and `scan_in[12]` 4.3 ps better than flat timing because those inputs' first cells stood 72 and 52 um from their pins: a view stands for that wire by one capacitance at the pin, the top's driver is timed into it, and the view's own check assumes an ideal ramp at the pin. The paths, term by term, and the same term at every other input, are in the record of the view work (`runs/views_1_3.rst`). With the top's wires hung on them, outputs whose buffers stood up to 170 um from their pins read hold up to 4.1 ps better through the views in the same way. The flow now draws every cell on a data port's net to within 10 um of its pin (`flow/port_cells.tcl`, checked by `make port-cells`), and the comparison covers every port, in both modes, with one tolerance of 3 ps, no skipped port and no margin for the top. The views' delay arcs stay nominal, since a Liberty arc holds one table for early and late and the timer did not apply a derate group in the view, so the integration notes give the top one rule: derate every cell and net delay, the instances included, by 0.95 early and 1.05 late, and no check arc.
+
+Worst optimism of the views against flat timing, setup / hold in ps, release 1.2 → release 1.3 (a negative figure is pessimistic; release 1.2's layout timed with this release's check on its own sign-off parasitics; `make check-views`):
+
+| Group | Function, SS | Function, FF | Shift, SS | Shift, FF |
+|---|---|---|---|---|
+| north inputs | 1.0 / 0.9 → 1.0 / 1.0 | 0.7 / 0.1 → 0.7 / 0.1 | 1.0 / 0.9 → 1.0 / 1.0 | 0.7 / 0.1 → 0.7 / 0.1 |
+| north output | 0.3 / 0.7 → 0.3 / 0.8 | -0.3 / 0.6 → -0.3 / 0.6 | 0.3 / 0.7 → 0.3 / 0.8 | -0.3 / 0.6 → -0.3 / 0.6 |
+| east outputs | 1.1 / 1.1 → 0.6 / 1.2 | 0.2 / 0.8 → -0.2 / 0.8 | 1.1 / 1.1 → 0.6 / 1.2 | 0.2 / 0.8 → -0.1 / 0.8 |
+| west inputs | 0.7 / 2.5 → 0.4 / 0.8 | 0.1 / 1.7 → 0.1 / 0.4 | 1.4 / 3.2 → 1.2 / 1.4 | 0.7 / 1.8 → 0.7 / 0.5 |
+| resets | 0.9 / 1.2 → 1.0 / 0.8 | 0.5 / 0.5 → 0.6 / 0.3 | 0.9 / 1.9 → 1.0 / 1.1 | 0.6 / 0.6 → 0.5 / 0.3 |
+| scan inputs | 1.1 / 4.3 → 1.1 / 0.9 | 0.7 / 3.5 → 0.8 / 0.3 | 1.1 / 4.3 → 1.1 / 1.1 | 0.7 / 3.5 → 0.8 / 0.3 |
+| scan outputs | 1.3 / 1.0 → 0.6 / 1.0 | 0.5 / 0.7 → 0.0 / 0.7 | 1.8 / 1.0 → 0.6 / 1.0 | 0.4 / 0.7 → -0.1 / 0.7 |
+
+The trial of eight instances (`make top-trial`) now routes the top's wires globally from a top port for every pin to the instances, one row of eight in all four orientations, and times the top in both modes at SS and FF twice: through the views, and flat with each instance's routed netlist and sign-off parasitics and the same wires. Every one of the 32,704 port slacks through the views is within 1.8 ps of its flat slack or pessimistic (east outputs, hold at SS), and none is negative. A flat session of the eight instances, about 430,000 cells, took under 10 s and 1.5 GB in the router (one instance 0.4 GB, two 0.6 GB). The check fails when the top is timed at SS through the FF view.
+
+Requirements item 7 reads its targets at SS, and sign-off computes the drop at TT. On the workload's activity with the instance power at SS (0.63 V, 100 C), the drop split's solver gives 0.58% of 0.63 V on VDD (3.63 mV) and 0.54% on VSS (3.42 mV), within the block's share of 1.0% at both corners (`make ir-ss`). The instance power at SS is lower than at TT (31.7 against 34.3 mW without the 8.4 mW that sign-off adds to the macros), but the current is 4% higher at the lower supply.
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Views against flat timing, worst optimism | 4.3 ps (scan inputs, hold, SS); shift mode compared at the scan ports only, 7 ps margin asked of the top | 1.4 ps (west inputs, hold, shift, SS); every port |
+| Cells on a data port's net beyond 10 um of the pin | 271, up to 169.7 um | none, farthest 9.8 um |
+| Trial of eight instances | ideal top wires, views only | global-routed top wires, flat and views, within 1.8 ps |
+| Static drop at TT, VDD / VSS (sign-off) | 0.53% / 0.50% | 0.55% / 0.52% |
+| Static drop at SS, VDD / VSS (own) | not computed | 0.58% / 0.54% |
+| Hold buffers, flow and ECO, both modes | 3,469 | 3,480 |
+| Placed cells | 54,140 | 53,809 |
+| Cell area | 7,339 um2 | 7,343 um2 |
+| Setup at SS, function / shift | +77.8 ps / +6.16 ns | +91.9 ps / +6.17 ns |
+| Hold at FF, function / shift | +14.2 / +14.2 ps | +14.9 / +14.9 ps |
+| SLVT share | 7.2% | 11.8% |
+| Power at TT on the workload (estimate, typical-only macro views) | 42.21 mW | 42.69 mW |
+| Signal wire length | 442,294 um | 437,245 um |
+| Worst skew within a domain, SS / FF | 54.9 / 33.3 ps (clk_cap) | 52.5 / 31.8 ps (clk_cap) |
+| Skew within scan_clk in shift, SS / FF | 65.5 / 34.0 ps | 61.1 / 33.0 ps |
+
+The SLVT share rose from 7.2% to 11.8%, within the 25% limit. Most of the rise is synthesized cells that timing repair turned to SLVT (2,883 of them in release 1.2's netlist, 4,864 now) and repair buffers (803 to 1,128); which paths drove it on the new placement was not traced (open).
+
 
 ## Release 1.2
 
@@ -93,29 +143,30 @@ Release 1.0 signed off every target of the requirements at SS and FF in both mod
 
 ## Targets and results
 
-Sign-off figures are from `signoff run signoff/dogfish_beq.toml --release` on the release 1.2 database (commit `5ab30b0`, layout DEF sha256 `fb936755aa1a`), both modes, SS and FF with extracted parasitics and 5% OCV. The block is one flat level with no partition, so the sign-off command's timing is the flat timing of the whole block; no separate flat-timing run is needed. Own figures are from the project's scripts on the same database.
+Sign-off figures are from `signoff run signoff/dogfish_beq.toml --release` on the release 1.3 database (commit `3e66285`, layout DEF sha256 `e5a0219041c4`), both modes, SS and FF with extracted parasitics and 5% OCV. The block is one flat level with no partition, so the sign-off command's timing is the flat timing of the whole block; no separate flat-timing run is needed. Own figures are from the project's scripts on the same database.
 
 | Target (requirements item) | Limit | Measured | Source |
 |---|---|---|---|
 | Last tap word after the preamble, worst burst of the workload (1) | 4500 ns | 4430 ns | bench `workload` |
-| Setup, both modes, SS (7) | >= 0 | +77.8 ps (function), +6.16 ns (shift) | sign-off |
-| Hold, both modes, FF (7) | >= 0 | +14.2 ps (function), +14.2 ps (shift) | sign-off |
-| Skew within each domain, registers and macro clock pins, SS / FF (7) | 80 ps | 54.9 ps / 33.3 ps (clk_cap), the worst at each corner | clock report |
-| Skew within scan_clk in shift, registers and macro clock pins, SS / FF (7) | 80 ps | 65.5 ps / 34.0 ps (58.3 ps / 34.0 ps among the registers, as sign-off's `clock_skew_ns` reads 58.3 ps) | clock report |
-| Skew between the synchronous clocks at crossing registers, macros and clock-gate enables, SS / FF (7, 9) | 80 ps | 43.6 / 23.2 ps, no crossing path ends at a gate | crossing report |
-| Insertion delay, clk_fast and clk_cap, SS (7) | 350 ps | 259.6 and 170.8 ps | clock report |
-| Insertion delay through a divider, SS (7) | 420 ps | 265.4 (clk_half, at a buffer macro's read clock), 230.9 (clk_quarter) ps | clock report |
-| Port registers from their clock's mean, SS (design review B2) | 30 ps | -8.8 to +22.2 ps | clock report |
+| Setup, both modes, SS (7) | >= 0 | +91.9 ps (function), +6.17 ns (shift) | sign-off |
+| Hold, both modes, FF (7) | >= 0 | +14.9 ps (function), +14.9 ps (shift) | sign-off |
+| Skew within each domain, registers and macro clock pins, SS / FF (7) | 80 ps | 52.5 ps / 31.8 ps (clk_cap), the worst at each corner | clock report |
+| Skew within scan_clk in shift, registers and macro clock pins, SS / FF (7) | 80 ps | 61.1 ps / 33.0 ps (55.4 ps / 33.0 ps among the registers) | clock report |
+| Skew between the synchronous clocks at crossing registers, macros and clock-gate enables, SS / FF (7, 9) | 80 ps | 41.6 / 23.3 ps, no crossing path ends at a gate | crossing report |
+| Insertion delay, clk_fast and clk_cap, SS (7) | 350 ps | 259.2 and 166.9 ps | clock report |
+| Insertion delay through a divider, SS (7) | 420 ps | 265.4 (clk_half, at a buffer macro's read clock), 232.6 (clk_quarter) ps | clock report |
+| Port registers from their clock's mean, SS (design review B2) | 30 ps | -8.4 to +22.7 ps | clock report |
 | Clock slew at a register, TT | 60 ps | 42.9 ps | clock report |
-| SLVT share of cells (7) | 25% | 7.2% | SLVT check |
-| Static IR drop per rail (7) | 2% | 0.53% (VDD, 3.70 mV), 0.50% (VSS, 3.49 mV) | sign-off |
-| The block's share of that drop, per rail (7, shared between levels) | 1.0% | 0.53% (VDD), 0.50% (VSS) | drop split |
+| SLVT share of cells (7) | 25% | 11.8% | SLVT check |
+| Static IR drop per rail (7) | 2% | 0.55% (VDD, 3.86 mV), 0.52% (VSS, 3.63 mV) at TT | sign-off |
+| Static IR drop per rail at SS, 0.63 V, 100 C (7) | 2% | 0.58% (VDD, 3.63 mV), 0.54% (VSS, 3.42 mV) | drop at SS (own) |
+| The block's share of that drop, per rail (7, shared between levels) | 1.0% | 0.55% (VDD), 0.52% (VSS) at TT; 0.58% (VDD), 0.54% (VSS) at SS | drop split, drop at SS |
 | Starting utilization, core less keep-out (6) | 53% | 53.05% | floorplan check |
 | Outline (locked goal) | 26,330 um2 | 26,324 um2, 185.0 x 142.3 um, fixed | sign-off |
-| Placed cells | about 50,000 | 54,140 (45,406 synthesized), 3,469 of them hold buffers | SLVT check, sign-off, cell count |
+| Placed cells | about 50,000 | 53,809 (45,406 synthesized), 3,480 of them hold buffers | SLVT check, sign-off, cell count |
 | Router violations, DRC beyond the stock classes, LVS | 0 | 0, 0, clean | sign-off |
 
-Power at TT on the workload is 42.2 mW, of which the macros take 25.6 mW (an estimate, from typical-only views, with sign-off's 1.5 and 0.8 mW added to each macro's own power; the requirements give those alone, 8.4 mW, for IR analysis, so the drop is overstated). The requirements' item 9 reports come with the hand-off views (`make handoff`, folder `crossings/`): every path between the three synchronous clocks with its slack and any exception's reason (there is none between them), and the skew at the registers and gates of those paths, both corners. Their summary for the release 1.2 database, per clock pair and corner, is `doc/crossings.rst`, generated by `scripts/handoff_crossings.py` (`make crossings-doc`).
+Power at TT on the workload is 42.7 mW, of which the macros take 25.6 mW (an estimate, from typical-only views, with sign-off's 1.5 and 0.8 mW added to each macro's own power; the requirements give those alone, 8.4 mW, for IR analysis, so the drop is overstated). The requirements' item 9 reports come with the hand-off views (`make handoff`, folder `crossings/`): every path between the three synchronous clocks with its slack and any exception's reason (there is none between them), and the skew at the registers and gates of those paths, both corners. Their summary for the release 1.3 database, per clock pair and corner, is `doc/crossings.rst`, generated by `scripts/handoff_crossings.py` (`make crossings-doc`).
 
 ## Closed and open
 
@@ -128,18 +179,20 @@ Closed:
 - Constraints by mode (`constraints/`), synthesis, fixed floorplan, power grid, scan insertion (16 chains), placement, clock tree, timing repair, routing, ECO and GDS stages (`flow/`), and the hand-off views with the item 9 reports, a check of the views against flat timing and a trial of eight instances (`make handoff`, `make check-views`, `make top-trial`).
 - Hold recovery (release 1.1): 2,856 hold buffers against 9,675, with the memory hold margin derived from the kit's cells, macro clocks one tree level ahead of their leaves, chains ordered by clock leaf after the tree, and the north input registers on a branch of their own; the clock report counts the macro clock pins in each domain's skew, and the cell count tables the hold buffers by endpoint class and pass (`runs/hold_recovery.rst`).
 - Power grid (release 1.2): the block drops 0.53% on VDD and 0.50% on VSS against 1.57% and 1.32%, with short junctions from M6 to M8, a grid of M5 to M7 over the buffer macros and M5 straps every 5.4 um; the drop split by layer checks its own solution against sign-off's and fails above 1.0% per rail (`runs/power_grid.rst`). The FIR repair's start after the tree is explained and fixed by buffering long scan hops (SLVT share 7.2%).
-- Own checks: floorplan and scan, four-state reset check, scan shift simulation of the routed netlist with the capture ports driven at every shift edge, clock report in function and in shift, crossing report, SLVT share, gate-enable check, cell count by kind with the hold buffers by endpoint class, survivor proofs, drop split by layer, hand-off views; each is seen to fail on a bad input.
+- Views against flat timing (release 1.3): every port within 3 ps or pessimistic in both modes at SS and FF (worst 1.4 ps), with no skipped port and no margin for the top; the cause of release 1.2's scan-input optimism found on the paths and fixed where it arose, by drawing every cell on a data port's net to within 10 um of its pin; one rule for on-chip variation at the top; the trial of eight instances with global-routed top wires, timed flat with each instance's netlist and parasitics and through the views, within 1.8 ps (`runs/views_1_3.rst`); the drop at SS (`make ir-ss`).
+- Own checks: floorplan and scan, four-state reset check, scan shift simulation of the routed netlist with the capture ports driven at every shift edge, clock report in function and in shift, crossing report, SLVT share, port cells, gate-enable check, cell count by kind with the hold buffers by endpoint class, survivor proofs, drop split by layer, hand-off views, views against flat timing, trial of eight instances; each is seen to fail on a bad input. The drop at SS uses the drop split's limit, which fails on release 1.1's grid.
 
 Open:
 - Mutant survivors (`tb/README.rst`): the error gate's settle term is proved unobservable at the error unit's ports by a formal miter under rules that are proved in other units or read from the RTL. The clock divider's reset hold and a tap accumulator's reset value stay written arguments; their parts inside one unit are proved (`tb/formal/`), the step across units is not. The divider argument depends on the clk_cap frequency with a small margin.
 - The unreached-branch case depends on the present timing: if the end of a pass moved by more than about 23 clk_half cycles, only the coverage check would show that the `reset_cap` sweep no longer reaches the branch.
-- The timing views read hold at the scan inputs in shift up to 4.9 ps better than flat timing (6.9 ps on the final route), for a reason not found; the integration notes ask the top to keep 7 ps there. In shift mode only the scan ports are compared with flat timing. The view's clock-to-output arcs carry no on-chip variation, so the top must derate the instances.
-- The trial of eight instances used ideal top wires, and no flat timing of the eight instances with their parasitics was run. The integrator's acceptance is outside this repository.
+- The views' clock-to-output arcs carry no on-chip variation (a Liberty arc holds one table for early and late, and the timer ignores a derate group in the view), so the top must apply the block's derate to the instances' cell delays; the integration notes give it as one rule. The clock pins' first cells are the tree's and stand 12.8 um from clk_fast's pin, which leaves about 1.3 ps of the views' remaining optimism at every input.
+- The trial of eight instances drives each top port's wire from the die's edge without buffers or a clock tree, with the router's estimate of the global routes' parasitics; the integrator's acceptance is outside this repository.
+- The SLVT share rose from 7.2% to 11.8% on the new placement (within the 25% limit); the paths that drove it were not traced.
 - 1,560 of the hold buffers serve the capture port registers: in function because `cap_data` may change right after the clk_cap mean (minimum input delay 0 ps), and in shift (805) because these registers take the shift clock through the clock mux after every other register. A shift-mode exception was refused by sign-off, a faster shift branch on the trunk broke detailed routing (runs, hold recovery), and no size or spacing of the mux's own repeaters was faster (runs, power grid).
-- The hold buffers rose from 2,856 to 3,469 with the new grid's placement and trees; the macro clock buffers hang a fixed number of tree levels above their leaf, which gives a lead that moves with the trees' depths. A lead chosen by timing was tried and gave worse skew and more buffers (runs, power grid).
+- The hold buffers rose from 2,856 to 3,469 with release 1.2's grid, placement and trees (3,480 in release 1.3); the macro clock buffers hang a fixed number of tree levels above their leaf, which gives a lead that moves with the trees' depths. A lead chosen by timing was tried and gave worse skew and more buffers (runs, power grid).
 - The memory hold margin rests on the kit's own flops standing in for the memories, whose clock-to-output and setup are not scaled by corner (design review, M3).
-- The drop figures rest on sign-off's TT corner and the workload's power; the drop at SS was not computed (the plan's margin for it is an estimate). The top must feed every M9 strap at points no more than about 35 um apart (integration notes, Floorplan and supply).
-- Figures that rest on the SRAM macros' typical-only Liberty (macro paths at SS and FF, and the macros' share of power, 25.6 of 42.2 mW, with it the drop) are estimates.
+- The drop at SS is the project's own figure (instance power at SS on the workload's activity, solved like sign-off's grid), not sign-off's, which judges TT only. The top must feed every M9 strap at points no more than about 35 um apart (integration notes, Floorplan and supply).
+- Figures that rest on the SRAM macros' typical-only Liberty (macro paths at SS and FF, and the macros' share of power, 25.6 of 42.7 mW, with it the drop at TT and at SS) are estimates.
 
 RTL freeze: the RTL was frozen at `4d271f4`. The crossing report then required one change, which registers the gate enables (`7492d55`; Dogfish-BEQ plan, Clock-gate enables; Dogfish-BEQ design review, RTL change after freeze). The RTL is frozen again at `7492d55`.
 
@@ -149,7 +202,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed layout, the floorplan and scan check, the four-state reset check, the gate-enable check and the survivor proofs, each with its failing case. `make signoff` rebuilds every stage to GDS and runs the whole sign-off and the project's own checks, the drop split by layer among them (about 80 minutes on four threads). `make ir-map` then draws the worse rail's drop from that run, and `make picture` the layout. `make handoff` then writes the views and the item 9 reports from that database, `make check-views` compares the views with flat timing, and `make top-trial` places and times eight instances.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed layout, the floorplan and scan check, the four-state reset check, the gate-enable check and the survivor proofs, each with its failing case. `make signoff` rebuilds every stage to GDS and runs the whole sign-off and the project's own checks, the drop split by layer and the drop at SS among them (about 50 minutes on four threads in the release run). `make ir-map` then draws the worse rail's drop from that run, and `make picture` the layout. `make handoff` then writes the views and the item 9 reports from that database, `make check-views` compares the views with flat timing at every port, and `make top-trial` places eight instances, routes the top's wires and times the top flat and through the views.
 
 The build needs the machine's `signoff` command, which is the project's sign-off, OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator, OpenROAD, OpenSTA, KLayout, Yosys with SymbiYosys, and the team's synthesis, layout, simulation and equivalence tools, whose versions and steps are listed in `tools/README.rst`. Build output goes to `build/`.
 
