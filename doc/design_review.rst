@@ -247,7 +247,7 @@ Release 1.1 dropped 1.57% on VDD and 1.32% on VSS, which left the top too little
      - The block's 1.0% was taken of 0.7 V at TT, while the requirements close timing at SS and 0.63 V, where 1% is 6.3 mV. Sign-off judges only the 2%, so nothing held the block to its share.
      - high
      - Sign-off measures the drop at TT on the workload, so the share stays 7.0 mV there. The plan shows that SS adds about 6% of current, which keeps a 5 mV drop under 1% of 0.63 V. The drop split fails a layout above 1.0% per rail, and its bad case builds release 1.1's grid on the layout.
-     - ``make ir-split``: 0.53% (3.70 mV) on VDD and 0.50% (3.49 mV) on VSS, and its own solution equals sign-off's; the bad case, release 1.1's grid built on the release layout, drops 1.57% and 1.44%
+     - ``make ir-split``: 0.53% (3.70 mV) on VDD and 0.50% (3.49 mV) on VSS, and its own solution equals sign-off's; the bad case, release 1.1's grid built on the release layout, drops 1.57% and 1.44%. Release 1.3 computes the drop at SS itself (``make ir-ss``): the instance power at SS on the workload with the macros' added 8.4 mW draws 4.4% more current than at TT, not 6%, and the drop is 0.58% of 0.63 V on VDD (3.63 mV) and 0.54% on VSS (3.42 mV), against 0.55% and 0.52% at TT on the same layout (release 1.3 run)
    * - P2
      - The grid was sized for 25.6 mW of memories, while the requirements give 8.4 mW for IR analysis, and the plan called the tap-store density a quarter of the buffer macros' where it is a seventeenth.
      - medium
