@@ -167,8 +167,9 @@ $(BUILD)/6_final.def: $(BUILD)/final.stamp $(BUILD)/eco.odb
 	cp $(BUILD)/eco.sdc $(RESULTS)/5_route.sdc
 	$(ORFS) do-finish
 	$(ORFS) do-gds
-	for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.gds 6_final.spef; do \
+	for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef; do \
 	  cp $(RESULTS)/$$file $(BUILD)/$$file; done
+	python3 flow/gds_outline.py --def $(BUILD)/6_final.def --gds $(RESULTS)/6_final.gds --out $(BUILD)/6_final.gds
 	ODB_FILE=$(BUILD)/6_final.odb CHAIN_FILE=$(BUILD)/chains_final.txt SDC_FILE=$(FLOW_SDC) FLOW_HOME=$(FLOW_HOME) \
 	  FLOW_SCRIPTS=$(abspath flow) SCAN_CHAINS=16 $(PNR_RUN) flow/write_chains.tcl > $(BUILD)/chains_final.log 2>&1 \
 	  || { tail -5 $(BUILD)/chains_final.log; exit 1; }
@@ -257,6 +258,7 @@ handoff: $(BUILD_FINAL)/6_final.def
 	  HANDOFF_STEP=$${step%:*} HANDOFF_SPEF=$(abspath $(PARASITICS))/$${step#*:}.spef $(HANDOFF_VIEW) \
 	    > $(HANDOFF)/logs/$${step%:*}.log 2>&1 || { tail -5 $(HANDOFF)/logs/$${step%:*}.log; exit 1; }; done
 	cp $(BUILD_FINAL)/6_final.gds $(HANDOFF)/dogfish_beq.gds
+	python3 scripts/check_gds_keepout.py --def $(BUILD_FINAL)/6_final.def $(HANDOFF)/dogfish_beq.gds
 	cp $(PARASITICS)/SS.spef $(HANDOFF)/dogfish_beq_ss.spef
 	cp $(PARASITICS)/FF.spef $(HANDOFF)/dogfish_beq_ff.spef
 	cp $(BUILD_FINAL)/chains_final.txt $(HANDOFF)/dogfish_beq_chains.txt
@@ -269,7 +271,7 @@ check-handoff: check-handoff-bad
 	$(CHECK_HANDOFF) --lef $(HANDOFF)/dogfish_beq.lef --pins $(HANDOFF)/dogfish_beq.pins \
 	  --lib $(HANDOFF)/dogfish_beq_ss.lib --lib $(HANDOFF)/dogfish_beq_ff.lib
 
-# The bad case leaves the keep-out open on M9, puts tap_valid on the south edge
+# The bad case obstructs the keep-out as release 1.3 did, puts tap_valid on the south edge
 # and turns mac_ready into an input in the abstract, and gives mac_data 63 bits
 # and no arcs in the timing view. The check must fail on both views.
 check-handoff-bad: $(BUILD_FINAL)/6_final.def
@@ -277,7 +279,7 @@ check-handoff-bad: $(BUILD_FINAL)/6_final.def
 	@if $(CHECK_HANDOFF) --lef tests/cases/handoff_bad/dogfish_beq.lef --lib tests/cases/handoff_bad/dogfish_beq.lib \
 	  --pins tests/cases/handoff_bad/dogfish_beq.pins > $(HANDOFF)/logs/check_bad.log 2>&1; then \
 	  echo "hand-off check passed bad views"; exit 1; fi
-	@grep -q "^FAIL  lef keep-out .* is not obstructed on M9$$" $(HANDOFF)/logs/check_bad.log && \
+	@grep -q "^FAIL  lef keep-out .* is obstructed on M1$$" $(HANDOFF)/logs/check_bad.log && \
 	  grep -q "^FAIL  lib .*: port mac_data is input of width 63, not input of 64$$" $(HANDOFF)/logs/check_bad.log || \
 	  { echo "hand-off check failed on the bad views for another reason"; cat $(HANDOFF)/logs/check_bad.log; exit 1; }
 	@echo "hand-off check fails on the bad views, as it must"
@@ -367,18 +369,30 @@ TOP_TRIAL       ?= $(HANDOFF)/top_trial
 TRIAL_INSTANCES ?= 8
 TRIAL_RUNS       = func:slow:SS func:fast:FF shift:slow:SS shift:fast:FF
 TRIAL_TIMING     = FLOW_HOME=$(FLOW_HOME) TOP_TRIAL_DIR=$(TOP_TRIAL) HANDOFF_LEF=$(HANDOFF)/dogfish_beq.lef \
+                   PLL_LEF=$(PLL_CASE)/$(PLL_CELL).lef PLL_LIB=$(PLL_CASE)/$(PLL_CELL).lib PLL_PIN=$(PLL_PIN) \
                    $(PNR_RUN) scripts/top_trial_timing.tcl
 TRIAL_CHECK      = python3 scripts/top_trial_check.py --tolerance $(VIEWS_TOLERANCE)
+# The PLL placeholder: the keep-out's size less PLL_SPACING, and its clock
+# output on the edge that faces clk_fast.
+PLL_CASE         = tests/cases/pll_placeholder
+PLL_CELL         = pll_placeholder
+PLL_PIN          = clk_out
+PLL_SPACING      = 2.0
+TRIAL_PLACE      = FLOW_HOME=$(FLOW_HOME) PLL_LEF=$(abspath $(PLL_CASE))/$(PLL_CELL).lef \
+                   PLL_LIB=$(abspath $(PLL_CASE))/$(PLL_CELL).lib PLL_CELL=$(PLL_CELL) PLL_PIN=$(PLL_PIN) \
+                   PLL_SPACING=$(PLL_SPACING) HANDOFF_LIBS="$(abspath $(HANDOFF))/dogfish_beq_ss.lib $(abspath $(HANDOFF))/dogfish_beq_ff.lib" \
+                   $(PNR_RUN) flow/top_trial_place.tcl
 
-.PHONY: top-trial top-trial-bad
+.PHONY: top-trial top-trial-bad top-trial-place-bad
 top-trial:
 	@for run in func_slow func_fast shift_slow shift_fast; do test -f $(VIEWS_WORK)/flat_$$run.tsv || \
 	  { echo "no flat session $$run in $(VIEWS_WORK): run check-views"; exit 1; }; done
 	@mkdir -p $(TOP_TRIAL)
-	python3 scripts/top_trial_netlist.py --lef $(HANDOFF)/dogfish_beq.lef --instances $(TRIAL_INSTANCES) --out $(TOP_TRIAL)/top_trial.v
-	TOP_TRIAL_DIR=$(abspath $(TOP_TRIAL)) HANDOFF_LEF=$(abspath $(HANDOFF))/dogfish_beq.lef FLOW_HOME=$(FLOW_HOME) \
-	  HANDOFF_LIBS="$(abspath $(HANDOFF))/dogfish_beq_ss.lib $(abspath $(HANDOFF))/dogfish_beq_ff.lib" \
-	  $(PNR_RUN) flow/top_trial_place.tcl > $(TOP_TRIAL)/place.log 2>&1 || { tail -5 $(TOP_TRIAL)/place.log; exit 1; }
+	python3 scripts/top_trial_netlist.py --lef $(HANDOFF)/dogfish_beq.lef --instances $(TRIAL_INSTANCES) \
+	  --pll $(PLL_CELL):$(PLL_PIN) --out $(TOP_TRIAL)/top_trial.v
+	KEEPOUT="$$(python3 scripts/keepout.py $(BUILD_FINAL)/6_final.def)" TOP_TRIAL_DIR=$(abspath $(TOP_TRIAL)) \
+	  HANDOFF_LEF=$(abspath $(HANDOFF))/dogfish_beq.lef $(TRIAL_PLACE) > $(TOP_TRIAL)/place.log 2>&1 \
+	  || { tail -5 $(TOP_TRIAL)/place.log; exit 1; }
 	@cat $(TOP_TRIAL)/placement.txt
 	@for tag in ss ff; do \
 	  python3 scripts/top_trial_spef.py --top $(TOP_TRIAL)/top_wires.spef --block $(HANDOFF)/dogfish_beq_$$tag.spef \
@@ -415,6 +429,34 @@ top-trial-bad:
 	@grep -q "^FAIL  func-slow u_port[0-9] [a-z_]*\(\[[0-9]*\]\)\?: setup slack .* optimistic by" $(TOP_TRIAL)/bad/check.log || \
 	  { echo "top trial check failed on the FF view for another reason"; tail -5 $(TOP_TRIAL)/bad/check.log; exit 1; }
 	@echo "top trial check fails on the FF view timed at SS, as it must"
+	@$(MAKE) --no-print-directory top-trial-place-bad
+
+# The placement must fail on release 1.3's abstract, which obstructs the
+# keep-out on every layer, on a netlist that drives each clk_fast from the
+# next instance's PLL, and on a global route whose layers keep only a twentieth
+# of their tracks.
+TRIAL_BAD = $(TOP_TRIAL)/bad
+
+top-trial-place-bad:
+	@mkdir -p $(TRIAL_BAD)/abstract $(TRIAL_BAD)/clock $(TRIAL_BAD)/overflow
+	@python3 scripts/obstructed_abstract.py $(HANDOFF)/dogfish_beq.lef \
+	  "$$(python3 scripts/keepout.py --blockage $(BUILD_FINAL)/6_final.def)" $(TRIAL_BAD)/abstract/dogfish_beq.lef
+	@cp $(TOP_TRIAL)/top_trial.v $(TRIAL_BAD)/abstract/
+	@cp $(TOP_TRIAL)/top_trial.v $(TRIAL_BAD)/overflow/
+	@python3 scripts/top_trial_netlist.py --lef $(HANDOFF)/dogfish_beq.lef --instances $(TRIAL_INSTANCES) \
+	  --pll $(PLL_CELL):$(PLL_PIN) --swap-clock --out $(TRIAL_BAD)/clock/top_trial.v > /dev/null
+	@set -e; keepout="$$(python3 scripts/keepout.py $(BUILD_FINAL)/6_final.def)"; \
+	for case in abstract:FLW-0974:dogfish_beq.lef clock:FLW-0975: overflow:FLW-0976:; do \
+	  name=$${case%%:*}; message=$$(echo $$case | cut -d: -f2); lef=$$(echo $$case | cut -d: -f3); \
+	  lef=$$(test -n "$$lef" && echo $(abspath $(TRIAL_BAD))/$$name/$$lef || echo $(abspath $(HANDOFF))/dogfish_beq.lef); \
+	  adjustment=$$(test $$name = overflow && echo 0.95 || echo ""); \
+	  if KEEPOUT="$$keepout" TOP_TRIAL_DIR=$(abspath $(TRIAL_BAD))/$$name HANDOFF_LEF=$$lef \
+	    TRIAL_ADJUSTMENT=$$adjustment $(TRIAL_PLACE) > $(TRIAL_BAD)/$$name/place.log 2>&1; then \
+	    echo "top trial placement passed the bad case $$name"; exit 1; fi; \
+	  grep -q "^\[ERROR $$message\]" $(TRIAL_BAD)/$$name/place.log || \
+	    { echo "top trial placement failed the bad case $$name for another reason"; tail -3 $(TRIAL_BAD)/$$name/place.log; exit 1; }; \
+	  echo "top trial placement fails on the bad case $$name ($$(grep -h "^\[ERROR $$message\]" $(TRIAL_BAD)/$$name/place.log | sed "s/^.*Top trial: //")), as it must"; \
+	done
 
 # LAYOUT CHECKS
 # Skew, insertion delay and port registers at SS and FF, clock slew at TT, from
@@ -423,9 +465,10 @@ top-trial-bad:
 # once on an input on which it must fail.
 CLOCK_REPORT = FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(THREADS) -exit scripts/clock_report.tcl
 
-.PHONY: layout-checks clock-report clock-report-bad crossing-report slvt-share slvt-share-bad port-cells port-cells-bad
+.PHONY: layout-checks clock-report clock-report-bad crossing-report slvt-share slvt-share-bad port-cells port-cells-bad \
+        gds-keepout gds-keepout-bad
 layout-checks: clock-report clock-report-bad clock-report-shift-bad crossing-report slvt-share slvt-share-bad \
-               port-cells port-cells-bad
+               port-cells port-cells-bad gds-keepout gds-keepout-bad
 
 # Every cell on a data port's net within PORT_CELL_DISTANCE of its pin, as the
 # flow draws them (flow/port_cells.tcl). The bad case is the placement, before
@@ -442,6 +485,22 @@ port-cells-bad: $(BUILD)/place.def
 	@grep -q "^PORT CELLS FAIL: [0-9]* cells over" $(BUILD)/port_cells_bad.log || \
 	  { echo "the port cell check failed on the placement for another reason"; cat $(BUILD)/port_cells_bad.log; exit 1; }
 	@echo "the port cell check fails on the placement, as it must"
+
+# No shape of the block on any layer of the GDS inside the PLL keep-out. The
+# bad case is a copy with one M5 box put into it.
+GDS_KEEPOUT = python3 scripts/check_gds_keepout.py --def $(BUILD)/6_final.def
+
+gds-keepout: $(BUILD)/6_final.def
+	$(GDS_KEEPOUT) $(BUILD)/6_final.gds
+
+gds-keepout-bad: $(BUILD)/6_final.def
+	@python3 scripts/gds_with_shape.py $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/keepout_bad.gds
+	@if $(GDS_KEEPOUT) $(BUILD)/keepout_bad.gds > $(BUILD)/keepout_bad.log 2>&1; then \
+	  echo "the GDS keep-out check passed a shape in the keep-out"; exit 1; fi
+	@grep -q "^FAIL  layer 50/0: 1 shapes" $(BUILD)/keepout_bad.log || \
+	  { echo "the GDS keep-out check failed on the bad GDS for another reason"; cat $(BUILD)/keepout_bad.log; exit 1; }
+	@rm -f $(BUILD)/keepout_bad.gds
+	@echo "the GDS keep-out check fails on a GDS with an M5 box in the keep-out, as it must"
 
 clock-report: $(BUILD)/6_final.def
 	@status=0; for corner in slow fast typical; do rm -f $(BUILD)/clock_$$corner.sinks; \

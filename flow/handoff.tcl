@@ -35,10 +35,14 @@ proc write_corner_view { corner mode } {
 
 # ABSTRACT
 # The tool blocks every layer in use over the whole die, M9 and the bump layer
-# too, because of the supply pins and the keep-out. Its obstructions are
-# replaced: M1 to M8 over the die, where the block routes and meshes, and the
-# keep-out on every layer from M1 up, so that the top keeps out of it while
-# it may route over the M9 supply pins elsewhere.
+# too, because of the supply pins. Its obstructions are replaced by M1 to M8
+# over the die less the keep-out, where the block routes and meshes, so that
+# the top may route over the M9 supply pins and place the PLL in the corner.
+# The keep-out given to the top is the square on the placement blockage's
+# width: the blockage reaches a fraction of a row higher, to whole rows, and
+# the rails of the row above it stand in that strip. The LEF has no layer for
+# the outline, so SIZE stays the rectangle and the corner is left empty on
+# every layer, pins included.
 proc write_abstract { } {
   global final out
   read_db $final/6_final.odb
@@ -51,12 +55,12 @@ proc write_abstract { } {
     if { [$box xMax] == [$die xMax] && [$box yMin] == [$die yMin] } { set keepout $box }
   }
   if { $keepout eq "" } { utl::error FLW 964 "No placement blockage in the southeast corner" }
+  set corner_x [$keepout xMin]
+  set corner_y [expr { [$keepout yMin] + [$keepout dx] }]
 
   set blocked {}
-  set open {}
   foreach layer [[[ord::get_db] getTech] getLayers] {
-    if { [$layer getType] ne "ROUTING" } { continue }
-    if { [$layer getRoutingLevel] <= 8 } { lappend blocked [$layer getName] } else { lappend open [$layer getName] }
+    if { [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= 8 } { lappend blocked [$layer getName] }
   }
 
   set tool_lef $out/dogfish_beq.tool.lef
@@ -77,26 +81,27 @@ proc write_abstract { } {
     }
     set obs [string first "\n  OBS\n" $text]
   }
+
+  set west [list [$die xMin] [$die yMin] $corner_x [$die yMax]]
+  set north [list $corner_x $corner_y [$die xMax] [$die yMax]]
   set lef [open $out/dogfish_beq.lef w]
   puts -nonewline $lef [string range $text 0 $obs]
   puts $lef "  OBS"
   foreach layer $blocked {
     puts $lef "    LAYER $layer ;"
-    puts $lef "      RECT [rect_microns $die] ;"
-  }
-  foreach layer [concat $blocked $open] {
-    puts $lef "    LAYER $layer ;"
-    puts $lef "      RECT [rect_microns $keepout] ;"
+    puts $lef "      RECT [rect_microns {*}$west] ;"
+    puts $lef "      RECT [rect_microns {*}$north] ;"
   }
   puts $lef "  END\nEND dogfish_beq\nEND LIBRARY"
   close $lef
+  utl::info FLW 966 "Abstract keep-out [rect_microns $corner_x [$die yMin] [$die xMax] $corner_y] left open"
 
   write_pins $block $out/dogfish_beq.pins
   write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/dogfish_beq.v
 }
 
-proc rect_microns { box } {
-  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.3f [ord::dbu_to_microns $value] }
+proc rect_microns { args } {
+  lmap value $args { format %.3f [ord::dbu_to_microns $value] }
 }
 
 # PIN ORDER

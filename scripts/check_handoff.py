@@ -5,7 +5,8 @@ import re
 import sys
 
 TOP = "dogfish_beq"
-KEEPOUT_LAYERS = [f"M{level}" for level in range(1, 10)]
+BLOCKED_LAYERS = [f"M{level}" for level in range(1, 9)]
+KEEPOUT_SHARE = 0.2  # of the block's width, on a side
 SUPPLY_LAYER = "M9"
 CLOCK_BESIDE_KEEPOUT = 5.0  # um between clk_fast and the keep-out's west edge
 
@@ -297,8 +298,22 @@ def edge_of(box, size):
     return "inside"
 
 
-def covers(box, area):
-    return box[0] <= area[0] and box[1] <= area[1] and box[2] >= area[2] and box[3] >= area[3]
+def overlap(box, area):
+    return box[0] < area[2] and area[0] < box[2] and box[1] < area[3] and area[1] < box[3]
+
+
+def covered_area(boxes, area):
+    """Area of the union of boxes within area, on the grid their edges make."""
+    clipped = [(max(b[0], area[0]), max(b[1], area[1]), min(b[2], area[2]), min(b[3], area[3]))
+               for b in boxes if overlap(b, area)]
+    xs = sorted({value for box in clipped for value in (box[0], box[2])})
+    ys = sorted({value for box in clipped for value in (box[1], box[3])})
+    total = 0.0
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            if any(b[0] <= x0 and x1 <= b[2] and b[1] <= y0 and y1 <= b[3] for b in clipped):
+                total += (x1 - x0) * (y1 - y0)
+    return total
 
 
 def main():
@@ -361,10 +376,33 @@ def main():
         fail("the layout has no placement blockage in the southeast corner")
         keepout = None
     else:
-        keepout = tuple(value - origin for value, origin in zip(southeast[0], die[:2] * 2))
-        for layer in KEEPOUT_LAYERS:
-            if not any(covers(box, keepout) for box in obstructions.get(layer, [])):
-                fail(f"lef keep-out {keepout} is not obstructed on {layer}")
+        # The top's keep-out is the square on the blockage's width, which the
+        # blockage holds.
+        blockage = tuple(value - origin for value, origin in zip(southeast[0], die[:2] * 2))
+        side = blockage[2] - blockage[0]
+        keepout = (blockage[0], blockage[1], blockage[2], blockage[1] + side)
+        if side < KEEPOUT_SHARE * size[0] - 0.001:
+            fail(f"keep-out side {side:.3f} um is under {KEEPOUT_SHARE:g} of the width {size[0]:.3f} um")
+        if blockage[3] < keepout[3] - 0.001:
+            fail(f"the layout's blockage ends {blockage[3]:.3f} um high, below the keep-out's {keepout[3]:.3f} um")
+        where = "({:.3f} {:.3f}) ({:.3f} {:.3f})".format(*keepout)
+        for layer, boxes in sorted(obstructions.items()):
+            if any(overlap(box, keepout) for box in boxes):
+                fail(f"lef keep-out {where} is obstructed on {layer}")
+        for pin, entry in sorted(lef_pins.items()):
+            for layer, box in entry["shapes"]:
+                if overlap(box, keepout):
+                    fail(f"lef pin {pin} has a shape in the keep-out on {layer}")
+        # The rest of the die is obstructed where the block routes.
+        west = (0.0, 0.0, keepout[0], size[1])
+        north = (keepout[0], keepout[3], size[0], size[1])
+        for layer in BLOCKED_LAYERS:
+            boxes = obstructions.get(layer, [])
+            for part in (west, north):
+                missing = (part[2] - part[0]) * (part[3] - part[1]) - covered_area(boxes, part)
+                if missing > 0.001:
+                    fail(f"lef {layer} leaves {missing:.3f} um2 of the die outside the keep-out unobstructed")
+        print(f"keep-out {keepout[2] - keepout[0]:.3f} x {keepout[3] - keepout[1]:.3f} um at {where}")
 
     # EDGES
     lef_edges = {}

@@ -3,10 +3,11 @@ import argparse
 import re
 import sys
 
-# Every pin has a top port of its own per instance, clk_fast too, as the leaf
-# of the top's tree that drives it. One driver on all eight clock pins delays
-# them far beyond the block's budgets.
+# Every pin has a top port of its own per instance, but clk_fast, which each
+# instance takes from the PLL in its own keep-out. One driver on all eight
+# clock pins delays them far beyond the block's budgets.
 SHARED = set()
+PLL_DRIVEN = "clk_fast"
 
 
 def read_pins(path, macro):
@@ -45,8 +46,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--instances", type=int, default=8)
+    parser.add_argument("--pll", required=True, metavar="CELL:PIN", help="the PLL placeholder and its clock output")
+    parser.add_argument("--swap-clock", action="store_true",
+                        help="drive each clk_fast from the next instance's PLL, for the bad case")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
+    pll_cell, pll_pin = options.pll.split(":")
 
     ports = read_pins(options.lef, "dogfish_beq")
     if not ports:
@@ -55,16 +60,31 @@ def main():
 
     declarations = []
     names = []
+    if PLL_DRIVEN not in ports or ports[PLL_DRIVEN]["direction"] != "input":
+        print(f"TOP TRIAL FAIL: dogfish_beq has no input {PLL_DRIVEN}")
+        return 1
     for base, port in sorted(ports.items()):
+        if base == PLL_DRIVEN:
+            continue
         width = f"[{port['width'] - 1}:0] " if port["width"] else ""
         copies = [base] if base in SHARED else [f"{base}_{index}" for index in range(options.instances)]
         for name in copies:
             declarations.append(f"  {port['direction']} {width}{name};")
             names.append(name)
 
-    lines = ["module top_trial (", "  " + ",\n  ".join(names), ");"] + declarations
+    wires = [f"  wire pll_clk_{index};" for index in range(options.instances)]
+    lines = ["module top_trial (", "  " + ",\n  ".join(names), ");"] + declarations + wires
     for index in range(options.instances):
-        connections = [f".{base}({base if base in SHARED else f'{base}_{index}'})" for base in sorted(ports)]
+        lines.append(f"  {pll_cell} u_pll{index} (.{pll_pin}(pll_clk_{index}));")
+    for index in range(options.instances):
+        source = (index + 1) % options.instances if options.swap_clock else index
+        connections = []
+        for base in sorted(ports):
+            if base == PLL_DRIVEN:
+                net = f"pll_clk_{source}"
+            else:
+                net = base if base in SHARED else f"{base}_{index}"
+            connections.append(f".{base}({net})")
         lines.append(f"  dogfish_beq u_port{index} (" + ", ".join(connections) + ");")
     lines.append("endmodule")
     with open(options.out, "w") as out:

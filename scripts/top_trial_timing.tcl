@@ -25,6 +25,12 @@ foreach {- index} [regexp -all -inline {dogfish_beq u_port(\d+) } [read $channel
 close $channel
 if {![llength $instances]} { fail "no instance of dogfish_beq in $work/top_trial.v" }
 set common {clk_fast scan_clk}
+# The block pin that each instance's PLL placeholder drives; the clock that
+# reaches that pin is defined on the PLL's output.
+set pll_driven clk_fast
+set pll_lef [setting PLL_LEF]
+set pll_lib [setting PLL_LIB]
+set pll_pin [setting PLL_PIN]
 
 set start [clock milliseconds]
 if {![file readable $work/top_trial.v]} { fail "$work/top_trial.v can't be read" }
@@ -62,7 +68,7 @@ proc read_cells {tag sequential} {
     }
 }
 
-foreach file [list $work/top_wires.spef $work/top_trial.def [setting FLAT]] {
+foreach file [list $work/top_wires.spef $work/top_trial.def [setting FLAT] $pll_lef $pll_lib] {
     if {![file readable $file]} { fail "$file can't be read" }
 }
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -71,8 +77,10 @@ if {$step eq "view"} {
     if {![file readable $view]} { fail "$view can't be read" }
     read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
     read_liberty $view
+    read_liberty $pll_lib
     read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
     read_lef [setting HANDOFF_LEF]
+    read_lef $pll_lef
     read_def $work/top_trial.def
     read_spef $work/top_wires.spef
 } elseif {$step eq "flat"} {
@@ -88,6 +96,8 @@ if {$step eq "view"} {
     foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
     read_lef $platform/lef/fakeregfile_128x64.lef
     read_lef $platform/lef/fakeram7_64x256.lef
+    read_liberty $pll_lib
+    read_lef $pll_lef
     read_verilog $netlist
     read_verilog $work/top_trial.v
     link_design top_trial
@@ -110,15 +120,20 @@ proc top_port {pin index} {
 
 proc top_ports {pins indices} {
     set names {}
-    foreach index $indices { foreach pin $pins { lappend names [top_port $pin $index] } }
+    foreach index $indices {
+        foreach pin $pins {
+            if {$pin ne $::pll_driven} { lappend names [top_port $pin $index] }
+        }
+    }
     get_ports [lsort -unique $names]
 }
 
 # CONSTRAINTS
 # The block's own clocks, drivers, loads and port budgets, as its flat session
 # of the same mode and corner recorded them, for every instance. clk_fast (or
-# scan_clk) is one clock on the eight ports that stand for the leaves of the
-# top's tree. Each instance has its own clk_cap, asynchronous to every other
+# scan_clk, which the top brings to clk_fast through the PLL's bypass in shift
+# mode) is one clock on the eight PLL placeholders' outputs, each wired to its
+# own instance's clk_fast by the top. Each instance has its own clk_cap, asynchronous to every other
 # clock. The block's on-chip variation applies to the whole top: cell and net
 # delays, the top's wires and the instances included, as the integration
 # notes ask of the top. The views carry the memories' wider derate in their
@@ -136,7 +151,12 @@ foreach row $rows {
     switch [lindex $row 0] {
         clock {
             lassign $row - name period targets
-            if {$name in $common} {
+            if {$targets eq $pll_driven} {
+                set sources [get_pins [lmap index $instances { string cat u_pll$index/$pll_pin }]]
+                if {[llength $sources] != [llength $instances]} { fail "not every instance has a PLL placeholder" }
+                create_clock -name $name -period $period $sources
+                lappend clocks $name
+            } elseif {$name in $common} {
                 create_clock -name $name -period $period [top_ports $targets $instances]
                 lappend clocks $name
             } else {
@@ -215,8 +235,8 @@ foreach row $rows {
     if {[lindex $row 0] ne "slack"} continue
     set pin [lindex $row 1]
     foreach index $instances {
-        set port [get_ports [top_port $pin $index]]
         if {[dict exists $delayed $pin]} {
+            set port [get_ports [top_port $pin $index]]
             puts $file [join [list slack u_port$index $pin [slack_of $port max] [slack_of $port min]] \t]
             incr count
         } else {
