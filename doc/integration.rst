@@ -367,7 +367,7 @@ We compared each view with flat timing of the routed block on the same parasitic
      - -0.1 / 0.7
      - clock-to-output 340.0 / 340.4 max, 203.8 / 204.4 min
 
-Every port is within 1.4 ps of flat timing or pessimistic, in both modes and at both corners. The largest figures are the west inputs' hold and setup in shift mode at SS (1.4 and 1.2 ps). In release 1.2's views, compared the same way, ``scan_in[6]`` and ``scan_in[12]`` read hold 4.3 ps optimistic at SS and 3.5 ps at FF in both modes, and three west inputs 3.2 ps in shift at SS; the README's section Release 1.3 gives the table of both releases. About 1.3 ps of what remains at each input comes from the clock pin: its first cells stand 12.8 um from it, and the view's clock pin, like its inputs, is one capacitance.
+Every port is within 1.4 ps of flat timing or pessimistic, in both modes and at both corners. The largest figures are the west inputs' hold and setup in shift mode at SS (1.4 and 1.2 ps). In release 1.2's views, compared the same way, ``scan_in[6]`` and ``scan_in[12]`` read hold 4.3 ps optimistic at SS and 3.5 ps at FF in both modes, and three west inputs 3.2 ps in shift at SS; the run records (Releases, Release 1.3) give the table of both releases. About 1.3 ps of what remains at each input comes from the clock pin: its first cells stand 12.8 um from it, and the view's clock pin, like its inputs, is one capacitance.
 
 The scan inputs' paths in functional mode are false (scan_en is held low), but the scan flops' checks carry no condition on scan_en, so flat timing and the views both time them; they are compared like every other port.
 

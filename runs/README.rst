@@ -175,3 +175,11 @@ placement parasitics and ideal clocks unless the record says otherwise.
      - none short of tracks (44 gcell edges one over the adjusted capacity)
      - 0 (router), 0 beyond the stock classes (deck)
      - 53,809 placed cells, 7,343 um2; die 185.0 x 142.3 um; static drop 0.55% VDD, 0.52% VSS at TT, 0.58% and 0.54% at SS
+   * - `releases <releases.rst>`_
+     - releases 1.0 to 1.3 side by side, each with its checks and its figures against the release before
+     - as in the release rows
+     - as in the release rows
+     - as in the release rows
+     - as in the release rows
+     - as in the release rows
+     - as in the release rows

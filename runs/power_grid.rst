@@ -223,6 +223,17 @@ M5 and M6 now carry most of what is left in the FIR lanes, which draw
 about twice the block's average density there; the estimates of the plan
 (Power grid) gave 0.40 and 0.28 mV at the average density.
 
+``make ir-map`` draws the worse rail of a sign-off run. The committed map is
+from the release 1.3 run, on the grid released in 1.2, and its worst point is
+3.86 mV on VDD.
+
+.. figure:: ../doc/ir_drop.png
+   :width: 480
+   :alt: Static drop on VDD
+
+   Static drop on VDD at TT, 0 to 7 mV, release 1.3 run (``make ir-map``,
+   layout DEF sha256 ``e5a0219041c4``).
+
 .. list-table:: Before and after, sign-off figures of the release runs
    :header-rows: 1
 
