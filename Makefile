@@ -57,7 +57,7 @@ $(BUILD)/eco.stamp: FORCE $(BUILD)/route.odb
 	$(call stamp,$(BUILD)/route.odb $(BUILD)/route.sdc flow/config.mk flow/eco.tcl flow/clock_util.tcl flow/port_cells.tcl $(SDC_FILES),)
 
 $(BUILD)/final.stamp: FORCE $(BUILD)/eco.odb
-	$(call stamp,$(BUILD)/eco.odb $(BUILD)/eco.sdc flow/config.mk flow/final.tcl flow/scan.tcl flow/write_chains.tcl $(FLOW_SDC),)
+	$(call stamp,$(BUILD)/eco.odb $(BUILD)/eco.sdc flow/config.mk flow/final.tcl flow/scan.tcl flow/write_chains.tcl flow/gds_outline.py scripts/keepout.py $(FLOW_SDC),)
 
 # SYNTHESIS
 .PHONY: synth
@@ -542,6 +542,7 @@ crossing-report: $(BUILD)/6_final.def
 
 slvt-share: $(BUILD)/6_final.def
 	python3 scripts/slvt_share.py $(BUILD)/6_final.v
+	python3 scripts/vt_stages.py $(BUILD)
 
 slvt-share-bad:
 	@if python3 scripts/slvt_share.py tests/cases/slvt_bad/netlist.v > $(BUILD)/slvt_bad.log 2>&1; then \

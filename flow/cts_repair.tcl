@@ -42,16 +42,17 @@ foreach hop $hops {
 }
 utl::info FLW 912 "Scan hops over $::env(SCAN_HOP_LENGTH) um: [llength $hops] buffers"
 
-# PORT CELLS
-# Before repair, so that it times them where they stand, and again after it,
-# for the cells that repair puts on a port's net.
-port_cells_home $::env(PORT_CELL_DISTANCE)
-detailed_placement
-
 # REPAIR
+# The port cells are drawn to their pins after repair, twice, since
+# legalizing the first draw leaves a few just outside. Drawn before it, they
+# left long wires behind the output buffers, the setup pass rebuilt the
+# buffering of the whole block, and the global-route repair then turned 2,400
+# cells of the adder trees to SLVT.
 estimate_parasitics -placement
 hold_classes "before repair" $::env(HOLD_SLACK_MARGIN)
 repair_timing_helper
+port_cells_home $::env(PORT_CELL_DISTANCE)
+detailed_placement
 port_cells_home $::env(PORT_CELL_DISTANCE)
 detailed_placement
 port_cells_check $::env(PORT_CELL_DISTANCE)
