@@ -175,8 +175,32 @@ placement parasitics and ideal clocks unless the record says otherwise.
      - none short of tracks (44 gcell edges one over the adjusted capacity)
      - 0 (router), 0 beyond the stock classes (deck)
      - 53,809 placed cells, 7,343 um2; die 185.0 x 142.3 um; static drop 0.55% VDD, 0.52% VSS at TT, 0.58% and 0.54% at SS
+   * - `keepout_1_4 <keepout_1_4.rst>`_ (keep-out work)
+     - the abstract, the GDS and the trial of eight instances with a PLL placeholder in every keep-out, on release 1.3's layout
+     - +91.9 (SS, sign-off, release 1.3's layout)
+     - 0
+     - the trial's ports: worst hold 46.6 ps, views within 1.5 ps of flat
+     - none in the trial's top; the bad case with a twentieth of the tracks overflows
+     - 0 (deck, on the GDS with the new outline)
+     - 53,809 placed cells (release 1.3's layout)
+   * - `slvt_1_4 <slvt_1_4.rst>`_ (SLVT share)
+     - releases 1.2 and 1.3 traced stage by stage; the tree stage's port-cell draw moved after its repair
+     - +70.1 (SS, sign-off, release 1.4)
+     - 0
+     - +13.8 at FF; 3,485 hold buffers
+     - none short of tracks
+     - 0 (router)
+     - SLVT 11.8% to 7.2%; 54,089 placed cells
+   * - `release_1_4 <release_1_4.rst>`_ (``56f92df``)
+     - release 1.4: SIGNOFF PASS in ``make signoff`` and with --release, every own check and the hand-off passing
+     - +70.1 (SS, sign-off)
+     - 0
+     - +13.8 at FF in function and in scan shift; 3,485 hold buffers
+     - none short of tracks (14 gcell edges one over the adjusted capacity)
+     - 0 (router), 0 beyond the stock classes (deck)
+     - 54,089 placed cells, 7,334 um2; die 185.0 x 142.3 um; static drop 0.53% VDD, 0.48% VSS at TT, 0.54% and 0.48% at SS
    * - `releases <releases.rst>`_
-     - releases 1.0 to 1.3 side by side, each with its checks and its figures against the release before
+     - releases 1.0 to 1.4 side by side, each with its checks and its figures against the release before
      - as in the release rows
      - as in the release rows
      - as in the release rows

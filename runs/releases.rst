@@ -6,6 +6,67 @@ commit and signed off there. Its run record holds the verdicts, the reports
 and what failed or went unchecked. The tables below compare each release
 with the one before it.
 
+Release 1.4
+-----------
+
+Release 1.4 leaves the PLL keep-out at the southeast corner to the top. The
+abstract has no obstruction or pin in it on any layer, the GDS has no shape
+in it (its outline is the die less the keep-out), and the trial of eight
+instances places a PLL placeholder in every keep-out and clocks each
+instance from it. The tree stage now draws the port cells in after its
+repair, which brings the SLVT share from 11.8% back to 7.2%.
+
++------------+------------------------------------------------------------------+
+| Version    | 1.4                                                              |
++------------+------------------------------------------------------------------+
+| Commit     | ``56f92df``                                                      |
++------------+------------------------------------------------------------------+
+| Run record | ``runs/release_1_4.rst`` (keep-out: ``runs/keepout_1_4.rst``,    |
+|            | SLVT share: ``runs/slvt_1_4.rst``)                               |
++------------+------------------------------------------------------------------+
+| Sign-off   | ``make signoff``: SIGNOFF PASS, 28 checks (its figures recorded, |
+|            | so no record comparison); ``signoff run --release``: SIGNOFF     |
+|            | PASS, 29 checks (record 17 of 17 against the figures that the    |
+|            | first run recorded)                                              |
++------------+------------------------------------------------------------------+
+| Own checks | as in release 1.3, with the GDS keep-out check (new) and the     |
+|            | flavours after each stage: all pass                              |
++------------+------------------------------------------------------------------+
+| Hand-off   | ``make handoff``, ``make check-views``, ``make top-trial`` (with |
+|            | a PLL placeholder in every keep-out), ``make crossings-doc``:    |
+|            | all pass on the release database                                 |
++------------+------------------------------------------------------------------+
+
+Release 1.3's abstract obstructed the keep-out on every layer, and its GDS
+carried the die's outline and the keep-out's placement blockage over it, so
+a top could not place the PLL where the requirements put it. LEF gives a
+macro a non-rectangular outline only by an OVERLAP layer, which the kit's
+technology LEF lacks, so the abstract keeps the rectangle as its SIZE and
+leaves the corner empty. The router took the PLL's wire through the corner,
+and the macro placement command refused the PLL until told to allow the
+overlap, which the integration notes now ask of the top. The SLVT rise came
+from the port-cell draw ahead of the tree stage's repair: it left long wires
+behind the moved output buffers, the repair rebuilt the block's buffering,
+and the global-route repair then turned about 2,400 adder-tree cells to
+SLVT.
+
+============================================  ==================  ==================
+Figure                                        Release 1.3         Release 1.4
+============================================  ==================  ==================
+Layout DEF sha256                             ``e5a0219041c4``    ``cddc6272dc8c``
+Setup slack at SS (sign-off)                  +91.9 ps            +70.1 ps
+Hold slack at FF (sign-off)                   +14.9 ps            +13.8 ps
+SLVT share                                    11.8%               7.2%
+Placed cells                                  53,809              54,089
+Hold buffers                                  3,480               3,485
+Power at TT on the workload                   42.69 mW            42.15 mW
+Static drop at TT, VDD / VSS                  0.55% / 0.52%       0.53% / 0.48%
+Static drop at SS, VDD / VSS (own)            0.58% / 0.54%       0.54% / 0.48%
+Views against flat timing, worst optimism     1.4 ps              2.1 ps
+Trial of eight, worst optimism                1.8 ps              1.6 ps
+Keep-out in the abstract and the GDS          obstructed, drawn   empty
+============================================  ==================  ==================
+
 Release 1.3
 -----------
 

@@ -1,46 +1,48 @@
 # Dogfish-BEQ
 
-Dogfish-BEQ is the burst-mode blind equalizer acquirer of one PON port of a coherent OLT receiver. For each 25 GBd DP-QPSK upstream burst it captures the 256-symbol preamble into a ping-pong buffer, loads the ONU's stored taps, and replays the preamble up to eight times through a 2x2 butterfly of complex 7-tap FIRs. Constrained CMA runs first, free CMA once the smoothed MSE of both outputs is below a threshold, and decision-directed LMS in the last passes. The converged taps go to the payload equalizer on the east port and back to the tap store. It is one flat ASAP7 block of about 53,800 placed cells (45,400 synthesized) and seven SRAM macros, clocked at 1.0625 GHz, 531.25 MHz and 265.6 MHz (synchronous) and 781.25 MHz (capture, asynchronous).
+Dogfish-BEQ is the burst-mode blind equalizer acquirer of one PON port of a coherent OLT receiver. For each 25 GBd DP-QPSK upstream burst it captures the 256-symbol preamble into a ping-pong buffer, loads the ONU's stored taps, and replays the preamble up to eight times through a 2x2 butterfly of complex 7-tap FIRs. Constrained CMA runs first, free CMA once the smoothed MSE of both outputs is below a threshold, and decision-directed LMS in the last passes. The converged taps go to the payload equalizer on the east port and back to the tap store. It is one flat ASAP7 block of about 54,100 placed cells (45,400 synthesized) and seven SRAM macros, clocked at 1.0625 GHz, 531.25 MHz and 265.6 MHz (synchronous) and 781.25 MHz (capture, asynchronous).
 
 <img src="doc/layout.png" width="320" alt="Routed layout">
 
-*Routed layout of release 1.3 (`make picture` on the release run's database).*
+*Routed layout of release 1.4 (`make picture` on the release run's database). The PLL keep-out at the southeast corner is left to the top.*
 
 ## Targets and results
 
-Sign-off figures are from `signoff run signoff/dogfish_beq.toml --release` on the release 1.3 database (commit `3e66285`, layout DEF sha256 `e5a0219041c4`), both modes, SS and FF with extracted parasitics and 5% OCV. The block is one flat level with no partition, so the sign-off command's timing is the flat timing of the whole block and no separate flat-timing run is needed. Own figures are from the project's scripts on the same database.
+Sign-off figures are from `signoff run signoff/dogfish_beq.toml --release` on the release 1.4 database (commit `56f92df`, layout DEF sha256 `cddc6272dc8c`), both modes, SS and FF with extracted parasitics and 5% OCV. The block is one flat level with no partition, so the sign-off command's timing is the flat timing of the whole block and no separate flat-timing run is needed. Own figures are from the project's scripts on the same database.
 
 | Target (requirements item) | Limit | Measured | Source |
 |---|---|---|---|
 | Last tap word after the preamble, worst burst of the workload (1) | 4500 ns | 4430 ns | bench `workload` |
-| Setup, both modes, SS (7) | >= 0 | +91.9 ps (function), +6.17 ns (shift) | sign-off |
-| Hold, both modes, FF (7) | >= 0 | +14.9 ps (function), +14.9 ps (shift) | sign-off |
-| Skew within each domain, registers and macro clock pins, SS / FF (7) | 80 ps | 52.5 ps / 31.8 ps (clk_cap), the worst at each corner | clock report |
-| Skew within scan_clk in shift, registers and macro clock pins, SS / FF (7) | 80 ps | 61.1 ps / 33.0 ps (55.4 ps / 33.0 ps among the registers) | clock report |
-| Skew between the synchronous clocks at crossing registers, macros and clock-gate enables, SS / FF (7, 9) | 80 ps | 41.6 / 23.3 ps, no crossing path ends at a gate | crossing report |
-| Insertion delay, clk_fast and clk_cap, SS (7) | 350 ps | 259.2 and 166.9 ps | clock report |
-| Insertion delay through a divider, SS (7) | 420 ps | 265.4 (clk_half, at a buffer macro's read clock), 232.6 (clk_quarter) ps | clock report |
-| Port registers from their clock's mean, SS (design review B2) | 30 ps | -8.4 to +22.7 ps | clock report |
+| Setup, both modes, SS (7) | >= 0 | +70.1 ps (function), +6.16 ns (shift) | sign-off |
+| Hold, both modes, FF (7) | >= 0 | +13.8 ps (function), +13.8 ps (shift) | sign-off |
+| Skew within each domain, registers and macro clock pins, SS / FF (7) | 80 ps | 53.5 ps / 32.6 ps (clk_cap), the worst at each corner | clock report |
+| Skew within scan_clk in shift, registers and macro clock pins, SS / FF (7) | 80 ps | 64.0 ps / 33.9 ps (57.8 ps / 33.9 ps among the registers) | clock report |
+| Skew between the synchronous clocks at crossing registers, macros and clock-gate enables, SS / FF (7, 9) | 80 ps | 43.3 / 24.1 ps, no crossing path ends at a gate | crossing report |
+| Insertion delay, clk_fast and clk_cap, SS (7) | 350 ps | 259.7 and 168.9 ps | clock report |
+| Insertion delay through a divider, SS (7) | 420 ps | 264.5 (clk_half), 231.1 (clk_quarter) ps | clock report |
+| Port registers from their clock's mean, SS (design review B2) | 30 ps | -8.9 to +24.0 ps | clock report |
 | Clock slew at a register, TT | 60 ps | 42.9 ps | clock report |
-| SLVT share of cells (7) | 25% | 11.8% | SLVT check |
-| Static IR drop per rail (7) | 2% | 0.55% (VDD, 3.86 mV), 0.52% (VSS, 3.63 mV) at TT | sign-off |
-| Static IR drop per rail at SS, 0.63 V, 100 C (7) | 2% | 0.58% (VDD, 3.63 mV), 0.54% (VSS, 3.42 mV) | drop at SS (own) |
-| The block's share of that drop, per rail (7, shared between levels) | 1.0% | 0.55% (VDD), 0.52% (VSS) at TT; 0.58% (VDD), 0.54% (VSS) at SS | drop split, drop at SS |
+| SLVT share of cells (7) | 25% | 7.2% (release 1.3: 11.8%) | SLVT check |
+| Static IR drop per rail (7) | 2% | 0.53% (VDD, 3.74 mV), 0.48% (VSS, 3.35 mV) at TT | sign-off |
+| Static IR drop per rail at SS, 0.63 V, 100 C (7) | 2% | 0.54% (VDD, 3.40 mV), 0.48% (VSS, 3.05 mV) | drop at SS (own) |
+| The block's share of that drop, per rail (7, shared between levels) | 1.0% | 0.53% (VDD), 0.48% (VSS) at TT; 0.54% (VDD), 0.48% (VSS) at SS | drop split, drop at SS |
 | Starting utilization, core less keep-out (6) | 53% | 53.05% | floorplan check |
+| PLL keep-out, southeast (6) | a fifth of the width, square | 37.044 um square, no shape on any GDS layer, no obstruction or pin in the abstract, no cell, strap or signal wire | GDS keep-out, hand-off and floorplan checks |
 | Outline (locked goal) | 26,330 um2 | 26,324 um2, 185.0 x 142.3 um, fixed | sign-off |
-| Placed cells | about 50,000 | 53,809 (45,406 synthesized), 3,480 of them hold buffers | SLVT check, sign-off, cell count |
+| Placed cells | about 50,000 | 54,089 (45,406 synthesized), 3,485 of them hold buffers | SLVT check, sign-off, cell count |
 | Router violations, DRC beyond the stock classes, LVS | 0 | 0, 0, clean | sign-off |
 
-Power at TT on the workload is 42.7 mW, of which the macros take 25.6 mW. It is an estimate from typical-only views, with sign-off's 1.5 and 0.8 mW added to each macro's own power, where the requirements give 8.4 mW for IR analysis, so the drop is overstated. The item 9 crossing reports come with the hand-off views (`make handoff`, folder `crossings/`), and their summary for release 1.3 is `doc/crossings.rst` (`make crossings-doc`).
+Power at TT on the workload is 42.2 mW, of which the macros take 25.6 mW. It is an estimate from typical-only views, with sign-off's 1.5 and 0.8 mW added to each macro's own power, where the requirements give 8.4 mW for IR analysis, so the drop is overstated. The item 9 crossing reports come with the hand-off views (`make handoff`, folder `crossings/`), and their summary for release 1.4 is `doc/crossings.rst` (`make crossings-doc`).
 
 ## Status
 
-**Signed off, release 1.3.** From a clean checkout at the release commit `3e66285`, `make signoff` rebuilds the block to GDS and the sign-off command gives SIGNOFF PASS (28 checks), as does `signoff run --release` (29 checks, record 17 of 17 against release 1.2), and every own check and hand-off target passes (record `runs/release_1_3.rst`). The layout DEF has sha256 `e5a0219041c4`. Later commits change only records and documents.
+**Signed off, release 1.4.** From a clean checkout at the release commit `56f92df`, `make signoff` rebuilds the block to GDS and the sign-off command gives SIGNOFF PASS (28 checks), as does `signoff run --release` (29 checks, record 17 of 17 against the figures that `make signoff --record` wrote there), and every own check and hand-off target passes (record `runs/release_1_4.rst`). The layout DEF has sha256 `cddc6272dc8c`. Later commits change only records and documents.
 
 ## Releases
 
 | Release | Commit | Layout DEF sha256 | Change | Record |
 |---|---|---|---|---|
+| 1.4 | `56f92df` | `cddc6272dc8c` | PLL keep-out left to the top in the abstract and GDS, PLL placeholders in the trial, SLVT share 7.2% | `runs/releases.rst`, `runs/release_1_4.rst` |
 | 1.3 | `3e66285` | `e5a0219041c4` | views agree with flat timing at every port, port cells, drop at SS | `runs/releases.rst`, `runs/release_1_3.rst` |
 | 1.2 | `5ab30b0` | `fb936755aa1a` | power grid rebuilt where the drop arose | `runs/releases.rst`, `runs/release_1_2.rst` |
 | 1.1 | `818aa23` | `37474722cbaf` | hold recovery, 9,675 hold buffers down to 2,856 | `runs/releases.rst`, `runs/release_1_1.rst` |
@@ -52,20 +54,20 @@ Closed:
 - Specification, interface, design review and integration notes for eight instances (`doc/`), and the reference model, convergence study and generated cases (`model/`, `tests/cases/`).
 - RTL of every unit at full size, TAPS = 7, and the self-checking testbench (`tb/`). Twelve runs pass with 100% line and branch coverage (release run), 28 of 30 mutants are caught (19 of 20 in control logic), and each reset is tested alone in mid-traffic (`reset_fast`, `reset_cap`). The registered clock-gate enables are checked against the old ones at every edge (`make gate-enable-check`).
 - Constraints by mode, the flow to GDS with 16 scan chains, and the hand-off views with the item 9 reports.
-- Hold recovery (release 1.1), power grid (release 1.2), and views within 3 ps of flat timing at every port (release 1.3).
+- Hold recovery (release 1.1), power grid (release 1.2), views within 3 ps of flat timing at every port (release 1.3), and the PLL keep-out left to the top, checked on the abstract, the GDS and a trial with a PLL in every keep-out (release 1.4).
+- The SLVT rise of release 1.3 is traced to the port-cell draw ahead of the tree stage's repair and fixed there: 7.2% (run records, SLVT 1.4).
 - Own checks, each seen to fail on a bad input except the drop at SS, which uses the drop split's limit.
 
 Open:
 - Mutant survivors (`tb/README.rst`). The error gate's settle term is proved unobservable at its unit's ports by a formal miter, under rules proved elsewhere or read from the RTL. The divider's reset hold and a tap accumulator's reset value stay written arguments, with only their parts inside one unit proved (`tb/formal/`), and the divider argument depends on the clk_cap frequency with a small margin.
 - The unreached-branch case depends on the present timing. If a pass ended about 23 clk_half cycles later, only the coverage check would show that the `reset_cap` sweep misses the branch.
-- The views' clock-to-output arcs carry no on-chip variation, so the top must derate the instances (integration notes). The tree's first cells, 12.8 um from clk_fast's pin, leave about 1.3 ps of optimism at every input.
-- The trial of eight instances has no top buffers or clock tree, and its top parasitics are the router's estimate. Acceptance at the top is outside this repository.
-- The SLVT share rose from 7.2% to 11.8% (limit 25%), and the paths that drove it were not traced.
-- 1,560 hold buffers serve the capture port registers, because `cap_data` may change right after the clk_cap mean (minimum input delay 0 ps) and, in shift (805), because the clock mux clocks them last. A shift-mode exception (refused by sign-off), a faster shift branch and other mux repeaters all failed (run records, hold recovery and power grid).
-- The hold buffers rose from 2,856 to 3,469 with release 1.2's grid, placement and trees (3,480 in release 1.3). The macro clock buffers hang a fixed number of tree levels above their leaf, and hanging them by timing gave worse skew and more buffers (run records, power grid).
+- The views' clock-to-output arcs carry no on-chip variation, so the top must derate the instances (integration notes). The tree's first cells stand 12.8 um from clk_fast's pin, which left 1.3 ps of optimism at `scan_in[6]` on release 1.2's layout; release 1.4's views are within 2.1 ps of flat timing at every port.
+- The trial of eight instances has no top buffers, clock tree or grid, its top parasitics are the router's estimate, and its PLL is a placeholder with an ideal output. A placer that checks overlap by bounding box must be told to let the PLL into the corner (integration notes, Placement and orientation). Acceptance at the top is outside this repository.
+- 1,564 hold buffers serve the capture port registers, because `cap_data` may change right after the clk_cap mean (minimum input delay 0 ps) and, in shift (804), because the clock mux clocks them last. A shift-mode exception (refused by sign-off), a faster shift branch and other mux repeaters all failed (run records, hold recovery and power grid).
+- The hold buffers rose from 2,856 to 3,469 with release 1.2's grid, placement and trees (3,485 in release 1.4). The macro clock buffers hang a fixed number of tree levels above their leaf, and hanging them by timing gave worse skew and more buffers (run records, power grid).
 - The memory hold margin rests on the kit's flops standing in for the memories, whose timing is not scaled by corner (design review, M3).
 - The drop at SS is the project's own figure, and sign-off judges TT only. The top must feed every M9 strap at most about 35 um apart (integration notes, Floorplan and supply).
-- Figures that rest on the macros' typical-only Liberty (macro paths at SS and FF, their 25.6 of 42.7 mW, the drop) are estimates.
+- Figures that rest on the macros' typical-only Liberty (macro paths at SS and FF, their 25.6 of 42.2 mW, the drop) are estimates.
 
 The RTL was frozen at `4d271f4`. The crossing report then required one change, which registers the gate enables (`7492d55`; Dogfish-BEQ plan, Clock-gate enables; Dogfish-BEQ design review, RTL change after freeze), and the RTL is frozen again at `7492d55`.
 
