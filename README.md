@@ -77,7 +77,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed layout, the floorplan and scan check, the four-state reset check, the gate-enable check and the survivor proofs, each with its failing case. `make signoff` rebuilds every stage to GDS and runs the whole sign-off and the project's own checks, the drop split by layer and the drop at SS among them (about 50 minutes on four threads in the release run). `make ir-map` then draws the worse rail's drop from that run, and `make picture` the layout. `make handoff` then writes the views and the item 9 reports from that database, `make check-views` compares the views with flat timing at every port, and `make top-trial` places eight instances, routes the top's wires and times the top flat and through the views.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed layout, the floorplan and scan check, the four-state reset check, the gate-enable check and the survivor proofs, each with its failing case. `make signoff` rebuilds every stage to GDS and runs the whole sign-off and the project's own checks, the drop split by layer and the drop at SS among them (about 50 minutes on four threads in the release run). `make ir-map` then draws the worse rail's drop from that run, and `make picture` the layout. `make handoff` then writes the views and the item 9 reports from that database, `make check-views` compares the views with flat timing at every port, and `make top-trial` places eight instances with a PLL placeholder in each keep-out, routes the top's wires and times the top flat and through the views. The layout checks of `make signoff` include `make gds-keepout`, which reads every layer of the GDS for shapes in the keep-out.
 
 The build needs the machine's `signoff` command, which is the project's sign-off, OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator, OpenROAD, OpenSTA, KLayout, Yosys with SymbiYosys, and the team's synthesis, layout, simulation and equivalence tools, whose versions and steps are listed in `tools/README.rst`. Build output goes to `build/`.
 
