@@ -178,10 +178,16 @@ The packet type is ``mac_data[63:60]``. Bits not listed are ignored.
      - ONU invalidate
      - ONU ``[53:48]``
      - Clears the ONU's valid bit, so its next burst starts from the initial taps with the largest step.
+   * - 5
+     - Invalidate all (release 1.5)
+     - none
+     - Clears the valid bit of all 64 ONUs in the ``clk_quarter`` cycle in which it is executed. For each ONU it has exactly the effect of a type 4 packet for that ONU.
    * - others
      - none
      -
      - Accepted and discarded.
+
+Type 5 was added in release 1.5. After a PON-wide event, such as a protection switch to the standby feeder or a re-ranging of the port, every stored tap set is stale at once. Sixty-four type 4 packets take at least 64 ``clk_quarter`` cycles and can wait behind a full descriptor queue, and bursts whose tap load falls in between would start from stale taps for the ONUs not yet reached. One type 5 packet invalidates the whole table in one cycle.
 
 Packets are executed in order of arrival, at most one per ``clk_quarter`` cycle. The rate buffer holds four packets, so a MAC that sends one packet every fourth ``clk_fast`` cycle is never held off by the buffer itself.
 
@@ -305,11 +311,14 @@ The block keeps two things for each of the 64 ONUs in flip-flops: a valid bit an
    * - ONU invalidate packet
      - cleared
      - unchanged
+   * - Invalidate-all packet (release 1.5)
+     - cleared for every ONU
+     - unchanged
    * - Write-back cancelled by an invalidate
      - stays cleared
      - long (2)
-   * - Burst abandoned by a reset
-     - unchanged
+   * - Burst abandoned by ``cap_rst_n``, with or without an invalidate before it
+     - unchanged by the abandon
      - unchanged
 
 An age of 0 or 1 means that fewer than 2^24 counts have passed since the last write-back, so the 24-bit gap is exact. An age of long means the gap is unknown and treated as longest.
@@ -358,7 +367,7 @@ A result is five consecutive ``clk_fast`` cycles with ``tap_valid`` high: a head
    * - 15:12
      - Passes run
    * - 16
-     - Stored taps were used (the ONU was valid at tap load)
+     - Stored taps were used (the ONU was valid at tap load, after any invalidate executed in the same cycle)
    * - 20:17
      - Starting step code
    * - 39:24
@@ -394,7 +403,28 @@ Where two requests meet on one resource, the outcome is fixed as follows.
      - Cannot meet. The engine serves one burst at a time and writes back before it loads the next.
    * - ONU valid bit
      - Invalidate packet and write-back for the same ONU
-     - An invalidate executed between the tap load and the write-back of a burst of that ONU cancels the write-back, so the ONU stays invalid, and the header shows converged = 0. An invalidate in the same ``clk_quarter`` cycle as the write-back also leaves the ONU invalid.
+     - An invalidate executed between the tap load and the write-back of a burst of that ONU cancels the write-back, so the ONU stays invalid, and the header shows converged = 0. An invalidate in the same ``clk_quarter`` cycle as the write-back also cancels it: the ONU stays invalid, its age becomes long, the tap store is not written and the header shows converged = 0.
+   * - ONU valid bit (release 1.5)
+     - Invalidate-all packet and write-back
+     - An invalidate-all executed between the tap load and the write-back of a burst cancels that write-back, so the burst's ONU stays invalid, its age becomes long and the header shows converged = 0. One in the same ``clk_quarter`` cycle as the write-back cancels it in the same way: the ONU stays invalid, its age becomes long, the tap store is not written and the header shows converged = 0.
+   * - ONU valid bit
+     - Invalidate packet and tap load of the same ONU
+     - An invalidate in the same ``clk_quarter`` cycle as the tap load counts as earlier. The burst starts from the initial taps with the largest step, its header shows bit 16 (stored taps used) at 0, and its write-back stands.
+   * - ONU valid bit (release 1.5)
+     - Invalidate-all packet and tap load
+     - An invalidate-all in the same ``clk_quarter`` cycle as a tap load counts as earlier. The burst starts from the initial taps with the largest step, its header shows bit 16 (stored taps used) at 0, and its write-back stands.
+   * - ONU valid bit (release 1.5)
+     - Invalidate and invalidate-all back to back, in either order
+     - Each is executed in its own ``clk_quarter`` cycle, in order of arrival. Every valid bit is clear after the second, and a write-back cancelled by the first stays cancelled.
+   * - ONU valid bit (release 1.5)
+     - Invalidate-all packet behind a descriptor that finds the queue full
+     - The invalidate-all waits in the rate buffer behind the descriptor, as every packet does. A burst whose tap load comes before it is executed starts from the stored taps.
+   * - ONU valid bit (release 1.5)
+     - Invalidate-all packet and time base set
+     - Each is executed in its own cycle, in order of arrival. The set makes every age long, and the invalidate-all clears every valid bit, whichever comes first.
+   * - ONU valid bit (release 1.5)
+     - Invalidate-all packet and ``rst_n``
+     - While ``rst_n`` is low no packet is taken, and the reset clears every valid bit itself. An invalidate-all taken in the first cycle in which ``mac_ready`` is high after the reset is executed like any other packet and finds every valid bit already clear.
    * - Configuration registers
      - Write during an acquisition
      - Takes effect from the next burst.
@@ -448,4 +478,4 @@ Modes
      - 1
      - every register on the root at 100 MHz
 
-In scan shift the dividers pass the root and the ``clk_cap`` registers take the root through a clock mux. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds only ``clk_cap`` registers.
+In scan shift the dividers pass the root and the ``clk_cap`` registers take the root through a clock mux. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chain 0 holds only ``clk_cap`` registers. After scan shift every register holds shifted data, so both resets must be applied before functional use.

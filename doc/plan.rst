@@ -563,3 +563,22 @@ The select comes from data, so the timer gives the next-value paths one cycle of
 The other functional gates need nothing. The capture write gate is on clk_cap with an enable from clk_cap, and the three divider gates at the root take their enables from clk_fast registers.
 
 We chose registering over cloning each gate down to its register groups. Cloning shortens the tree below a gate but leaves the gate ahead of its registers by whatever remains, and the crossing report (final route) showed the lane gates at -113.2 ps against register skew of at most 54.1 ps, so the remaining depth would have to be held under about 25 ps for every clone at both corners. Registering removes the cause for every gate at once and adds three flops.
+
+Release 1.5: invalidate all
+---------------------------
+
+Release 1.5 adds packet type 5, which clears every ONU's valid bit in one ``clk_quarter`` cycle (Dogfish-BEQ interface note, MAC port). It is made as a functional ECO on the routed release 1.4 database, so the floorplan, the clock trees, the closed timing and the hand-off views move only where the change needs them to.
+
+In the RTL the parser decodes type 5 into a new ``clk_quarter`` register, ``invalidate_all_command``, beside ``invalidate_command`` and with the same reset. The sequencer ORs it into the three places that act on an invalidate of one ONU: the clear term of each valid bit, the cancel term of the write-back (which also sets ``cancelled``), and the stored-taps term taken at the tap load. Since an invalidate of one ONU and an invalidate of all are never executed in the same cycle, each meet in the interface note's table follows from the type 4 rules.
+
+The netlist change is written by hand on the routed netlist:
+
+- one scan flop for ``invalidate_all_command``, on the clock leaf of ``invalidate_command``, whose D logic repeats the type 4 decode with bit 60 of the packet (bit 32 of the buffer entry) taken true, in two gates;
+- the flop's inverted output gates the D pin of each of the 64 valid flops and the two existing nets that carry the inverted cancel term and the inverted invalidate term of ``stored_used``, one AND2 each;
+- the flop joins the scan chain of ``invalidate_command`` directly behind it, on the same clock leaf and about a micron away, so the hop needs no buffer.
+
+That is 69 cells, and four buffers on the flop's inverted output, which has 66 gate inputs and one scan input. The script finds every cell it edits by query from the named registers (``invalidate_command``, ``stored_used`` and the 64 valid flops), checks the kind of each gate it follows, and stops on any mismatch, so it never edits a database other than release 1.4's. Copying the changed registers' fan-in cones from a resynthesised netlist would bring in the whole valid-bit decode and the write-back logic, which feeds 64 valid flops, 128 age flops, the tap store and the header, because their gate names do not match.
+
+New cells are placed in free sites next to the cells they join, with every other cell locked, and only the nets whose pins change are routed again. The new paths are the decode into the new register, which starts at the rate buffer's ``clk_fast`` registers and ends on ``clk_quarter`` exactly as the type 4 decode does, and ``clk_quarter`` paths from the new register to the valid flops and into the cancel and stored-taps logic. The decode path has the length of the type 4 decode, and the valid-bit paths gain one gate, so timing repair is limited to buffering the new net and to whatever the extraction of the touched nets shows. Hold at FF on the new paths is judged by sign-off like every other path. The new flop is a new sink on the leaf of ``invalidate_command``, which is the only change to the clock tree.
+
+The RTL, model and test changes are a patch to the release 1.4 sources, applied to a copy of the project. A generated case drives every meet of the interface note's release 1.5 rows, and every release 1.4 case is run on the patched RTL. The ECO has its own sign-off configuration with the same limits, whose frozen table compares the ECO database with release 1.4's, whose equivalence check compares the ECO netlist with the resynthesised patched RTL, and whose goals bound the cells added, removed and moved and the nets routed again. The chain list is written again from the ECO database, and the scan shift simulation, the four-state check and every own layout check run on it. The hand-off views, the crossing reports, the views check and the top trial are made again from the ECO database.
