@@ -591,15 +591,29 @@ ir-split: $(BUILD)/6_final.def ir-split-bad
 # block's 1.0% per rail.
 IR_SS = $(BUILD)/ir_ss
 
-.PHONY: ir-ss
-ir-ss: $(BUILD)/6_final.def
+.PHONY: ir-ss ir-ss-power ir-ss-bad
+ir-ss: $(BUILD)/6_final.def ir-ss-power ir-ss-bad
+	$(IR_SPLIT) $(IR_SS) --whole --supply 0.63 --design $(BUILD)/6_final.def --power $(IR_SS)/instances.tsv
+
+ir-ss-power: $(BUILD)/6_final.def
 	@mkdir -p $(IR_SS)
 	CORNER=SS DESIGN=$(BUILD)/6_final.def SPEF=$(IR_SIGNOFF)/parasitics/SS.spef SDC=constraints/func.sdc \
 	  ACTIVITY=$(IR_SIGNOFF)/activity/activity.tcl OUT=$(IR_SS)/instances.tsv FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_splash -no_init -threads $(THREADS) -exit scripts/power_corner.tcl > $(IR_SS)/power.log 2>&1 \
 	  || { tail -5 $(IR_SS)/power.log; exit 1; }
 	@grep "^POWER CORNER:" $(IR_SS)/power.log
-	$(IR_SPLIT) $(IR_SS) --whole --supply 0.63 --design $(BUILD)/6_final.def --power $(IR_SS)/instances.tsv
+
+# The bad case builds release 1.1's grid on the layout and solves it with the
+# same power at SS. Its M5 straps 10.8 um apart and its buffer macros fed
+# through M5 alone drop more than the share, the fault this check must catch.
+ir-ss-bad: $(BUILD)/6_final.def ir-ss-power
+	@if $(IR_SPLIT) $(IR_SS)/bad --whole --supply 0.63 --design $(BUILD)/6_final.def \
+	  --power $(IR_SS)/instances.tsv --grid $(IR_BAD) > $(IR_SS)/bad.txt 2>&1; then \
+	  echo "the drop at SS passed release 1.1's grid"; exit 1; fi
+	@grep -q "^IR SPLIT FAIL: VDD drops [0-9.]*%, over 1.0%" $(IR_SS)/bad.txt || \
+	  { echo "the drop at SS failed on release 1.1's grid for another reason"; tail -5 $(IR_SS)/bad.txt; exit 1; }
+	@grep "^VDD: worst\|^VSS: worst\|^IR SPLIT FAIL" $(IR_SS)/bad.txt
+	@echo "the drop at SS fails on release 1.1's grid, as it must"
 
 # The worse rail's drop as a picture beside the layout's, from the last
 # sign-off run.
