@@ -8,6 +8,11 @@ SIM_EXE     ?= $(shell command -v poppy)
 # synthesis script, settings from the environment
 SYNTH_RUN    = $(SYNTH_EXE) tools/synth.tcl
 
+# the same, also writing how the operators were built; and a synthesis that
+# builds them as such a file (SYNTH_LIKE) tells
+SYNTH_CHOICES_RUN = $(SYNTH_EXE) tools/synth_choices.tcl
+SYNTH_LIKE_RUN    = $(SYNTH_EXE) tools/synth_like.tcl
+
 # a Tcl script in the router, in batch
 PNR_RUN      = $(PNR_EXE) -no_splash -no_init -threads $(THREADS) -exit
 
