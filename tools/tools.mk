@@ -8,10 +8,13 @@ SIM_EXE     ?= $(shell command -v poppy)
 # synthesis script, settings from the environment
 SYNTH_RUN    = $(SYNTH_EXE) tools/synth.tcl
 
-# the same, also writing how the operators were built; and a synthesis that
-# builds them as such a file (SYNTH_LIKE) tells
-SYNTH_CHOICES_RUN = $(SYNTH_EXE) tools/synth_choices.tcl
-SYNTH_LIKE_RUN    = $(SYNTH_EXE) tools/synth_like.tcl
+# the same for the ECO: SYNTH_CHOICES writes how the operators were built,
+# SYNTH_LIKE builds them as such a file tells, SYNTH_WORDS writes the
+# word-level reference
+SYNTH_ECO_RUN = $(SYNTH_EXE) tools/synth_eco.tcl
+
+# equivalence of a routed netlist with a word-level reference from synthesis
+EQUIV_WORDS_RUN = tools/eqcheck_words.sh
 
 # a Tcl script in the router, in batch
 PNR_RUN      = $(PNR_EXE) -no_splash -no_init -threads $(THREADS) -exit
