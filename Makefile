@@ -553,15 +553,18 @@ slvt-share-bad:
 
 # SIGN-OFF
 # The whole flow to GDS, then the sign-off command at four cores, then our own
-# checks. It runs for about 40 minutes and needs up to 36 GB. SIGNOFF_ARGS
-# takes --record after a change that moves the figures.
+# checks; then the release 1.5 ECO on that database, its own sign-off in the
+# patched copy and our own checks on it (see FUNCTIONAL ECO below). It runs
+# for about 90 minutes and needs up to 36 GB. SIGNOFF_ARGS takes --record
+# after a change that moves the figures.
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: $(BUILD)/6_final.def
 	@test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS); status=$$?; \
-	  for check in layout-checks check-floorplan scan-sim xcheck gate-enable-check prove-survivors cell-kinds ir-split ir-ss; do $(MAKE) -k $$check || status=1; done; exit $$status
+	  for check in layout-checks check-floorplan scan-sim xcheck gate-enable-check prove-survivors cell-kinds ir-split ir-ss; do $(MAKE) -k $$check || status=1; done; \
+	  $(MAKE) eco-signoff || status=1; $(MAKE) eco-equivalence || status=1; $(MAKE) eco-checks || status=1; exit $$status
 
 # DROP BY LAYER
 # The static drop of each rail, split by layer group: each run of the solver
@@ -855,14 +858,55 @@ $(ECO_DIR)/source.stamp: FORCE
 	touch $(ECO_SOURCE)/source.done || { echo "the patched copy could not be made"; rm -rf $(ECO_SOURCE); exit 1; }
 	@echo "patched copy in $(ECO_SOURCE)"
 
+# The patched RTL is synthesized with its operators built as in release 1.4's
+# synthesis, so that the ECO netlist, whose arithmetic is release 1.4's, can
+# be proved against it. The choices come from release 1.4's RTL synthesized
+# again, which must give its netlist byte for byte. Each synthesis also
+# writes its word-level reference for the equivalence check below.
+ECO_SYNTH_ENV = DESIGN_NAME=dogfish_beq SYNTH_SDC=$(FLOW_SDC) SYNTH_PARAMS="TAPS=$(TAPS)" SYNTH_THREADS=$(THREADS) \
+                FLOW_HOME=$(FLOW_HOME)
+
 eco-synth: $(ECO_SYNTH)/synth.v
 
-$(ECO_SYNTH)/synth.v: $(ECO_DIR)/source.stamp
+$(ECO_SYNTH)/base/synth_choices.txt: $(BUILD)/synth.v
+	@mkdir -p $(ECO_SYNTH)/base
+	$(ECO_SYNTH_ENV) SYNTH_DIR=$(ECO_SYNTH)/base SYNTH_SOURCES="$(RTL_FILES)" SYNTH_CHOICES=$@ \
+	  SYNTH_WORDS=$(ECO_SYNTH)/base/words.v $(SYNTH_ECO_RUN) > $(ECO_SYNTH)/base/synth.log 2>&1 \
+	  || { tail -20 $(ECO_SYNTH)/base/synth.log; rm -f $@; exit 1; }
+	@cmp -s $(ECO_SYNTH)/base/synth.v $(BUILD)/synth.v || \
+	  { echo "release 1.4's RTL synthesized again differs from the netlist of its layout"; rm -f $@; exit 1; }
+
+$(ECO_SYNTH)/synth.v: $(ECO_DIR)/source.stamp $(ECO_SYNTH)/base/synth_choices.txt
 	@mkdir -p $(ECO_SYNTH)
-	DESIGN_NAME=dogfish_beq SYNTH_DIR=$(ECO_SYNTH) SYNTH_SDC=$(FLOW_SDC) \
-	SYNTH_SOURCES="$$(ls $(ECO_SOURCE)/rtl/*.sv)" SYNTH_PARAMS="TAPS=$(TAPS)" SYNTH_THREADS=$(THREADS) \
-	FLOW_HOME=$(FLOW_HOME) $(SYNTH_RUN) > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
-	@grep -E "^cells|^registers|^area" $(ECO_SYNTH)/synth.log
+	$(ECO_SYNTH_ENV) SYNTH_DIR=$(ECO_SYNTH) SYNTH_SOURCES="$$(ls $(ECO_SOURCE)/rtl/*.sv)" \
+	  SYNTH_LIKE=$(ECO_SYNTH)/base/synth_choices.txt SYNTH_WORDS=$(ECO_SYNTH)/words.v $(SYNTH_ECO_RUN) \
+	  > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+	@grep -E "FLOW-063|^cells|^registers|^area" $(ECO_SYNTH)/synth.log
+
+# EQUIVALENCE OF THE ECO
+# The ECO netlist against the word-level reference of the patched RTL's
+# synthesis, in which the arithmetic is still in words. The sign-off
+# command's equivalence check compares it with the synthesized netlist and
+# leaves six bits of the error unit's CMA product undecided, because the ECO
+# keeps release 1.4's adder tree and the new synthesis draws its own; this
+# check stands in for those (signoff/pending). The bad case is a copy of the
+# ECO netlist in which the gate at valid flop 5 passes the old next state, as
+# if the change had missed that flop; the check must find the difference.
+.PHONY: eco-equivalence eco-equivalence-bad
+eco-equivalence: $(ECO_BUILD)/6_final.def $(ECO_SYNTH)/synth.v eco-equivalence-bad
+	THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(EQUIV_WORDS_RUN) $(ECO_BUILD)/6_final.v $(ECO_SYNTH)/words.v $(ECO_DIR)/equiv
+
+eco-equivalence-bad: $(ECO_BUILD)/6_final.def $(ECO_SYNTH)/synth.v
+	@mkdir -p $(ECO_DIR)/equiv_bad
+	@sed "/ eco_valid_clear_5 (/{n;s/\.B([^)]*)/.B(1'b1)/}" $(ECO_BUILD)/6_final.v > $(ECO_DIR)/equiv_bad/missed.v
+	@test "$$(diff $(ECO_BUILD)/6_final.v $(ECO_DIR)/equiv_bad/missed.v | grep -c '^>')" = 1 || \
+	  { echo "the bad netlist is not the ECO netlist with one pin tied"; exit 1; }
+	@if THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(EQUIV_WORDS_RUN) $(ECO_DIR)/equiv_bad/missed.v $(ECO_SYNTH)/words.v \
+	  $(ECO_DIR)/equiv_bad/run > $(ECO_DIR)/equiv_bad/check.log 2>&1; then \
+	  echo "the ECO's equivalence check passed a netlist that misses valid flop 5"; exit 1; fi
+	@grep -q "^equivalence: FAILED, the designs differ$$" $(ECO_DIR)/equiv_bad/check.log || \
+	  { echo "the ECO's equivalence check failed on the bad netlist for another reason"; tail -5 $(ECO_DIR)/equiv_bad/check.log; exit 1; }
+	@echo "the ECO's equivalence check fails on a netlist that misses valid flop 5, as it must"
 
 # The netlist change, placement and routing on the final release 1.4
 # database. The script stops if any cell that it follows is not of the kind

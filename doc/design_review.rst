@@ -283,3 +283,73 @@ Release 1.1 dropped 1.57% on VDD and 1.32% on VSS, which left the top too little
      - low
      - The plan gives the sheet resistances to three places, takes M8 and M9 as M7's (the platform gives none, and sign-off takes the same), and says that the macro grid replaces the core's M5 to M7 within a 1 um halo and lands on the core's M8.
      - plan, Power grid
+
+Invalidate all (release 1.5)
+----------------------------
+
+Release 1.5 adds packet type 5 as an ECO on the routed release 1.4 database. The requirements, the interface note's new rows and the plan's section (Release 1.5: invalidate all) were read by a reader with no part in the change, who worked each meet, the reset and mode changes and the ECO's timing, placement and scan through the text. The faults below were found, and the specification and plan were changed where a case held. The last column names the run of release 1.5 that covers each row (run records, Release 1.5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - E1
+     - If the type 5 term joined the cancel logic after its qualifiers, a type 5 with the engine idle or in the cycle of a tap load would set the cancel flag, and the next burst, or a burst after an abandon by ``cap_rst_n``, would lose its write-back. The plan did not say when the flag is set and cleared.
+     - high
+     - Not a fault of the design: the flag is set only while a burst is in progress and is cleared at every tap load, and the step class reads the stored-taps term taken at the tap load. The interface note's rows give the outcome at the tap load, and the case drives each of the three cases.
+     - case ``invalidate_all``: type 5 with the engine idle, tap-load sweep, cancel then ``cap_rst_n`` (the next burst writes back and its successor uses stored taps)
+   * - E2
+     - An invalidate in the same ``clk_quarter`` cycle as a write-back had no complete outcome: converged bit, age and tap store write were not given, for type 4 or type 5.
+     - medium
+     - Both rows now state a cancel: the ONU stays invalid, its age becomes long, the tap store is not written and the header shows converged = 0.
+     - case ``invalidate_all``: write-back sweep, every next burst of the ONU from the initial taps
+   * - E3
+     - The plan called every new path a ``clk_quarter`` path, while the decode starts at the rate buffer's ``clk_fast`` registers, and it gave no hold figure for the new ``clk_quarter`` paths at FF.
+     - medium
+     - The plan names the decode as a ``clk_fast`` to ``clk_quarter`` path like the type 4 decode, with no exception, and leaves setup and hold of every new path to sign-off in both modes at SS and FF. The crossing reports are made again from the ECO database.
+     - ECO sign-off, slack in both modes at SS, TT and FF; crossing reports of the ECO database
+   * - E4
+     - The plan had no verification or sign-off content for the change.
+     - medium
+     - The plan now names the patch, the generated case, the ECO's own configuration with its frozen table, equivalence and goals, the chain list, and the checks and views made again from the ECO database.
+     - run records, Release 1.5
+   * - E5
+     - The netlist change edits synthesized nets that have no RTL name, so on any other database it could edit the wrong net.
+     - medium
+     - The script finds each cell by query from the named registers, checks the kind of each gate it follows and stops on a mismatch. The stage prints the start DEF's hash.
+     - ``make signoff`` from a clean checkout (start DEF sha256 ``cddc6272dc8c``)
+   * - E6
+     - One more QN-only flop in a chain inverts everything behind it, and the plan did not say that the chain list and the shift simulation are made again.
+     - medium
+     - The chain list is written from the ECO database, and the scan shift simulation runs on the ECO netlist through every chain. The new flop stands about a micron from ``invalidate_command``, so its hop needs no buffer.
+     - scan shift simulation on the ECO netlist, 5,574 registers in 16 chains
+   * - E7
+     - After scan shift without a reset, ``invalidate_all_command`` can hold a shifted 1 and clear every valid bit.
+     - low
+     - The interface note (Modes) now says that both resets must be applied after scan shift.
+     - interface note, Modes
+   * - E8
+     - The ONU state row "Burst abandoned by a reset: unchanged" is wrong for ``rst_n``, which clears every valid bit and age.
+     - low
+     - The row now names ``cap_rst_n``, with or without an invalidate before it.
+     - case ``invalidate_all``: cancel then ``cap_rst_n``
+   * - E9
+     - Header bit 16 was defined as "the ONU was valid at tap load", which an invalidate in the same cycle contradicts, and type 4 had no row for that meet.
+     - low
+     - The bit is defined after any invalidate executed in the same cycle, and a row gives type 4 in the cycle of the tap load.
+     - case ``invalidate_all``: type 4 and type 5 tap-load sweeps
+   * - E10
+     - A burst that writes back after a time base set stores its old-base burst time with age 0, so the next gap of that ONU is taken across two time bases as exact.
+     - low
+     - No change: this is release 1.4's behaviour and outside the change, and a fix would be a functional change of its own. It stays listed as open.
+     - none (open item)
+   * - E11
+     - The reason given for type 5 spoke of bursts "paired in between", while the exposure is at the tap load, and a type 5 also waits behind a full descriptor queue.
+     - low
+     - The paragraph now speaks of bursts whose tap load falls in between.
+     - interface note, MAC port
+   * - E12
+     - The counts of gates disagreed between the summary and the plan.
+     - low
+     - The plan gives 66 AND2 gates and one scan input on the new net, 69 cells and four buffers.
+     - ECO log: 73 cells added

@@ -41,7 +41,7 @@ index 5a23e22..f25c93d 100644
  
              # The next packet leaves the rate buffer a cycle before it executes,
 diff --git a/model/make_cases.py b/model/make_cases.py
-index 04b475a..9a03c72 100644
+index 04b475a..d56864d 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -41,6 +41,8 @@ class Run:
@@ -90,7 +90,7 @@ index 04b475a..9a03c72 100644
      def write_files(self, folder):
          system = self.simulate()
          events = self.ordered()
-@@ -847,6 +863,270 @@ def registers():
+@@ -847,6 +863,315 @@ def registers():
      return run
  
  
@@ -244,7 +244,19 @@ index 04b475a..9a03c72 100644
 +        packet = model.packet_invalidate_all() | filler()
 +        place(target, packet)
 +        after = burst(time + 2 * meet_spacing, onu)
-+        tap_loads.append((offset, prepared, victim, packet, target, after))
++        tap_loads.append((5, offset, prepared, victim, packet, target, after))
++        time += 3 * meet_spacing
++
++    # the same sweep with a type 4 naming the loading ONU
++    for offset, onu in zip(sweep, range(32, 39)):
++        run.optional_onus.add(onu)
++        prepared = burst(time, onu)
++        victim = burst(time + meet_spacing, onu)
++        target = tap_load_at(run.nominal(), *victim) + 4 * offset
++        packet = model.packet_invalidate(onu)
++        place(target, packet)
++        after = burst(time + 2 * meet_spacing, onu)
++        tap_loads.append((4, offset, prepared, victim, packet, target, after))
 +        time += 3 * meet_spacing
 +
 +    # A type 5 offered while rst_n is low waits for mac_ready. Another follows
@@ -268,6 +280,22 @@ index 04b475a..9a03c72 100644
 +        after = [burst(time, 60, offset=0), burst(time + spacing, 60, offset=0)]
 +        resets.append((run.reset_end - RESET_CYCLES, run.reset_end, before, packet, after))
 +        time += 2 * spacing
++
++    # A type 5 cancels the write-back of ONU 24, and cap_rst_n then abandons
++    # that burst. The pulse starts 120 clk_fast cycles after the type 5, well
++    # before the replay ends at the fast corner. The cancel must end with the
++    # abandoned burst, so ONU 25 writes back and then uses its stored taps,
++    # while ONU 24 stays invalid.
++    abandon_prepared = burst(time, 24)
++    abandon_victim = burst(time + meet_spacing, 24)
++    loaded = tap_load_at(run.nominal(), *abandon_victim)
++    abandon_packet = model.packet_invalidate_all() | filler()
++    place(loaded + 120, abandon_packet)
++    abandon_cut = loaded + 240
++    resumed, _ = run.cap_reset(abandon_cut)
++    time = max(time + 2 * meet_spacing, resumed)
++    abandon_after = [burst(time, 25), burst(time + meet_spacing, 25), burst(time + 2 * meet_spacing, 24)]
++    time += 3 * meet_spacing
 +    run.end(time + 400)
 +    run.contrasts.append(("type 5 discarded", {"discard_invalidate_all": True}))
 +
@@ -332,17 +360,19 @@ index 04b475a..9a03c72 100644
 +            expect(not result_of(system, *victim).stored_used, "ONU 50 left invalid")
 +
 +    def tap_load_sweep(system):
-+        for offset, prepared, victim, packet, target, after in tap_loads:
++        for kind, offset, prepared, victim, packet, target, after in tap_loads:
++            label = f"type {kind} at tap load offset {offset}"
 +            result = result_of(system, *victim)
-+            expect(result_of(system, *prepared).converged, f"tap load offset {offset}: ONU valid")
-+            expect(executed(system, packet) == tap_load_at(system, *victim) + 4 * offset,
-+                   f"tap load offset {offset}")
++            expect(result_of(system, *prepared).converged, f"{label}: ONU valid")
++            expect(executed(system, packet) == tap_load_at(system, *victim) + 4 * offset, label)
 +            if offset <= 0:
-+                expect(fresh(result), f"tap load offset {offset}: initial taps, write-back stands")
-+                expect(result_of(system, *after).stored_used, f"tap load offset {offset}: ONU valid after")
++                expect(fresh(result), f"{label}: initial taps, write-back stands")
++                expect(result_of(system, *after).stored_used, f"{label}: ONU valid after")
 +            else:
-+                expect(result.stored_used and not result.converged, f"tap load offset {offset}: cancelled")
-+                expect(fresh(result_of(system, *after)), f"tap load offset {offset}: first-seen after")
++                expect(result.stored_used and not result.converged, f"{label}: cancelled")
++                expect(fresh(result_of(system, *after)), f"{label}: first-seen after")
++        expect(sorted(entry[:2] for entry in tap_loads) == [(kind, offset) for kind in (4, 5) for offset in sweep],
++               "both tap load sweeps complete")
 +
 +    def around_reset(system):
 +        for start, end, before, packet, after in resets:
@@ -353,15 +383,30 @@ index 04b475a..9a03c72 100644
 +            first, second = (result_of(system, *key) for key in after)
 +            expect(fresh(first) and second.stored_used and second.converged, "ONU 60 after the reset")
 +
++    def cancel_then_abandon(system):
++        cycle = executed(system, abandon_packet)
++        loaded = tap_load_at(system, *abandon_victim)
++        dropped = [x for x, kind, *rest in system.trace if kind == "abandon" and rest == [24]]
++        expect(result_of(system, *abandon_prepared).converged, "ONU 24 valid before the type 5")
++        expect(len(dropped) == 1 and loaded < cycle < abandon_cut <= dropped[0],
++               "type 5 after the tap load, cap_rst_n after the type 5")
++        expect(dropped[0] < tap_load_at(system, *abandon_after[0]), "abandon before the next tap load")
++        expect(not [r for r in system.results if (r.onu, r.burst_time) == abandon_victim],
++               "no result for the abandoned burst")
++        first, second, last = (result_of(system, *key) for key in abandon_after)
++        expect(fresh(first), "ONU 25 writes back after the abandon")
++        expect(second.stored_used and second.converged, "ONU 25 uses its stored taps")
++        expect(fresh(last), "ONU 24 still invalid after the abandon")
++
 +    run.checks.extend([coverage, held_behind_queue, back_to_back, with_set, write_back_sweep, tap_load_sweep,
-+                       around_reset])
++                       around_reset, cancel_then_abandon])
 +    return run
 +
 +
  RUNS = {
      "workload": workload,
      "reset_fast": reset_fast,
-@@ -860,6 +1140,7 @@ RUNS = {
+@@ -860,6 +1185,7 @@ RUNS = {
      "phase": phase,
      "failure": failure,
      "registers": registers,
@@ -476,17 +521,17 @@ index 621f922..3055d2b 100644
      .command_time           (command_time),
      .config_modulus         (config_modulus),
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 32c94a0..799c689 100644
+index 32c94a0..ea276f4 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -112,6 +112,35 @@ Every run starts by setting the time base with a MAC packet. At the nominal timi
+@@ -112,6 +112,39 @@ Every run starts by setting the time base with a MAC packet. At the nominal timi
  
  The expected y filters of a constrained result are not exact negations of the x filters at 10 bits. The mirror is applied to the 20-bit accumulators, so a negated part reads -w or -w-1 after the shift.
  
 +Release 1.5 case
 +----------------
 +
-+``invalidate_all`` checks packet type 5 (invalidate all) of release 1.5. It is generated with ``python3 model/make_cases.py invalidate_all`` in the working copy that carries the release 1.5 RTL, and its folder is not committed as data. The testbench accepts only the twelve runs above, so the case runs in a copy of it made in a build folder, with the module renamed ``beq_eco_tb`` and ``invalidate_all`` added to the run list. The case has 414 events and 199 expected results (22 of them optional) over 198,136 clk_fast cycles, and takes about 5 s in the simulator.
++``invalidate_all`` checks packet type 5 (invalidate all) of release 1.5. It is generated with ``python3 model/make_cases.py invalidate_all`` in the working copy that carries the release 1.5 RTL, and its folder is not committed as data. The testbench accepts only the twelve runs above, so the case runs in a copy of it made in a build folder, with the module renamed ``beq_eco_tb`` and ``invalidate_all`` added to the run list. The case has 475 events and 228 expected results (30 of them optional) over 226,736 clk_fast cycles, and takes about 5 s in the simulator.
 +
 +Every burst runs one pass with a threshold of 0xFFFF, so each burst that is not cancelled writes back. Every type 5 but the first carries a different pattern in its ignored bits. The generator checks that the nominal model executes each placed packet in its intended cycle, and checks the outcome of each meet.
 +
@@ -507,8 +552,12 @@ index 32c94a0..799c689 100644
 +     - Seven bursts of ONU 50, with a type 5 from three clk_quarter cycles before to three after the write-back. The nominal model cancels the write-back up to and including the cycle of the write-back. The corners disagree on the side, so these results are optional, but every next burst of ONU 50 must start from the initial taps.
 +   * - Tap load
 +     - ONUs 52 to 58, each valid, with a type 5 from three clk_quarter cycles before to three after the tap load. Up to and including the cycle of the tap load, the burst starts from the initial taps and its write-back stands, and the ONU's next burst uses the stored taps. Later, the burst starts from the stored taps and is cancelled. The model loads the taps in the pairing cycle, and the interface fixes the tap load against a packet's arrival no closer than one clk_quarter cycle, so the run adds two timings with packet execution one cycle earlier and later. The results next to the tap load are then optional, and each must still be one of the two consistent outcomes.
++   * - Tap load, type 4
++     - ONUs 32 to 38, the same sweep with a type 4 packet that names the loading ONU. The outcomes on each side of the tap load, the two added timings and the optional results are those of the type 5 sweep.
 +   * - ``rst_n``
 +     - A type 5 offered while ``rst_n`` is low is taken once ``mac_ready`` rises, and another follows the next pulse in the first cycle of ``mac_ready`` (kind 5). Both find every valid bit clear. ONU 60 then writes back and its next burst uses the stored taps.
++   * - ``cap_rst_n``
++     - ONU 24 is made valid. During its next burst a type 5 executes 30 clk_quarter cycles after the tap load, which cancels the write-back, and ``cap_rst_n`` falls 30 clk_quarter cycles later for 32 clk_cap cycles, in the replay at every timing. The burst is abandoned with no result. The next burst, of ONU 25, starts on or after the sixth clk_cap edge after the release. It starts from the initial taps and writes back (converged = 1), and the burst of ONU 25 after it uses the stored taps (header bit 16 at 1), so the cancel ends with the abandoned burst. A last burst of ONU 24 starts from the initial taps, because the abandon leaves the valid bit as the type 5 left it.
 +
 +The generator also runs the case with type 5 discarded, as release 1.4 does, and requires other results at every timing.
 +

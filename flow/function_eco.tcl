@@ -180,12 +180,47 @@ foreach inst $added {
     if { $net ne "NULL" && ![$net isSpecial] } { dict set touched [$net getName] $net }
   }
 }
+# The detailed router may also move the wires of other nets where the new
+# cells' pins and wires need their tracks. Those are bounded by the nets that
+# have wires on M1, M2 or V1 over a new cell, counted here before the route.
+set shape [odb::new_dbShape]
+set shapes [odb::new_dbWireShapeItr]
+set crossing 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { [$net isSpecial] || [dict exists $touched [$net getName]] || $wire eq "NULL" } { continue }
+  set span [$wire getBBox]
+  set near {}
+  foreach inst $added {
+    set box [$inst getBBox]
+    if { [$span xMin] < [$box xMax] && [$span xMax] > [$box xMin] && [$span yMin] < [$box yMax] && [$span yMax] > [$box yMin] } {
+      lappend near $box
+    }
+  }
+  if { $near eq "" } { continue }
+  $shapes begin $wire
+  set hit 0
+  while { !$hit && [$shapes next $shape] } {
+    set layer [expr { [$shape isVia] ? [[$shape getTechVia] getName] : [[$shape getTechLayer] getName] }]
+    if { $layer ni { M1 M2 VIA12 } } { continue }
+    foreach box $near {
+      if { [$shape xMin] < [$box xMax] && [$shape xMax] > [$box xMin] && [$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin] } {
+        set hit 1
+        break
+      }
+    }
+  }
+  incr crossing $hit
+}
+puts "ECO $crossing other nets have wires on M1, M2 or V1 over a new cell"
+
 dict for { name net } $touched {
   puts "ECO net routed again: $name"
   if { [$net getWire] ne "NULL" } { odb::dbWire_destroy [$net getWire] }
 }
 puts "ECO [dict size $touched] nets routed again"
 global_route -end_incremental
+
 detailed_route -output_drc [file rootname $::env(ODB_OUT)]_drc.rpt -verbose 1
 filler_placement -prefix FILLER_ECO_ $::env(FILL_CELLS)
 global_connect

@@ -19,10 +19,12 @@ except = ["u_parser.invalidate_all_command$_DFF_P_"]
 reason = "the new register is a new sink on the clock leaf of invalidate_command; no other cell of the tree changes"
 
 # ECO TARGETS
-# From the netlist change, before the layout: one register, two decode gates,
-# 66 gating AND2s and four buffers are added, nothing is removed or moved, and
-# the 148 nets on the new cells are routed again (the ECO's run record counts
-# them pin by pin).
+# From the netlist change and its placement, before the route: one register,
+# two decode gates, 66 gating AND2s and four buffers are added, nothing is
+# removed or moved, and the 148 nets on the new cells are routed again. The
+# detailed router may also move wires of other nets where the new pins and
+# wires need their tracks; those are bounded by the 92 nets with wires on M1,
+# M2 or V1 over a new cell, which the ECO stage counts before it routes.
 [[goal]]
 figure = "cells_added"
 max = 73
@@ -37,7 +39,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 148
+max = 240
 
 # NEW CASE
 # The locked testbench knows only its twelve runs, so the release 1.5 case
