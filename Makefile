@@ -944,7 +944,7 @@ $(ECO_BUILD)/6_final.def: $(ECO_BUILD)/function.odb
 # The ECO's sign-off configuration, run in the patched copy. With --record
 # the ECO's rows of the copy's record are taken into runs/signoff.csv.
 eco-signoff: $(ECO_BUILD)/6_final.def $(ECO_SYNTH)/synth.v $(ECO_DIR)/source.stamp
-	cd $(ECO_SOURCE) && signoff run $(ECO_CONFIG) -j 4 $(SIGNOFF_ARGS); status=$$?; \
+	(cd $(ECO_SOURCE) && signoff run $(ECO_CONFIG) -j 4 $(SIGNOFF_ARGS)); status=$$?; \
 	  if echo "$(SIGNOFF_ARGS)" | grep -q -- --record; then \
 	    { grep -v "^$(ECO_NAME)," runs/signoff.csv; grep "^$(ECO_NAME)," $(ECO_SOURCE)/runs/signoff.csv; } > runs/signoff.csv.new \
 	    && mv runs/signoff.csv.new runs/signoff.csv; fi; exit $$status

@@ -520,6 +520,18 @@ index 621f922..3055d2b 100644
      .command_onu            (command_onu),
      .command_time           (command_time),
      .config_modulus         (config_modulus),
+diff --git a/tb/formal/sequencer_load.sv b/tb/formal/sequencer_load.sv
+index 4a93b58..2a48607 100644
+--- a/tb/formal/sequencer_load.sv
++++ b/tb/formal/sequencer_load.sv
+@@ -7,6 +7,7 @@ module sequencer_load #(
+   input logic        descriptor_command,
+   input logic        time_command,
+   input logic        invalidate_command,
++  input logic        invalidate_all_command,
+   input logic [5:0]  command_onu,
+   input logic [23:0] command_time,
+   input logic [11:0] config_modulus,
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
 index 32c94a0..ea276f4 100644
 --- a/tests/cases/README.rst
