@@ -951,14 +951,18 @@ eco-signoff: $(ECO_BUILD)/6_final.def $(ECO_SYNTH)/synth.v $(ECO_DIR)/source.sta
 
 # Our own checks on the ECO database and the patched RTL, by the copy's own
 # make, whose build/flow is the ECO's: the stages before the ECO are links to
-# release 1.4's, on which the bad cases of the layout checks stand. The cell
-# count by kind is left out, since it names the cells that each stage of the
-# flow adds and the ECO's cells are of no such stage; the ECO's log lists each
-# of them. ECO_VIEWS makes the hand-off views, the crossing reports, the views
+# release 1.4's, on which the bad cases of the layout checks stand, and the
+# copy's make must remake none of them (ECO_KEPT), or it would write through
+# the links. The cell count by kind is left out, since it names the cells that
+# each stage of the flow adds and the ECO's cells are of no such stage; the
+# ECO's log lists each of them. The floorplan and scan check is left out too:
+# it judges the placement, which the ECO does not change, and runs on the
+# base. ECO_VIEWS makes the hand-off views, the crossing reports, the views
 # check and the top trial from the ECO database.
-ECO_CHECKS ?= layout-checks check-floorplan scan-sim xcheck gate-enable-check prove-survivors ir-split ir-ss eco-case
+ECO_CHECKS ?= layout-checks scan-sim xcheck gate-enable-check prove-survivors ir-split ir-ss eco-case
 ECO_VIEWS  ?= handoff check-views top-trial
-ECO_MAKE    = $(MAKE) --no-print-directory -C $(ECO_SOURCE) -o build/flow/6_final.def -o build/flow/place.def \
+ECO_KEPT    = synth.v floorplan.odb place.odb place.def cts.odb grt.odb route.odb eco.odb 6_final.def
+ECO_MAKE    = $(MAKE) --no-print-directory -C $(ECO_SOURCE) $(addprefix -o build/flow/,$(ECO_KEPT)) \
               THREADS=$(THREADS) IR_SIGNOFF=build/signoff/$(ECO_NAME) SIGNOFF_FINAL=build/signoff/$(ECO_NAME) \
               ECO_BASE_RTL="$(abspath $(RTL_FILES))"
 
