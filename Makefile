@@ -59,6 +59,16 @@ $(BUILD)/eco.stamp: FORCE $(BUILD)/route.odb
 $(BUILD)/final.stamp: FORCE $(BUILD)/eco.odb
 	$(call stamp,$(BUILD)/eco.odb $(BUILD)/eco.sdc flow/config.mk flow/final.tcl flow/scan.tcl flow/write_chains.tcl flow/gds_outline.py scripts/keepout.py $(FLOW_SDC),)
 
+# A build whose stages were made elsewhere (FROZEN_BUILD=1, as in the ECO's
+# patched copy, whose stages before the ECO are links to release 1.4's) must
+# remake none of them: each stage's output is then taken as it stands, or the
+# make stops. A command-line variable reaches every recursive make.
+FROZEN_BUILD ?=
+ifneq ($(FROZEN_BUILD),)
+$(addprefix $(BUILD)/,synth.v floorplan.odb place.odb place.def cts.odb grt.odb route.odb eco.odb 6_final.def):
+	@test -e $@ || { echo "$@ is missing, and this build's stages are not remade here"; exit 1; }
+else
+
 # SYNTHESIS
 .PHONY: synth
 synth: $(BUILD)/synth.v
@@ -175,6 +185,7 @@ $(BUILD)/6_final.def: $(BUILD)/final.stamp $(BUILD)/eco.odb
 	  || { tail -5 $(BUILD)/chains_final.log; exit 1; }
 
 gds: $(BUILD)/6_final.def
+endif
 
 # PICTURES
 # The router draws no picture: OpenROAD draws it from the DEF.
@@ -952,17 +963,16 @@ eco-signoff: $(ECO_BUILD)/6_final.def $(ECO_SYNTH)/synth.v $(ECO_DIR)/source.sta
 # Our own checks on the ECO database and the patched RTL, by the copy's own
 # make, whose build/flow is the ECO's: the stages before the ECO are links to
 # release 1.4's, on which the bad cases of the layout checks stand, and the
-# copy's make must remake none of them (ECO_KEPT), or it would write through
-# the links. The cell count by kind is left out, since it names the cells that
-# each stage of the flow adds and the ECO's cells are of no such stage; the
+# copy's make must remake none of them (FROZEN_BUILD, which reaches every
+# recursive make), or it would write through the links. The cell count by
+# kind is left out, since it names the cells that each stage of the flow adds and the ECO's cells are of no such stage; the
 # ECO's log lists each of them. The floorplan and scan check is left out too:
 # it judges the placement, which the ECO does not change, and runs on the
 # base. ECO_VIEWS makes the hand-off views, the crossing reports, the views
 # check and the top trial from the ECO database.
 ECO_CHECKS ?= layout-checks scan-sim xcheck gate-enable-check prove-survivors ir-split ir-ss eco-case
 ECO_VIEWS  ?= handoff check-views top-trial
-ECO_KEPT    = synth.v floorplan.odb place.odb place.def cts.odb grt.odb route.odb eco.odb 6_final.def
-ECO_MAKE    = $(MAKE) --no-print-directory -C $(ECO_SOURCE) $(addprefix -o build/flow/,$(ECO_KEPT)) \
+ECO_MAKE    = $(MAKE) --no-print-directory -C $(ECO_SOURCE) FROZEN_BUILD=1 \
               THREADS=$(THREADS) IR_SIGNOFF=build/signoff/$(ECO_NAME) SIGNOFF_FINAL=build/signoff/$(ECO_NAME) \
               ECO_BASE_RTL="$(abspath $(RTL_FILES))"
 
