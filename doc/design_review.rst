@@ -1,7 +1,7 @@
 Dogfish-BEQ design review
 =========================
 
-The plan's review against the requirements, made before any design work, found the faults below. Each finding was worked through as a concrete failing case, and the plan was changed where the case held. A second reading of the plan and the requirements added the cases R1 to R6, a reading of the RTL change after freeze added C1 to C7, and readings of the hold recovery and of the power grid added M1 to M8 and P1 to P8. The last column names the bench run (``+test=NAME``) or flow run that covers each row. Every run named here passes on the current design.
+The plan's review against the requirements, made before any design work, found the faults below. Each finding was worked through as a concrete failing case, and the plan was changed where the case held. A second reading of the plan and the requirements added the cases R1 to R6, a reading of the RTL change after freeze added C1 to C7, readings of the hold recovery and of the power grid added M1 to M8 and P1 to P8, and a reading of release 1.5's invalidate-all change added E1 to E12. The last column names the bench run (``+test=NAME``) or flow run that covers each row. Every run named here passes on the current design.
 
 First review
 ------------

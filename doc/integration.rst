@@ -3,7 +3,7 @@ Dogfish-BEQ integration notes
 
 Dogfish-BEQ is one flat hard block, ``dogfish_beq``, placed eight times in the OLT DSP, once per PON port. Every instance uses the same views. The instances share nothing but the resets and the supply, and each takes ``clk_fast`` from the PLL that the top places in the instance's own keep-out, so each can be placed and timed on its own.
 
-Figures in these notes come from the release 1.4 run at commit ``56f92df``, whose DEF has sha256 ``cddc6272dc8c``, unless a figure names another run. A few figures come from earlier layouts, release 1.3 (DEF sha256 ``e5a0219041c4``), release 1.2 (DEF sha256 ``fb936755aa1a``), the release 1.1 closure run (DEF sha256 ``37474722cbaf``) and the final route (DEF sha256 ``d62f4460f0ca``), and say so.
+Figures in these notes come from the release 1.4 run at commit ``56f92df``, whose DEF has sha256 ``cddc6272dc8c``, unless a figure names another run. Release 1.5 (ECO database, DEF sha256 ``2874dca153a8``) changes what the section Release 1.5 lists. A few figures come from earlier layouts, release 1.3 (DEF sha256 ``e5a0219041c4``), release 1.2 (DEF sha256 ``fb936755aa1a``), the release 1.1 closure run (DEF sha256 ``37474722cbaf``) and the final route (DEF sha256 ``d62f4460f0ca``), and say so.
 
 Views
 -----
@@ -46,6 +46,17 @@ Views
    * - Crossings
      - ``crossings/``
      - requirements item 9 at SS and FF, with the table ``crossings.rst``
+
+Release 1.5
+-----------
+
+Release 1.5 adds MAC packet type 5, which invalidates every ONU at once (Dogfish-BEQ interface, MAC port). It was made as an ECO on the routed release 1.4 database, so the top receives the same block with 73 cells added in the sequencer and parser area and 150 nets routed again (run records, ECO 1.5). For the top it changes:
+
+- the MAC that drives the north port may send type 5, which release 1.4 accepted and discarded;
+- the layout, netlist and parasitics (``dogfish_beq.gds``, ``dogfish_beq.v``, ``dogfish_beq_ss.spef``, ``dogfish_beq_ff.spef``);
+- the chain list: chain 1 has one register more (335), and its ``scan_out[1]`` is now inverted (see "Scan" below).
+
+The abstract (``dogfish_beq.lef``), the pin order (``dogfish_beq.pins``) and the constraints are the same as release 1.4's, byte for byte, so the top's floorplan, pin placement, supply and PLL keep-out need no change. The timing views were written again from the ECO database. Every port's slack through them, and flat, moved by at most 0.46 ps from release 1.4's (``mac_ready`` at SS, in both modes), and the views check and the trial of eight instances pass as before. The clock tree has one more sink, on a clk_quarter leaf, and the clock report's figures are unchanged. Figures elsewhere in these notes that name the release 1.4 run hold for release 1.5 too, except for the chain list and the cell counts.
 
 Placement and orientation
 -------------------------
@@ -396,7 +407,7 @@ One instance takes 42.2 mW at TT on the bench's workload. Eight instances that a
 Scan
 ----
 
-The block has 16 chains of 5,573 registers in all. In scan shift the top drives ``scan_mode`` and ``scan_en`` high and runs ``scan_clk`` on the ``clk_fast`` pin at 100 MHz (10 ns). The dividers pass the root, and the ``clk_cap`` registers take it through the block's clock mux. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and its registers are ordered by clock leaf after the clock tree is built. The scan flops have only an inverting output, so a bit is inverted at every stage, and ``dogfish_beq_chains.txt`` gives the polarity of each register and of each chain's output.
+The block has 16 chains of 5,574 registers in all (5,573 before release 1.5). In scan shift the top drives ``scan_mode`` and ``scan_en`` high and runs ``scan_clk`` on the ``clk_fast`` pin at 100 MHz (10 ns). The dividers pass the root, and the ``clk_cap`` registers take it through the block's clock mux. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and its registers are ordered by clock leaf after the clock tree is built. The scan flops have only an inverting output, so a bit is inverted at every stage, and ``dogfish_beq_chains.txt`` gives the polarity of each register and of each chain's output.
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +420,11 @@ The block has 16 chains of 5,573 registers in all. In scan shift the top drives 
      - 551
      - clk_cap only
      - yes
-   * - 1, 6, 11
+   * - 1 (334 and not inverted before release 1.5)
+     - 335
+     - the synchronous clocks
+     - yes
+   * - 6, 11
      - 334 each
      - the synchronous clocks
      - no

@@ -2,9 +2,61 @@ Releases
 ========
 
 Each release of Dogfish-BEQ was built to GDS from a clean checkout at its
-commit and signed off there. Its run record holds the verdicts, the reports
-and what failed or went unchecked. The tables below compare each release
-with the one before it.
+commit and judged there. Releases 1.0 to 1.4 were signed off; release 1.5
+was not, for one item that the sign-off command leaves open. Each run record
+holds the verdicts, the reports and what failed or went unchecked. The
+tables below compare each release with the one before it.
+
+Release 1.5
+-----------
+
+Release 1.5 adds MAC packet type 5, which invalidates every ONU at once, as
+a functional ECO of 73 cells on the routed release 1.4 database: one scan
+flop, two decode gates, 66 AND2 gates and four buffers, with 150 nets routed
+again and no start cell moved. The RTL, model and test changes are a patch
+applied to a copy of the project, which has the ECO's own sign-off
+configuration.
+
++------------+------------------------------------------------------------------+
+| Version    | 1.5 (not signed off)                                             |
++------------+------------------------------------------------------------------+
+| Commit     | ``88b48d8`` (``make signoff``), ``55b1093`` and ``8b9f555`` (ECO |
+|            | own checks and hand-off, after fixes to their targets)           |
++------------+------------------------------------------------------------------+
+| Run record | ``runs/release_1_5.rst`` (the change: ``runs/eco_1_5.rst``)      |
++------------+------------------------------------------------------------------+
+| Sign-off   | release 1.4 rebuilt: SIGNOFF PASS, 28 checks, and 29 with        |
+|            | ``--release``; ECO: SIGNOFF OPEN, 27 checks, equivalence open    |
+|            | as a tool item, and SIGNOFF FAIL with ``--release`` on that item |
++------------+------------------------------------------------------------------+
+| Own checks | all pass on the ECO database, with the ECO's equivalence proof   |
+|            | standing in for the open item and the drop at SS failing on its  |
+|            | new bad input                                                    |
++------------+------------------------------------------------------------------+
+| Hand-off   | ``make eco-docs``: views, item 9 reports, views check, top trial |
+|            | from the ECO database                                            |
++------------+------------------------------------------------------------------+
+
+The sign-off command's equivalence check compares the ECO netlist, whose
+arithmetic is release 1.4's, with a new synthesis of the patched RTL, and
+leaves six bits of a product in the error unit undecided at its fixed
+budget. Building the operators as release 1.4's synthesis did brought nine
+undecided bits down to six, and patience did not move them. Every other
+figure of sign-off is release 1.4's, or moves by the 73 cells.
+
+============================================  ==================  ==================
+Figure                                        Release 1.4         Release 1.5
+============================================  ==================  ==================
+Layout DEF sha256                             ``cddc6272dc8c``    ``2874dca153a8``
+Setup slack at SS (sign-off)                  +70.1 ps            +70.1 ps
+Hold slack at FF (sign-off)                   +13.8 ps            +13.8 ps
+Registers, placed cells                       5,573, 54,089       5,574, 54,162
+Power at TT on the workload                   42.154 mW           42.155 mW
+Static drop at TT, VDD / VSS                  0.53% / 0.48%       0.53% / 0.48%
+Static drop at SS, VDD / VSS (own)            0.54% / 0.48%       0.54% / 0.48%
+SLVT share                                    7.2%                7.2%
+Sign-off equivalence                          proved              6 registers open
+============================================  ==================  ==================
 
 Release 1.4
 -----------
