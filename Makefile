@@ -222,7 +222,8 @@ cell-kinds: $(KINDS_BUILD)/6_final.def cell-kinds-bad
 
 # The first bad case adds a cell at global route under a name that no step of
 # the flow gives, and the second adds two hold cells at the clock tree, one of
-# which drives nothing. The count must fail on each of them.
+# which drives nothing. The third adds the first case's cell in a function
+# ECO, whose netlist change names no such cell. The count must fail on each.
 cell-kinds-bad:
 	@mkdir -p $(KINDS_OUT)
 	@if $(CELL_KINDS) --netlist $(KINDS_BAD)/synth.v \
@@ -242,6 +243,14 @@ cell-kinds-bad:
 	  $(KINDS_OUT)/cell_kinds_bad_hold.log || \
 	  { echo "cell count failed on the dangling hold cell for another reason"; cat $(KINDS_OUT)/cell_kinds_bad_hold.log; exit 1; }
 	@echo "cell count fails on a hold cell that drives nothing, as it must"
+	@if $(CELL_KINDS) --netlist $(KINDS_BAD)/synth.v \
+	  $(foreach stage,floorplan scan place cts grt route eco_func eco_shift final,--stage $(stage)=$(KINDS_BAD)/floorplan.def) \
+	  --stage function_eco=$(KINDS_BAD)/grt.def > $(KINDS_OUT)/cell_kinds_bad_function.log 2>&1; then \
+	  echo "cell count passed a function ECO cell that the netlist change does not name"; exit 1; fi
+	@grep -q "^CELL KINDS FAIL: function_eco split12 (BUFx4_ASAP7_75t_R) matches no kind$$" \
+	  $(KINDS_OUT)/cell_kinds_bad_function.log || \
+	  { echo "cell count failed on the function ECO's bad input for another reason"; cat $(KINDS_OUT)/cell_kinds_bad_function.log; exit 1; }
+	@echo "cell count fails on a function ECO cell that the netlist change does not name, as it must"
 
 # HAND-OFF VIEWS
 # The views for the chip's top level, from the final database: the abstract,
@@ -965,10 +974,9 @@ eco-signoff: $(ECO_BUILD)/6_final.def $(ECO_SYNTH)/synth.v $(ECO_DIR)/source.sta
 # release 1.4's, on which the bad cases of the layout checks stand, and the
 # copy's make must remake none of them (FROZEN_BUILD, which reaches every
 # recursive make), or it would write through the links. The cell count by
-# kind is left out, since it names the cells that each stage of the flow adds and the ECO's cells are of no such stage; the
-# ECO's log lists each of them. The floorplan and scan check is left out too:
-# it judges the placement, which the ECO does not change, and runs on the
-# base. ECO_VIEWS makes the hand-off views, the crossing reports, the views
+# kind runs here, on release 1.4's stages with the ECO database as one more
+# stage (eco-cell-kinds). The floorplan and scan check is left out: it judges
+# the placement, which the ECO does not change, and runs on the base. ECO_VIEWS makes the hand-off views, the crossing reports, the views
 # check and the top trial from the ECO database.
 ECO_CHECKS ?= layout-checks scan-sim xcheck gate-enable-check prove-survivors ir-split ir-ss eco-case
 ECO_VIEWS  ?= handoff check-views top-trial
@@ -984,7 +992,21 @@ eco-ci: $(ECO_DIR)/source.stamp
 	$(ECO_MAKE) eco-case
 
 eco-checks: $(ECO_BUILD)/6_final.def $(ECO_DIR)/source.stamp
-	@status=0; for check in $(ECO_CHECKS); do echo "ECO check $$check"; $(ECO_MAKE) -k $$check || status=1; done; exit $$status
+	@status=0; for check in $(ECO_CHECKS); do echo "ECO check $$check"; $(ECO_MAKE) -k $$check || status=1; done; \
+	  echo "ECO check eco-cell-kinds"; $(MAKE) --no-print-directory eco-cell-kinds || status=1; exit $$status
+
+# The cells by kind through release 1.4's stages and then the function ECO,
+# whose cells are those that its netlist change names.
+.PHONY: eco-cell-kinds
+eco-cell-kinds: $(ECO_BUILD)/6_final.def cell-kinds-bad
+	@mkdir -p $(ECO_DIR)/cell_kinds
+	ODB_FILE=$(BUILD)/eco_func.odb DEF_FILE=$(ECO_DIR)/cell_kinds/eco_func.def \
+	  $(PNR_RUN) flow/write_def.tcl > $(ECO_DIR)/cell_kinds/eco_func_def.log 2>&1 || { tail -5 $(ECO_DIR)/cell_kinds/eco_func_def.log; exit 1; }
+	$(CELL_KINDS) --netlist $(BUILD)/synth.v \
+	  $(foreach stage,floorplan scan place cts grt route,--stage $(stage)=$(BUILD)/$(stage).def) \
+	  --stage eco_func=$(ECO_DIR)/cell_kinds/eco_func.def --stage eco_shift=$(BUILD)/eco.def \
+	  --stage final=$(BUILD)/6_final.def --stage function_eco=$(ECO_BUILD)/6_final.def > $(ECO_DIR)/cell_kinds/cell_kinds.txt; \
+	  status=$$?; cat $(ECO_DIR)/cell_kinds/cell_kinds.txt; exit $$status
 
 eco-views: $(ECO_BUILD)/6_final.def $(ECO_DIR)/source.stamp
 	@for target in $(ECO_VIEWS); do $(ECO_MAKE) $$target || exit 1; done

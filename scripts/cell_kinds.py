@@ -5,6 +5,8 @@ import re
 import sys
 
 STAGES = ["floorplan", "scan", "place", "cts", "grt", "route", "eco_func", "eco_shift", "final"]
+# A functional ECO on the final database, where one is given, comes last.
+LATER_STAGES = ["function_eco"]
 STAGE_TITLES = {
     "synthesis": "synthesis",
     "floorplan": "floorplan",
@@ -16,6 +18,7 @@ STAGE_TITLES = {
     "eco_func": "ECO, function",
     "eco_shift": "ECO, scan shift",
     "final": "finish",
+    "function_eco": "function ECO",
 }
 
 # KINDS
@@ -27,7 +30,7 @@ ANY = r".*"
 KINDS = [
     Kind("tap and end cells", {"floorplan"}, r"(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_", r"TAPCELL_", False,
          "platform tap cell and distance, MACRO_ROWS_HALO_X, MACRO_ROWS_HALO_Y"),
-    Kind("fill and decap", {"route", "eco_func", "eco_shift"}, r"FILLER_", r"(FILLER|DECAP)", False,
+    Kind("fill and decap", {"route", "eco_func", "eco_shift", "function_eco"}, r"FILLER_", r"(FILLER|DECAP)", False,
          "platform FILL_CELLS"),
     Kind("tie cells", {"floorplan"}, ANY, r"TIE(HI|LO)x", True, "one tie cell for each tied pin"),
     Kind("setup repair", {"floorplan"}, r"rebuffer\d+$", ANY, True, "SETUP_SLACK_MARGIN"),
@@ -46,6 +49,8 @@ KINDS = [
     Kind("ECO setup and slew repair", {"eco_func", "eco_shift"}, r"(rebuffer|remap|load_slew)\d+$", ANY, True,
          "ECO setup margin"),
     Kind("ECO hold repair", {"eco_func", "eco_shift"}, r"hold\d+$", ANY, True, "ECO hold margin, memory clock pins"),
+    Kind("function ECO, invalidate all", {"function_eco"}, r"(eco_\w+|u_parser\.invalidate_all_command\$_DFF_P_)$", ANY, True,
+         "the netlist change of the function ECO"),
 ]
 MACRO = re.compile(r"fake(ram|regfile)")
 
@@ -296,6 +301,10 @@ def main():
         missing = [stage for stage in STAGES if stage not in paths]
         if missing:
             raise Failure(f"no database given for {', '.join(missing)}")
+        unknown_stages = [stage for stage in paths if stage not in STAGES + LATER_STAGES]
+        if unknown_stages:
+            raise Failure(f"no such stage: {', '.join(unknown_stages)}")
+        stages = STAGES + [stage for stage in LATER_STAGES if stage in paths]
         settings = read_settings(args.config, args.eco)
 
         # ORIGIN OF EVERY CELL
@@ -306,7 +315,7 @@ def main():
         rows = []
         unknown = []
         swapped = 0
-        for stage in STAGES:
+        for stage in stages:
             cells = read_def(paths[stage])
             added = collections.Counter()
             removed = collections.Counter()
@@ -393,7 +402,7 @@ def main():
 
     # HOLD CELLS BY ENDPOINT
     try:
-        netlist = Netlist(paths["final"], final_cells)
+        netlist = Netlist(paths[stages[-1]], final_cells)
         hold = collections.Counter()
         dangling = []
         for name, master in sorted(final_cells.items()):
