@@ -41,7 +41,7 @@ index 5a23e22..f25c93d 100644
  
              # The next packet leaves the rate buffer a cycle before it executes,
 diff --git a/model/make_cases.py b/model/make_cases.py
-index 04b475a..d56864d 100644
+index 04b475a..8956ff6 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -41,6 +41,8 @@ class Run:
@@ -90,7 +90,7 @@ index 04b475a..d56864d 100644
      def write_files(self, folder):
          system = self.simulate()
          events = self.ordered()
-@@ -847,6 +863,315 @@ def registers():
+@@ -847,6 +863,348 @@ def registers():
      return run
  
  
@@ -403,14 +403,48 @@ index 04b475a..d56864d 100644
 +    return run
 +
 +
++def lost_count():
++    """Lost-preamble counts in the headers at 1, 2, 4 and so on to 128, then 255 and 0 after the wrap."""
++    run = Run("lost_count", seed=1414)
++    stations = onus(run.rng, (33, 34))
++    run.set_time(0, 0xC00000)
++    # The short preambles reuse one stored preamble. Each has four beats and
++    # is abandoned by the next cap_start, so each counts as lost. Between the
++    # bursts the bank is free, so none is dropped for full banks.
++    cut = len(run.preambles)
++    run.preambles.append(run.samples(with_phase(stations[33], run.rng)))
++    time = 2000
++    run.burst(time, 33, with_phase(stations[33], run.rng))
++    totals = [0]
++    for count in (1, 1, 2, 4, 8, 16, 32, 64, 127, 1):
++        # after the last header has been sent
++        time += SERVICE_FAST + 1000
++        for k in range(count):
++            run.preamble(time, None, beats=4, index=cut)
++            time += 12
++        time += 200
++        run.burst(time, 34 if len(totals) % 2 else 33, with_phase(stations[34 if len(totals) % 2 else 33], run.rng))
++        totals.append(totals[-1] + count & 0xFF)
++    run.end(time + SERVICE_FAST + 1000)
++
++    def visible(system):
++        counts = [r.header >> 80 & 0xFF for r in system.results]
++        expect(counts == totals, f"lost counts {counts}, expected {totals}")
++        gray = [n ^ n >> 1 for n in counts]
++        expect(all(any(g >> bit & 1 for g in gray) for bit in range(8)), "every bit of the Gray count set in a header")
++    run.checks.append(visible)
++    return run
++
++
  RUNS = {
      "workload": workload,
      "reset_fast": reset_fast,
-@@ -860,6 +1185,7 @@ RUNS = {
+@@ -860,6 +1218,8 @@ RUNS = {
      "phase": phase,
      "failure": failure,
      "registers": registers,
 +    "invalidate_all": invalidate_all,
++    "lost_count": lost_count,
  }
  
  
@@ -533,10 +567,10 @@ index 4a93b58..2a48607 100644
    input logic [23:0] command_time,
    input logic [11:0] config_modulus,
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 32c94a0..ea276f4 100644
+index 32c94a0..d0fb09a 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -112,6 +112,39 @@ Every run starts by setting the time base with a MAC packet. At the nominal timi
+@@ -112,6 +112,44 @@ Every run starts by setting the time base with a MAC packet. At the nominal timi
  
  The expected y filters of a constrained result are not exact negations of the x filters at 10 bits. The mirror is applied to the 20-bit accumulators, so a negated part reads -w or -w-1 after the shift.
  
@@ -572,6 +606,11 @@ index 32c94a0..ea276f4 100644
 +     - ONU 24 is made valid. During its next burst a type 5 executes 30 clk_quarter cycles after the tap load, which cancels the write-back, and ``cap_rst_n`` falls 30 clk_quarter cycles later for 32 clk_cap cycles, in the replay at every timing. The burst is abandoned with no result. The next burst, of ONU 25, starts on or after the sixth clk_cap edge after the release. It starts from the initial taps and writes back (converged = 1), and the burst of ONU 25 after it uses the stored taps (header bit 16 at 1), so the cancel ends with the abandoned burst. A last burst of ONU 24 starts from the initial taps, because the abandon leaves the valid bit as the type 5 left it.
 +
 +The generator also runs the case with type 5 discarded, as release 1.4 does, and requires other results at every timing.
++
++Release 1.5 bench case
++----------------------
++
++``lost_count`` tests release 1.4's lost-preamble count, which crosses from the capture side to the read side in Gray code, and which the twelve runs take no higher than 2. It is generated and run like ``invalidate_all`` (``python3 model/make_cases.py lost_count``, 280 events and 11 results over 68,672 clk_fast cycles). Short preambles of four beats, each abandoned by the next ``cap_start`` and so counted as lost, come in groups of 1, 1, 2, 4, 8, 16, 32, 64, 127 and 1 after each header has been sent, and a burst follows each group. The headers then show lost counts 0, 1, 2, 4, 8, 16, 32, 64, 128, 255 and 0 after the wrap, so each bit of the Gray-coded count is set in some header and clear in another. The generator checks both.
 +
  PLL placeholder
  ---------------

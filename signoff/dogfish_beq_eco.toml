@@ -41,13 +41,14 @@ max = 0
 figure = "nets_rerouted"
 max = 240
 
-# NEW CASE
+# NEW CASES
 # The locked testbench knows only its twelve runs, so the release 1.5 case
-# runs in a bench made from it with that one name added to its list.
+# and the lost-preamble count case run in a bench made from it with their
+# names added to its list.
 [[extra_bench]]
 top = "beq_eco_tb"
 files = ["tb/beq_eco_tb.sv"]
-plusargs = ["+test=invalidate_all"]
+plusargs = ["+test=invalidate_all", "+test=lost_count"]
 
 # MODES
 [[mode]]
