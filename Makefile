@@ -1022,8 +1022,9 @@ eco-docs: eco-views
 	cp $(ECO_SOURCE)/doc/ir_drop.png doc/ir_drop.png
 
 # THE NEW CASE
-# The release 1.5 case in the bench made from the locked one, on the patched
-# RTL of the copy. The bad case runs it on release 1.4's RTL, which discards
+# The release 1.5 case, then the lost-preamble count case, in the bench made
+# from the locked one, on the patched RTL of the copy. The sign-off
+# command's bench check runs only the locked bench, so CI runs both here. The bad case runs it on release 1.4's RTL, which discards
 # type 5 as an unused type, and must fail at the first burst after the first
 # invalidate-all. ECO_BASE_RTL names release 1.4's RTL, which the copy
 # does not hold.
@@ -1039,6 +1040,9 @@ eco-case: eco-case-bad
 	@test -f tb/beq_eco_tb.sv -a -d tests/cases/$(ECO_CASE) || { echo "run eco-case in the patched copy"; exit 1; }
 	$(RTL_SIM_RUN) --top beq_eco_tb $(ECO_CASE_FILES) $(RTL_FILES) +test=$(ECO_CASE) > $(ECO_CASE_WORK)/run.log 2>&1; \
 	  tail -4 $(ECO_CASE_WORK)/run.log; test "$$(tail -1 $(ECO_CASE_WORK)/run.log)" = "BENCH PASS"
+	@test -d tests/cases/lost_count || { echo "the lost-preamble count case is missing"; exit 1; }
+	$(RTL_SIM_RUN) --top beq_eco_tb $(ECO_CASE_FILES) $(RTL_FILES) +test=lost_count > $(ECO_CASE_WORK)/lost_count.log 2>&1; \
+	  tail -4 $(ECO_CASE_WORK)/lost_count.log; test "$$(tail -1 $(ECO_CASE_WORK)/lost_count.log)" = "BENCH PASS"
 
 eco-case-bad:
 	@mkdir -p $(ECO_CASE_WORK)
