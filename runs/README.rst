@@ -200,14 +200,14 @@ placement parasitics and ideal clocks unless the record says otherwise.
      - 0 (router), 0 beyond the stock classes (deck)
      - 54,089 placed cells, 7,334 um2; die 185.0 x 142.3 um; static drop 0.53% VDD, 0.48% VSS at TT, 0.54% and 0.48% at SS
    * - `eco_1_5 <eco_1_5.rst>`_ (invalidate-all ECO)
-     - trial ECO runs on release 1.4's database: the netlist change, its placement and routing, the goals, the equivalence attempts
+     - trial ECO runs on release 1.4's database: the netlist change, its placement and routing, the goals, the equivalence attempts (also on signoff 1.6d), mutant draws with other seeds and their survivors
      - +70.1 (SS, sign-off, ECO trial)
      - 0
      - +13.8 at FF
      - not run (incremental route of 148 nets)
      - 0 (router: 5, 2, 0 over three passes)
      - 73 cells added, 0 removed or moved, 150 nets routed again; 54,162 placed cells
-   * - `release_1_5 <release_1_5.rst>`_ (``88b48d8``, checks at ``55b1093``)
+   * - `release_1_5 <release_1_5.rst>`_ (``ff8a76b`` on signoff 1.6d; first run ``88b48d8``, checks at ``55b1093``)
      - release 1.5, not signed off: release 1.4 rebuilt SIGNOFF PASS (also with --release), ECO SIGNOFF OPEN on the equivalence item (a tool row), own checks and hand-off passing
      - +70.1 (SS, sign-off)
      - 0

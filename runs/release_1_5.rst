@@ -22,6 +22,69 @@ The rebuilt release 1.4 database has layout DEF sha256 ``cddc6272dc8c``, as
 released, and the ECO database ``2874dca153a8``, the same as the trial
 builds of the ECO.
 
+Release run on signoff 1.6d
+---------------------------
+
+From a clean checkout at ``ff8a76b``, placed beside the locked limits,
+``make signoff SIGNOFF_ARGS=--record`` ran again on four threads, under
+signoff 1.6d, with the ECO's second case (``lost_count``) in the extra bench
+and the cell count by kind on the ECO database (run records, ECO 1.5). It
+rebuilt release 1.4's database (DEF ``cddc6272dc8c`` again) and the ECO's
+(``2874dca153a8`` again), and took 3 hours 40 minutes, sharing the machine with the mutant draws,
+CI and a ``--release`` run of the base (1 hour 49 minutes in the first run).
+It exited with status 0. The recorded figures did not
+move, so the record file is unchanged. The base configuration then ran with ``--release`` in the same
+checkout (its own output folder), and passed. The ECO configuration was not
+run with ``--release`` again: its equivalence item is still open, so it
+would fail on that item, as it did at ``88b48d8``. CI passed at ``d5696ae``
+(nine steps, 26 minutes beside the other runs).
+
+::
+
+   make signoff, release 1.4:   SIGNOFF PASS dogfish_beq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   make signoff, ECO:           SIGNOFF OPEN dogfish_beq-eco (not signed off): 27 passed; open: equiv; not applicable: lock, antenna, rebuilt, levels, faults, record
+   --release, release 1.4:      SIGNOFF PASS dogfish_beq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   OPEN  equiv        5 of 6 items passed, 1296 s
+           error registers: 9 of 5576 registers' next states are undecided: u_error.gen_output[1].error[10], ... and 4 more [open: tool: ...]
+
+The figures of both configurations equal those of the first run, below. What
+differs:
+
+- The equivalence item leaves nine registers undecided (``error[10]`` to
+  ``[18]``), against six in the first run; eight threads on the same
+  database also gave nine (run records, ECO 1.5). The tool row stands.
+- The ECO's bench check and gate simulation run the twelve locked runs, as
+  before (16 and 24 items). The extra bench's two cases run in the coverage
+  and mutant checks, where every run must pass with no mutant on, and in
+  ``make eco-case`` (the release 1.5 case passing, and failing on release
+  1.4's RTL at result 64; the lost-preamble count case was added to that
+  target at ``d5696ae``, since CI runs it, and passes there with 11 results
+  checked). Coverage is 100% of lines and branches.
+- The ECO's mutant draw catches 28 of 30 and 19 of 20, as before, but its
+  third survivor is another: the draw now sets release 1.4's survivor on the
+  reset value of ``acc_yy_imag`` aside by rule and draws in its place
+  ``~rst`` stuck at 0 in ``line_valid_next`` of the replay, which survives.
+  That mutant opens the FIR lanes' clock one ``clk_half`` cycle late at the
+  start of each pass, so only the first line of the pass, whose outputs are
+  not counted, can differ (an argument from the RTL, not proved). The
+  gate-enable check catches it: with the mutant put in by hand, each of its
+  twelve runs stops at the first pass (``GATE ENABLE MISMATCH fir at
+  2017.881 ns in run registers: registered 0, unregistered 1``). The base
+  configuration's draw keeps release 1.4's three survivors.
+- Own checks on the ECO database, in ``make eco-checks``: all pass, each also
+  failing on its bad input, with the first run's figures. Clock report at
+  SS, FF and TT in both modes; crossing report, 6,988 checks a corner; SLVT
+  share 7.2%; port cells; GDS keep-out on 42 layers; scan shift simulation
+  through the ECO's chain list; four-state reset check; gate-enable check;
+  the six survivor proofs on the patched RTL; drop split 3.74 mV (0.53%) on
+  VDD and 3.35 mV (0.48%) on VSS, within 0.001 mV of sign-off's; drop at SS
+  3.40 mV (0.54%) and 3.05 mV (0.48%), and 1.93% / 1.45% on its bad input;
+  the release 1.5 case; and, new, the cell count by kind, 54,162 placed
+  cells with the 73 of the function ECO. The ECO's own equivalence proof
+  (``make eco-equivalence``) passes and fails on a netlist that misses
+  valid flop 5.
+
 Verdicts
 --------
 
@@ -177,15 +240,21 @@ Release 1.4 against release 1.5
      - 7.2%
    * - Equivalence in sign-off
      - 6 of 6
-     - 5 of 6, 6 registers undecided (tool item)
+     - 5 of 6, 6 registers undecided (tool item); 9 under signoff 1.6d
 
 Not checked
 -----------
 
 - The ECO's equivalence item is open in sign-off; the project's proof
   stands in for it.
-- The mutant draw took no mutant from the new logic.
-- The cell count by kind does not run on the ECO database; the ECO log names
-  its 73 cells.
+- The default mutant draw took no mutant from the new logic. Of three other
+  draws, one took a mutant of the new logic, which the release 1.5 case
+  catches; their 16 survivors in release 1.4's logic, 15 of them open, are
+  in run records, ECO 1.5.
+- In the first run, the cell count by kind did not run on the ECO database;
+  it does from ``3212455`` (Release run on signoff 1.6d).
+- ``make eco-docs`` (hand-off views, views check, top trial) was not run
+  again at ``ff8a76b``; both layout DEFs have the sha256 of the first run,
+  on which it ran at ``8b9f555``.
 - As in release 1.4, the trial's top has no buffers, clock tree or grid, and
   the drop at SS is the project's own figure on typical-only macro views.

@@ -20,8 +20,9 @@ configuration.
 +------------+------------------------------------------------------------------+
 | Version    | 1.5 (not signed off)                                             |
 +------------+------------------------------------------------------------------+
-| Commit     | ``88b48d8`` (``make signoff``), ``55b1093`` and ``8b9f555`` (ECO |
-|            | own checks and hand-off, after fixes to their targets)           |
+| Commit     | ``ff8a76b`` (``make signoff`` again, signoff 1.6d); first run    |
+|            | ``88b48d8``, with ``55b1093`` and ``8b9f555`` (ECO own checks    |
+|            | and hand-off, after fixes to their targets)                      |
 +------------+------------------------------------------------------------------+
 | Run record | ``runs/release_1_5.rst`` (the change: ``runs/eco_1_5.rst``)      |
 +------------+------------------------------------------------------------------+
@@ -41,8 +42,9 @@ The sign-off command's equivalence check compares the ECO netlist, whose
 arithmetic is release 1.4's, with a new synthesis of the patched RTL, and
 leaves six bits of a product in the error unit undecided at its fixed
 budget. Building the operators as release 1.4's synthesis did brought nine
-undecided bits down to six, and patience did not move them. Every other
-figure of sign-off is release 1.4's, or moves by the 73 cells.
+undecided bits down to six, and patience did not move them; signoff 1.6d
+leaves nine again. Every other figure of sign-off is release 1.4's, or moves
+by the 73 cells.
 
 ============================================  ==================  ==================
 Figure                                        Release 1.4         Release 1.5

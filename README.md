@@ -8,7 +8,7 @@ Dogfish-BEQ is the burst-mode blind equalizer acquirer of one PON port of a cohe
 
 ## Targets and results
 
-Release 1.5 adds MAC packet type 5 (invalidate all ONUs) as an ECO on the routed release 1.4 database. Its figures are from the ECO's sign-off configuration (`signoff/dogfish_beq_eco.toml`, run in the patched copy) on the ECO database (layout DEF sha256 `2874dca153a8`), in `make signoff` from a clean checkout at `88b48d8`, both modes, SS and FF with extracted parasitics and 5% OCV, and from the project's scripts on the same database at `55b1093` (run records, Release 1.5). The block is one flat level with no partition, so the sign-off command's timing is the flat timing of the whole block. Every figure below equals release 1.4's unless the table gives both.
+Release 1.5 adds MAC packet type 5 (invalidate all ONUs) as an ECO on the routed release 1.4 database. Its figures are from the ECO's sign-off configuration (`signoff/dogfish_beq_eco.toml`, run in the patched copy) on the ECO database (layout DEF sha256 `2874dca153a8`), in `make signoff` from a clean checkout at `ff8a76b` under signoff 1.6d (the same figures as the first release run, at `88b48d8`), both modes, SS and FF with extracted parasitics and 5% OCV, and from the project's scripts on the same database at `ff8a76b` (run records, Release 1.5). The block is one flat level with no partition, so the sign-off command's timing is the flat timing of the whole block. Every figure below equals release 1.4's unless the table gives both.
 
 | Target (requirements item) | Limit | Measured | Source |
 |---|---|---|---|
@@ -38,13 +38,13 @@ Power at TT on the workload is 42.2 mW (42.155 mW, release 1.4 42.154 mW), of wh
 
 ## Status
 
-**Release 1.5 is not signed off; release 1.4 stays signed off.** From a clean checkout at `88b48d8`, `make signoff` rebuilt release 1.4's database (layout DEF sha256 `cddc6272dc8c`, as released), gave SIGNOFF PASS for it (28 checks, and 29 with `--release`), applied the ECO (DEF `2874dca153a8`) and ran the ECO's own configuration: SIGNOFF OPEN, 27 checks passed, with one item open. That item is the equivalence check, which leaves 6 of 5,576 registers undecided (bits of the error unit's CMA product, which the ECO does not touch) and stands in `signoff/pending` as a fault of the command. `make eco-equivalence` stands in for it and proves the ECO netlist equal, register by register, to the patched RTL's word-level reference. With `--release` the ECO configuration fails on that item, since a release allows nothing open. Every own check passes on the ECO database (at `55b1093`, after two fixes to the ECO's check targets), and so do the hand-off targets on it (at `8b9f555`, after a third). CI passed at `88b48d8`. The record is `runs/release_1_5.rst`, the ECO's `runs/eco_1_5.rst`.
+**Release 1.5 is not signed off; release 1.4 stays signed off.** From a clean checkout at `ff8a76b`, under signoff 1.6d, `make signoff` rebuilt release 1.4's database (layout DEF sha256 `cddc6272dc8c`, as released), gave SIGNOFF PASS for it (28 checks, and 29 with `--release`), applied the ECO (DEF `2874dca153a8`, as in the first release run at `88b48d8`) and ran the ECO's own configuration: SIGNOFF OPEN, 27 checks passed, with one item open. That item is the equivalence check, which leaves 9 of 5,576 registers undecided under signoff 1.6d (6 in the first run; bits of the error unit's CMA product, which the ECO does not touch) and stands in `signoff/pending` as a fault of the command. `make eco-equivalence` stands in for it and proves the ECO netlist equal, register by register, to the patched RTL's word-level reference. With `--release` the ECO configuration fails on that item (run at `88b48d8`), since a release allows nothing open. Every own check passes on the ECO database at `ff8a76b`, and the hand-off targets on it at `8b9f555`. CI passed at `d5696ae`. The record is `runs/release_1_5.rst`, the ECO's `runs/eco_1_5.rst`.
 
 ## Releases
 
 | Release | Commit | Layout DEF sha256 | Change | Record |
 |---|---|---|---|---|
-| 1.5 (not signed off: one tool item open) | `88b48d8`, checks at `55b1093` and `8b9f555` | `2874dca153a8` | packet type 5, invalidate all, as an ECO of 73 cells on release 1.4 | `runs/releases.rst`, `runs/release_1_5.rst`, `runs/eco_1_5.rst` |
+| 1.5 (not signed off: one tool item open) | `ff8a76b` (first run `88b48d8`), hand-off at `8b9f555` | `2874dca153a8` | packet type 5, invalidate all, as an ECO of 73 cells on release 1.4 | `runs/releases.rst`, `runs/release_1_5.rst`, `runs/eco_1_5.rst` |
 | 1.4 | `56f92df` | `cddc6272dc8c` | PLL keep-out left to the top in the abstract and GDS, PLL placeholders in the trial, SLVT share 7.2% | `runs/releases.rst`, `runs/release_1_4.rst` |
 | 1.3 | `3e66285` | `e5a0219041c4` | views agree with flat timing at every port, port cells, drop at SS | `runs/releases.rst`, `runs/release_1_3.rst` |
 | 1.2 | `5ab30b0` | `fb936755aa1a` | power grid rebuilt where the drop arose | `runs/releases.rst`, `runs/release_1_2.rst` |
@@ -60,11 +60,12 @@ Closed:
 - Hold recovery (release 1.1), power grid (release 1.2), views within 3 ps of flat timing at every port (release 1.3), and the PLL keep-out left to the top, checked on the abstract, the GDS and a trial with a PLL in every keep-out (release 1.4).
 - The SLVT rise of release 1.3 is traced to the port-cell draw ahead of the tree stage's repair and fixed there: 7.2% (run records, SLVT 1.4).
 - Own checks, each seen to fail on a bad input; the drop at SS now fails on release 1.1's grid at 1.93% / 1.45% of 0.63 V.
+- Release 1.5 tests beyond the change: a generated case of release 1.4's lost-preamble count through every bit of its Gray code (`lost_count`, in the patched copy), and the cell count by kind on the ECO database (`make eco-cell-kinds`).
 - Release 1.5: packet type 5 specified (Dogfish-BEQ interface, MAC port and Shared resources), reviewed (design review, Invalidate all), modelled and tested by a generated case that drives every meet, and made as a scripted ECO on the routed release 1.4 database (`eco/`, `flow/function_eco.tcl`), with its own sign-off configuration, frozen table and goals. The hand-off views, the item 9 reports, the views check and the top trial come from the ECO database.
 
 Open:
-- Release 1.5's equivalence item: the sign-off command's check leaves six product bits of the error unit undecided between the ECO netlist and the resynthesized patched RTL, and its budget cannot be raised (`signoff/pending`, run records, ECO 1.5). The project's own proof stands in. Until the command decides them, release 1.5 is not signed off.
-- Release 1.5's mutant draw took no mutant from the new logic; the new logic is covered by the case and the equivalence proofs only.
+- Release 1.5's equivalence item: the sign-off command's check leaves six to nine product bits of the error unit undecided between the ECO netlist and the resynthesized patched RTL, and its budget cannot be raised; tried again on signoff 1.6d, it left nine (`signoff/pending`, run records, ECO 1.5). The project's own proof stands in. Until the command decides them, release 1.5 is not signed off.
+- Mutant draws other than the default one: on the release 1.5 copy, seeds 2 to 4 left 16 survivors in release 1.4's logic, and seed 4 catches only 25 of 30 with the locked bench, under the bar of 26. One survivor, in the lost-preamble count's synchronizer, is caught by the new case `lost_count`; 15 stay open, most argued unobservable or needing a long counter, two without a test and one not understood (run records, ECO 1.5, Mutant draws with other seeds). The default draw took no mutant from the new logic; seed 2 took one, which the release 1.5 case catches.
 - A burst that writes back after a time base set stores its old-base time with age 0 (design review, E10). This is release 1.4's behaviour and is not changed.
 - Mutant survivors (`tb/README.rst`). The error gate's settle term is proved unobservable at its unit's ports by a formal miter, under rules proved elsewhere or read from the RTL. The divider's reset hold and a tap accumulator's reset value stay written arguments, with only their parts inside one unit proved (`tb/formal/`), and the divider argument depends on the clk_cap frequency with a small margin.
 - The unreached-branch case depends on the present timing. If a pass ended about 23 clk_half cycles later, only the coverage check would show that the `reset_cap` sweep misses the branch.
