@@ -29,3 +29,7 @@ export SYNTH_EXE PNR_EXE EQCHECK_EXE SIM_EXE
 
 # an RTL testbench in four states, from unknown registers and memories
 RTL_SIM_RUN = $(SIM_EXE) sim --seed 1 --threads 1 --build-threads 2
+
+# the same in two states, from a random start state of the design drawn from
+# the seed given as the first argument: $(call RTL_SIM_FROM_STATE,N)
+RTL_SIM_FROM_STATE = $(SIM_EXE) sim --seed 1 --threads 1 --build-threads 2 --two-state=random:$(1) --two-state-module dogfish_beq
