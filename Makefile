@@ -750,6 +750,40 @@ xcheck-bad:
 	  { echo "four-state check failed without reset for another reason"; tail -5 $(XCHECK_WORK)/bad.log; exit 1; }
 	@echo "four-state check fails without reset, as it must"
 
+# POWER-UP RESET CHECK
+# In four states an unknown clock still has rising edges, so the check above
+# cannot see a register that a gate with an unknown enable leaves unclocked
+# through the reset. The release 1.5 copy's bench (the patch) also requires
+# mac_ready and tap_valid low from cycle 17 of the first reset, and this check
+# runs it in two states from POWERUP_STATES random start states of the
+# design. Release 1.4's bench lacks that check, so it runs in the copy only.
+# The bad input is the RTL with the fast branch's enable set only once the
+# reset has ended (a mutant that the sign-off command's runs, which start
+# from all ones, cannot catch): from start state 1 it sends tap_valid high in
+# the reset.
+POWERUP_STATES ?= 1 2 3 4 5 6 7 8
+POWERUP_WORK   := build/verif/powerup
+
+.PHONY: powerup-check powerup-check-bad
+powerup-check: powerup-check-bad
+	@for state in $(POWERUP_STATES); do \
+	  $(call RTL_SIM_FROM_STATE,$$state) --top beq_xcheck_tb $(XCHECK_FILES) > $(POWERUP_WORK)/state$$state.log 2>&1 || \
+	    { echo "start state $$state:"; grep -m3 "ERROR" $(POWERUP_WORK)/state$$state.log; tail -3 $(POWERUP_WORK)/state$$state.log; exit 1; }; \
+	  echo "start state $$state: $$(grep '^reset check passed' $(POWERUP_WORK)/state$$state.log)"; done
+
+powerup-check-bad:
+	@mkdir -p $(POWERUP_WORK)/bad
+	@grep -qF "in cycle %0d of reset" tb/beq_xcheck_tb.sv || { echo "this bench has no check during reset (the release 1.5 copy has it)"; exit 1; }
+	@sed 's/if (!rst_n | !released) begin/if (rst_n \& released) begin/' rtl/beq_clocks.sv > $(POWERUP_WORK)/bad/beq_clocks.sv
+	@test "$$(diff rtl/beq_clocks.sv $(POWERUP_WORK)/bad/beq_clocks.sv | grep -c '^>')" = 1 || \
+	  { echo "the bad RTL is not the RTL with the fast enable's condition inverted"; exit 1; }
+	@if $(call RTL_SIM_FROM_STATE,1) --top beq_xcheck_tb $(filter-out rtl/beq_clocks.sv,$(XCHECK_FILES)) \
+	  $(POWERUP_WORK)/bad/beq_clocks.sv > $(POWERUP_WORK)/bad/run.log 2>&1; then \
+	  echo "the power-up reset check passed the RTL whose fast branch is not clocked in reset"; exit 1; fi
+	@grep -q "tap_valid 1 in cycle 17 of reset" $(POWERUP_WORK)/bad/run.log || \
+	  { echo "the power-up reset check failed the bad RTL for another reason"; tail -5 $(POWERUP_WORK)/bad/run.log; exit 1; }
+	@echo "the power-up reset check fails on the RTL whose fast branch is not clocked in reset, as it must"
+
 # GATE ENABLE CHECK
 # The testbench runs with a checker bound to the FIR array, the error unit and
 # the tap update. At every edge of each gate's clock the registered enable term
@@ -980,18 +1014,19 @@ eco-signoff: $(ECO_BUILD)/6_final.def $(ECO_SYNTH)/synth.v $(ECO_DIR)/source.sta
 # stage (eco-cell-kinds). The floorplan and scan check is left out: it judges
 # the placement, which the ECO does not change, and runs on the base. ECO_VIEWS makes the hand-off views, the crossing reports, the views
 # check and the top trial from the ECO database.
-ECO_CHECKS ?= layout-checks scan-sim xcheck gate-enable-check prove-survivors ir-split ir-ss eco-case
+ECO_CHECKS ?= layout-checks scan-sim xcheck powerup-check gate-enable-check prove-survivors ir-split ir-ss eco-case
 ECO_VIEWS  ?= handoff check-views top-trial
 ECO_MAKE    = $(MAKE) --no-print-directory -C $(ECO_SOURCE) FROZEN_BUILD=1 \
               THREADS=$(THREADS) IR_SIGNOFF=build/signoff/$(ECO_NAME) SIGNOFF_FINAL=build/signoff/$(ECO_NAME) \
               ECO_BASE_RTL="$(abspath $(RTL_FILES))"
 
 .PHONY: eco-checks eco-views eco-docs eco-ci
-# In CI, the ECO configuration's design and bench in the patched copy, and the
-# new case.
+# In CI, the ECO configuration's design and bench in the patched copy, the
+# new case and the power-up reset check.
 eco-ci: $(ECO_DIR)/source.stamp
 	cd $(ECO_SOURCE) && signoff run $(ECO_CONFIG) --only design,bench -j $(THREADS) --out build/signoff/ci-eco
 	$(ECO_MAKE) eco-case
+	$(ECO_MAKE) powerup-check
 
 eco-checks: $(ECO_BUILD)/6_final.def $(ECO_DIR)/source.stamp
 	@status=0; for check in $(ECO_CHECKS); do echo "ECO check $$check"; $(ECO_MAKE) -k $$check || status=1; done; \
