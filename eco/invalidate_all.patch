@@ -41,7 +41,7 @@ index 5a23e22..f25c93d 100644
  
              # The next packet leaves the rate buffer a cycle before it executes,
 diff --git a/model/make_cases.py b/model/make_cases.py
-index 04b475a..8956ff6 100644
+index 04b475a..0ed3b51 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
 @@ -41,6 +41,8 @@ class Run:
@@ -90,7 +90,7 @@ index 04b475a..8956ff6 100644
      def write_files(self, folder):
          system = self.simulate()
          events = self.ordered()
-@@ -847,6 +863,348 @@ def registers():
+@@ -847,6 +863,444 @@ def registers():
      return run
  
  
@@ -436,15 +436,112 @@ index 04b475a..8956ff6 100644
 +    return run
 +
 +
++
++# Draws of saturating_burst() that together store a tap part of -2.0 (-512,
++# the most negative 10-bit value) in every lane of the xx imaginary part and of
++# the xy real part: draws 1000 to 1039, 2000 to 2039 and so on to 6039 were
++# tried, and these four cover all fourteen.
++SATURATING_DRAWS = (4033, 3027, 2005, 1020)
++MOST_NEGATIVE = -512
++DEFAULTS = model.Config()
++
++
++def saturating_burst(draw):
++    """A weak burst and the register settings under which its taps saturate.
++
++    The samples are scaled to 6 to 16 instead of 64, so the CMA drives the
++    taps towards a modulus that they cannot reach, and the largest MSE
++    threshold lets the burst converge and write its saturated taps back."""
++    rng = np.random.default_rng(draw)
++    settings = {"modulus": int(rng.choice([0xFFF, 0x800, 0x400])), "amplitude": int(rng.choice([127, 255])),
++                "mse_threshold": 0xFFFF, "mse_shift": 1,
++                "step_codes": int(rng.choice([0x0000, 0x1111, 0x2222]))}
++    link = channel.Channel(alpha=float(rng.uniform(0, 90)), phi=float(rng.uniform(-180, 180)),
++                           dgd=float(rng.uniform(0, 20)), cd=float(rng.uniform(0, 100)),
++                           phase=float(rng.uniform(-180, 180)), snr=20.0, scale=float(rng.choice([6, 8, 12, 16])))
++    samples, _ = channel.burst(link, rng)
++    return settings, link, samples
++
++
++class WrappedMirror(model.Equalizer):
++    """A tap load whose mirror of one lane negates -2.0 without saturation."""
++    lane = 0
++    part = "xx"
++
++    def load(self, word):
++        super().load(word)
++        other = self.taps - 1 - self.lane
++        if self.part == "xx" and self.acc_q[0][self.lane] == MOST_NEGATIVE << 10:
++            self.acc_q[3][other] = MOST_NEGATIVE << 10
++        if self.part == "xy" and self.acc_i[1][self.lane] == MOST_NEGATIVE << 10:
++            self.acc_i[2][other] = MOST_NEGATIVE << 10
++
++
++def saturation():
++    """Stored taps at -2.0, whose mirrors the next tap load saturates, in every lane."""
++    run = Run("saturation", seed=1515)
++    run.set_time(0, 0x300000)
++    pairs = []
++    time = 2000
++    for onu, draw in zip((12, 25, 50, 63), SATURATING_DRAWS):
++        settings, link, samples = saturating_burst(draw)
++        # written during the previous acquisition, after its tap load
++        for name, value in settings.items():
++            run.write(max(time - SERVICE_FAST // 2, 100), name, value)
++        run.burst(time, onu, link, samples=samples)
++        # The next burst, at the reset settings and the usual scale, starts
++        # from the saturated taps.
++        time += SERVICE_FAST
++        for name in settings:
++            run.write(time - SERVICE_FAST // 2, name, getattr(DEFAULTS, name if name != "mse_shift" else "mse_shift_field"))
++        second, _ = run.burst(time, onu, with_phase(dataclasses.replace(link, scale=64.0), run.rng))
++        time += SERVICE_FAST
++        pairs.append((onu, settings, second))
++    run.end(time + 400)
++
++    def mirrored_load(system):
++        results = system.results
++        expect(len(results) == 2 * len(pairs), f"{len(results)} results, expected {2 * len(pairs)}")
++        covered = set()
++        for index, (onu, settings, second) in enumerate(pairs):
++            first, again = results[2 * index], results[2 * index + 1]
++            expect(first.onu == onu and again.onu == onu, "results in burst order")
++            expect(first.converged and not first.stored_used, f"ONU {onu}: first burst from the initial taps, converged")
++            expect(again.stored_used, f"ONU {onu}: second burst from the stored taps")
++            taps = first.acquisition.taps
++            lanes = [("xx", k) for k in range(run.taps) if taps[0][k][1] == MOST_NEGATIVE]
++            lanes += [("xy", k) for k in range(run.taps) if taps[1][k][0] == MOST_NEGATIVE]
++            covered.update(lanes)
++            config = model.Config()
++            word = model.StoreWord(taps, first.burst_time, 0)
++            plain = model.acquire(run.preambles[second], word, again.start_step, config, run.taps)
++            expect(plain.taps == again.acquisition.taps, f"ONU {onu}: second burst starts from the first burst's taps")
++            # each saturated mirror must show in the second burst's result
++            for part, lane in lanes:
++                WrappedMirror.part, WrappedMirror.lane = part, lane
++                saved, model.Equalizer = model.Equalizer, WrappedMirror
++                try:
++                    wrapped = model.acquire(run.preambles[second], word, again.start_step, config, run.taps)
++                finally:
++                    model.Equalizer = saved
++                expect((wrapped.taps, wrapped.mse_x, wrapped.mse_y, wrapped.switched)
++                       != (plain.taps, plain.mse_x, plain.mse_y, plain.switched),
++                       f"ONU {onu}: an unsaturated mirror of {part} lane {lane} gives the same result")
++        every = {(part, k) for part in ("xx", "xy") for k in range(run.taps)}
++        expect(covered == every, f"lanes without a stored -2.0: {sorted(every - covered)}")
++    run.checks.append(mirrored_load)
++    return run
++
  RUNS = {
      "workload": workload,
      "reset_fast": reset_fast,
-@@ -860,6 +1218,8 @@ RUNS = {
+@@ -860,6 +1314,9 @@ RUNS = {
      "phase": phase,
      "failure": failure,
      "registers": registers,
 +    "invalidate_all": invalidate_all,
 +    "lost_count": lost_count,
++    "saturation": saturation,
  }
  
  
@@ -606,10 +703,10 @@ index 4a93b58..2a48607 100644
    input logic [23:0] command_time,
    input logic [11:0] config_modulus,
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index 32c94a0..d0fb09a 100644
+index 32c94a0..86c664c 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -112,6 +112,44 @@ Every run starts by setting the time base with a MAC packet. At the nominal timi
+@@ -112,6 +112,46 @@ Every run starts by setting the time base with a MAC packet. At the nominal timi
  
  The expected y filters of a constrained result are not exact negations of the x filters at 10 bits. The mirror is applied to the 20-bit accumulators, so a negated part reads -w or -w-1 after the shift.
  
@@ -646,10 +743,12 @@ index 32c94a0..d0fb09a 100644
 +
 +The generator also runs the case with type 5 discarded, as release 1.4 does, and requires other results at every timing.
 +
-+Release 1.5 bench case
-+----------------------
++Release 1.5 bench cases
++-----------------------
 +
 +``lost_count`` tests release 1.4's lost-preamble count, which crosses from the capture side to the read side in Gray code, and which the twelve runs take no higher than 2. It is generated and run like ``invalidate_all`` (``python3 model/make_cases.py lost_count``, 280 events and 11 results over 68,672 clk_fast cycles). Short preambles of four beats, each abandoned by the next ``cap_start`` and so counted as lost, come in groups of 1, 1, 2, 4, 8, 16, 32, 64, 127 and 1 after each header has been sent, and a burst follows each group. The headers then show lost counts 0, 1, 2, 4, 8, 16, 32, 64, 128, 255 and 0 after the wrap, so each bit of the Gray-coded count is set in some header and clear in another. The generator checks both.
++
++``saturation`` tests release 1.4's tap load at the most negative stored tap part. A tap load builds the y filters from the mirror lane's stored x filters, and the negation of the imaginary part of xx and of the real part of xy saturates there: -2.0 (-512 at 10 bits, 20'h80000 in the accumulator) becomes +2.0 less one step. No other case stores such a part. It is generated and run like ``invalidate_all`` (``python3 model/make_cases.py saturation``, 58 events and 8 results over 39,200 clk_fast cycles). Four ONUs each send a weak burst (samples scaled to 6 to 16) under settings that drive the taps into saturation and let the burst converge (MSE threshold 0xFFFF), and then a burst at the reset settings and the usual scale, which starts from the saturated taps. The four draws of the weak burst are chosen so that the first bursts together store -2.0 in every lane of both parts. The generator checks that, and for each such part it runs the second burst again with that mirror negated without saturation and requires another result.
 +
  PLL placeholder
  ---------------

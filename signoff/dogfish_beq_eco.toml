@@ -42,13 +42,13 @@ figure = "nets_rerouted"
 max = 240
 
 # NEW CASES
-# The locked testbench knows only its twelve runs, so the release 1.5 case
-# and the lost-preamble count case run in a bench made from it with their
-# names added to its list.
+# The locked testbench knows only its twelve runs, so the release 1.5 case,
+# the lost-preamble count case and the saturation case run in a bench made
+# from it with their names added to its list.
 [[extra_bench]]
 top = "beq_eco_tb"
 files = ["tb/beq_eco_tb.sv"]
-plusargs = ["+test=invalidate_all", "+test=lost_count"]
+plusargs = ["+test=invalidate_all", "+test=lost_count", "+test=saturation"]
 
 # MODES
 [[mode]]
