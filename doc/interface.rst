@@ -437,6 +437,12 @@ Where two requests meet on one resource, the outcome is fixed as follows.
    * - Time base
      - Set packet and an acquisition in progress
      - The set takes effect at once for pairing and expiry. The burst in progress keeps its burst time.
+   * - ONU age (written down in release 1.5)
+     - Result of a burst and an age tick (the time base counting across a multiple of 2^23) in the same ``clk_quarter`` cycle
+     - The result sets the age of the burst's ONU (0 after a write-back, long otherwise), and the tick does not count for that ONU. The other ONUs' ages count as usual.
+   * - ONU age (written down in release 1.5)
+     - Result of a burst and a time base set in the same ``clk_quarter`` cycle
+     - The set wins: every age becomes long, that of the burst's ONU too. A write-back in that cycle still sets the valid bit and writes the tap store, with the burst time of the old time base.
 
 Resets
 ------
