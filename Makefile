@@ -79,7 +79,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	DESIGN_NAME=dogfish_beq SYNTH_DIR=$(BUILD) SYNTH_SDC=$(FLOW_SDC) SYNTH_SOURCES="$(RTL_FILES)" \
 	SYNTH_PARAMS="TAPS=$(TAPS)" SYNTH_THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
 	  $(SYNTH_RUN) > $(BUILD)/synth.log 2>&1 || { tail -20 $(BUILD)/synth.log; exit 1; }
-	@grep -E "FLOW-040|^cells|^registers|^area" $(BUILD)/synth.log
+	@$(SYNTH_SUMMARY) $(BUILD)/synth.log
 
 # FLOORPLAN
 .PHONY: floorplan
@@ -938,7 +938,7 @@ $(ECO_SYNTH)/synth.v: $(ECO_DIR)/source.stamp $(ECO_SYNTH)/base/synth_choices.tx
 	$(ECO_SYNTH_ENV) SYNTH_DIR=$(ECO_SYNTH) SYNTH_SOURCES="$$(ls $(ECO_SOURCE)/rtl/*.sv)" \
 	  SYNTH_LIKE=$(ECO_SYNTH)/base/synth_choices.txt SYNTH_WORDS=$(ECO_SYNTH)/words.v $(SYNTH_ECO_RUN) \
 	  > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
-	@grep -E "FLOW-063|^cells|^registers|^area" $(ECO_SYNTH)/synth.log
+	@$(SYNTH_SUMMARY) $(ECO_SYNTH)/synth.log
 
 # EQUIVALENCE OF THE ECO
 # The ECO netlist against the word-level reference of the patched RTL's
