@@ -37,3 +37,7 @@ RTL_SIM_FROM_STATE = $(SIM_EXE) sim --seed 1 --threads 1 --build-threads 2 --two
 # the lines of a synthesis log that give the netlist's size, the timing
 # estimate and, after SYNTH_LIKE, how many operators followed the earlier run
 SYNTH_SUMMARY = grep -E "FLOW-040|FLOW-063|^cells|^registers|^area"
+
+# a netlist testbench in two states, from a random start state of the design
+# drawn from the seed given as the first argument
+NETLIST_SIM_FROM_STATE = $(SIM_EXE) sim -nospecify --threads 1 --build-threads 1 --two-state=random:$(1) --two-state-module dogfish_beq
