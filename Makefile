@@ -583,7 +583,7 @@ SIGNOFF_ARGS ?=
 signoff: $(BUILD)/6_final.def
 	@test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS); status=$$?; \
-	  for check in layout-checks check-floorplan scan-sim xcheck gate-enable-check prove-survivors cell-kinds ir-split ir-ss; do $(MAKE) -k $$check || status=1; done; \
+	  for check in layout-checks check-floorplan scan-sim xcheck xcheck-netlist gate-enable-check prove-survivors cell-kinds ir-split ir-ss; do $(MAKE) -k $$check || status=1; done; \
 	  $(MAKE) eco-signoff || status=1; $(MAKE) eco-equivalence || status=1; $(MAKE) eco-checks || status=1; exit $$status
 
 # DROP BY LAYER
@@ -783,6 +783,33 @@ powerup-check-bad:
 	@grep -q "tap_valid 1 in cycle 17 of reset" $(POWERUP_WORK)/bad/run.log || \
 	  { echo "the power-up reset check failed the bad RTL for another reason"; tail -5 $(POWERUP_WORK)/bad/run.log; exit 1; }
 	@echo "the power-up reset check fails on the RTL whose fast branch is not clocked in reset, as it must"
+
+# RESET CHECKS ON THE NETLIST
+# The reset bench also runs on the final routed netlist, with the kit's cell
+# models as the scan simulation sets them up, in function mode: the
+# four-state check, its run without reset as the bad case, and where the
+# bench has the check during reset (the release 1.5 copy) the power-up runs.
+XCHECK_NETLIST_WORK := build/verif/xcheck_netlist
+
+.PHONY: xcheck-netlist
+xcheck-netlist:
+	@test -f $(BUILD)/6_final.v || { echo "the netlist reset check needs the final netlist"; exit 1; }
+	@$(SCAN_SETUP) --out $(XCHECK_NETLIST_WORK) > /dev/null
+	@sed 's|/tb/beq_scan_tb.sv$$|/tb/beq_xcheck_tb.sv|' $(XCHECK_NETLIST_WORK)/files.f > $(XCHECK_NETLIST_WORK)/xcheck.f
+	@grep -q "/tb/beq_xcheck_tb.sv$$" $(XCHECK_NETLIST_WORK)/xcheck.f || { echo "the file list has no reset bench"; exit 1; }
+	@if $(NETLIST_SIM_RUN) -f $(XCHECK_NETLIST_WORK)/xcheck.f --top beq_xcheck_tb +skip_reset > $(XCHECK_NETLIST_WORK)/bad.log 2>&1; then \
+	  echo "the netlist reset check passed a run without reset"; exit 1; fi
+	@grep -q "mac_ready x" $(XCHECK_NETLIST_WORK)/bad.log || \
+	  { echo "the netlist reset check failed without reset for another reason"; tail -5 $(XCHECK_NETLIST_WORK)/bad.log; exit 1; }
+	@echo "the netlist reset check fails without reset, as it must"
+	$(NETLIST_SIM_RUN) -f $(XCHECK_NETLIST_WORK)/xcheck.f --top beq_xcheck_tb > $(XCHECK_NETLIST_WORK)/run.log 2>&1 || \
+	  { tail -5 $(XCHECK_NETLIST_WORK)/run.log; exit 1; }
+	@echo "$(BUILD)/6_final.v: $$(tail -1 $(XCHECK_NETLIST_WORK)/run.log)"
+	@if grep -qF "in cycle %0d of reset" tb/beq_xcheck_tb.sv; then for state in $(POWERUP_STATES); do \
+	  $(call NETLIST_SIM_FROM_STATE,$$state) -f $(XCHECK_NETLIST_WORK)/xcheck.f --top beq_xcheck_tb \
+	    > $(XCHECK_NETLIST_WORK)/state$$state.log 2>&1 || \
+	    { echo "start state $$state:"; grep -m3 "ERROR" $(XCHECK_NETLIST_WORK)/state$$state.log; exit 1; }; \
+	  echo "start state $$state: $$(tail -1 $(XCHECK_NETLIST_WORK)/state$$state.log)"; done; fi
 
 # GATE ENABLE CHECK
 # The testbench runs with a checker bound to the FIR array, the error unit and
@@ -1015,7 +1042,7 @@ eco-signoff: $(ECO_BUILD)/6_final.def $(ECO_SYNTH)/synth.v $(ECO_DIR)/source.sta
 # stage (eco-cell-kinds). The floorplan and scan check is left out: it judges
 # the placement, which the ECO does not change, and runs on the base. ECO_VIEWS makes the hand-off views, the crossing reports, the views
 # check and the top trial from the ECO database.
-ECO_CHECKS ?= layout-checks scan-sim xcheck powerup-check gate-enable-check prove-survivors ir-split ir-ss eco-case
+ECO_CHECKS ?= layout-checks scan-sim xcheck powerup-check xcheck-netlist gate-enable-check prove-survivors ir-split ir-ss eco-case
 ECO_VIEWS  ?= handoff check-views top-trial
 ECO_MAKE    = $(MAKE) --no-print-directory -C $(ECO_SOURCE) FROZEN_BUILD=1 \
               THREADS=$(THREADS) IR_SIGNOFF=build/signoff/$(ECO_NAME) SIGNOFF_FINAL=build/signoff/$(ECO_NAME) \
