@@ -1,5 +1,5 @@
 diff --git a/model/beq_model.py b/model/beq_model.py
-index 5a23e22..f25c93d 100644
+index 5a23e22..691ae99 100644
 --- a/model/beq_model.py
 +++ b/model/beq_model.py
 @@ -570,10 +570,15 @@ def packet_invalidate(onu):
@@ -19,7 +19,7 @@ index 5a23e22..f25c93d 100644
          self.events = events
          self.preambles = preambles
          self.timing = timing
-@@ -582,6 +587,9 @@ class System:
+@@ -582,9 +587,13 @@ class System:
          # Lets the head expire in a cycle that finds an unmatched bank, which
          # the interface forbids. Cases use it to show that a run tells the two apart.
          self.bank_cycle_expiry = bank_cycle_expiry
@@ -29,7 +29,17 @@ index 5a23e22..f25c93d 100644
          self.results = []
          self.trace = []
          self.store = {}
-@@ -761,6 +769,10 @@ class System:
++        self.set_cycle = None
+         self.window_margins = []
+ 
+     # bench side
+@@ -756,11 +765,16 @@ class System:
+                 elif kind == 3:
+                     time_base = packet & TIME_MASK
+                     age = [AGE_LONG] * ONUS
++                    self.set_cycle = x
+                 elif kind == 4:
+                     onu = (packet >> 48) & 0x3F
                      valid[onu] = False
                      if engine is not None and engine["onu"] == onu:
                          engine["cancelled"] = True
@@ -40,6 +50,16 @@ index 5a23e22..f25c93d 100644
                  self.trace.append((x, "packet", hex(packet)))
  
              # The next packet leaves the rate buffer a cycle before it executes,
+@@ -862,7 +876,8 @@ class System:
+             self.store[onu] = StoreWord(acquisition.taps, engine["time"],
+                                         max(acquisition.mse_x, acquisition.mse_y))
+             valid[onu] = True
+-            age[onu] = 0
++            # a time base set in the same cycle wins (release 1.5)
++            age[onu] = AGE_LONG if self.set_cycle == x else 0
+         else:
+             age[onu] = AGE_LONG
+         header = header_word(onu, converged, acquisition, engine["stored_used"], engine["step"],
 diff --git a/model/make_cases.py b/model/make_cases.py
 index 04b475a..0ed3b51 100644
 --- a/model/make_cases.py
