@@ -60,12 +60,12 @@ Closed:
 - Hold recovery (release 1.1), power grid (release 1.2), views within 3 ps of flat timing at every port (release 1.3), and the PLL keep-out left to the top, checked on the abstract, the GDS and a trial with a PLL in every keep-out (release 1.4).
 - The SLVT rise of release 1.3 is traced to the port-cell draw ahead of the tree stage's repair and fixed there: 7.2% (run records, SLVT 1.4).
 - Own checks, each seen to fail on a bad input; the drop at SS now fails on release 1.1's grid at 1.93% / 1.45% of 0.63 V.
-- Release 1.5 tests beyond the change: a generated case of release 1.4's lost-preamble count through every bit of its Gray code (`lost_count`, in the patched copy), and the cell count by kind on the ECO database (`make eco-cell-kinds`).
+- Release 1.5 tests beyond the change, found by mutant draws with other seeds: generated cases of release 1.4's lost-preamble count through every bit of its Gray code (`lost_count`) and of stored taps at -2.0, whose mirrors the tap load saturates (`saturation`), both in the patched copy; a check that `mac_ready` and `tap_valid` are low during reset from eight random power-up states, on the patched RTL and the ECO netlist (`make powerup-check`, `make xcheck-netlist`), which catches a register left unclocked through the reset that four states cannot show; the reset check on the routed netlist for both databases; and the cell count by kind on the ECO database (`make eco-cell-kinds`). The interface note now gives a result's meet with an age tick and with a time base set in one cycle, as the RTL behaves.
 - Release 1.5: packet type 5 specified (Dogfish-BEQ interface, MAC port and Shared resources), reviewed (design review, Invalidate all), modelled and tested by a generated case that drives every meet, and made as a scripted ECO on the routed release 1.4 database (`eco/`, `flow/function_eco.tcl`), with its own sign-off configuration, frozen table and goals. The hand-off views, the item 9 reports, the views check and the top trial come from the ECO database.
 
 Open:
 - Release 1.5's equivalence item: the sign-off command's check leaves six to nine product bits of the error unit undecided between the ECO netlist and the resynthesized patched RTL, and its budget cannot be raised; tried again on signoff 1.6d, it left nine (`signoff/pending`, run records, ECO 1.5). The project's own proof stands in. Until the command decides them, release 1.5 is not signed off.
-- Mutant draws other than the default one: on the release 1.5 copy, seeds 2 to 4 left 16 survivors in release 1.4's logic, and seed 4 catches only 25 of 30 with the locked bench, under the bar of 26. One survivor, in the lost-preamble count's synchronizer, is caught by the new case `lost_count`; 15 stay open, most argued unobservable or needing a long counter, two without a test and one not understood (run records, ECO 1.5, Mutant draws with other seeds). The default draw took no mutant from the new logic; seed 2 took one, which the release 1.5 case catches.
+- Mutant draws other than the default one: on the release 1.5 copy, seeds 2 to 4 left 16 survivors in release 1.4's logic, and seed 4 catches only 25 of 30 with the locked bench, under the bar of 26 (27 with the new cases, which do not count at a release). Three survivors now have better tests (`lost_count`, `saturation` and the power-up reset check). Thirteen stay open: seven argued unobservable, two that need a long counter, one outside the specification, and three without a test, two at a window or time-base edge closer than a case may place and one at a result in the cycle of an age tick (run records, ECO 1.5, Mutant draws with other seeds). The default draw took no mutant from the new logic; seed 2 took one, which the release 1.5 case catches.
 - A burst that writes back after a time base set stores its old-base time with age 0 (design review, E10). This is release 1.4's behaviour and is not changed.
 - Mutant survivors (`tb/README.rst`). The error gate's settle term is proved unobservable at its unit's ports by a formal miter, under rules proved elsewhere or read from the RTL. The divider's reset hold and a tap accumulator's reset value stay written arguments, with only their parts inside one unit proved (`tb/formal/`), and the divider argument depends on the clk_cap frequency with a small margin.
 - The unreached-branch case depends on the present timing. If a pass ended about 23 clk_half cycles later, only the coverage check would show that the `reset_cap` sweep misses the branch.
@@ -85,7 +85,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed layout, the floorplan and scan check, the four-state reset check, the gate-enable check and the survivor proofs, each with its failing case. `make signoff` rebuilds every stage to GDS and runs the whole sign-off and the project's own checks, the drop split by layer and the drop at SS among them, then applies the release 1.5 ECO in a patched copy of the project (`build/eco/src`) and runs the ECO's sign-off configuration, its equivalence proof and the own checks on the ECO database (1 hour 50 minutes on four threads in the release run). `make eco-docs` writes the hand-off views, the views check, the top trial, the crossing table, the layout picture and the drop map from the ECO database. CI also runs the ECO configuration's design and bench checks in the patched copy and the release 1.5 case (`make eco-case`). `make ir-map` then draws the worse rail's drop from that run, and `make picture` the layout. `make handoff` then writes the views and the item 9 reports from that database, `make check-views` compares the views with flat timing at every port, and `make top-trial` places eight instances with a PLL placeholder in each keep-out, routes the top's wires and times the top flat and through the views. The layout checks of `make signoff` include `make gds-keepout`, which reads every layer of the GDS for shapes in the keep-out.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through placement with its checks, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed layout, the floorplan and scan check, the four-state reset check, the gate-enable check and the survivor proofs, each with its failing case. `make signoff` rebuilds every stage to GDS and runs the whole sign-off and the project's own checks, the drop split by layer, the drop at SS and the reset check on the routed netlist among them, then applies the release 1.5 ECO in a patched copy of the project (`build/eco/src`) and runs the ECO's sign-off configuration, its equivalence proof and the own checks on the ECO database (1 hour 50 minutes on four threads in the release run). `make eco-docs` writes the hand-off views, the views check, the top trial, the crossing table, the layout picture and the drop map from the ECO database. CI also runs the ECO configuration's design and bench checks in the patched copy, the release 1.5 case and the two other new cases (`make eco-case`), and the power-up reset check (`make powerup-check`). `make ir-map` then draws the worse rail's drop from that run, and `make picture` the layout. `make handoff` then writes the views and the item 9 reports from that database, `make check-views` compares the views with flat timing at every port, and `make top-trial` places eight instances with a PLL placeholder in each keep-out, routes the top's wires and times the top flat and through the views. The layout checks of `make signoff` include `make gds-keepout`, which reads every layer of the GDS for shapes in the keep-out.
 
 The build needs the machine's `signoff` command, which is the project's sign-off, OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Verilator, OpenROAD, OpenSTA, KLayout, Yosys with SymbiYosys, and the team's synthesis, layout, simulation and equivalence tools, whose versions and steps are listed in `tools/README.rst`. Build output goes to `build/`.
 
@@ -95,7 +95,7 @@ The build needs the machine's `signoff` command, which is the project's sign-off
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `dogfish_beq` |
 | `sim/` | simulation models of the two SRAM macros |
-| `tb/` | testbench, four-state reset check, gate-enable checker, scan shift simulation, survivor proofs (`tb/formal/`) |
+| `tb/` | testbench, reset check (four states, and from random power-up states in the release 1.5 copy), gate-enable checker, scan shift simulation, survivor proofs (`tb/formal/`) |
 | `model/` | reference model, burst generator, convergence study, case generator |
 | `tests/cases/` | generated bench cases, and the bad inputs of the own checks (among them release 1.1's grid for the drop split) |
 | `constraints/` | SDC by mode |
