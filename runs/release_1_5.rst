@@ -22,6 +22,49 @@ The rebuilt release 1.4 database has layout DEF sha256 ``cddc6272dc8c``, as
 released, and the ECO database ``2874dca153a8``, the same as the trial
 builds of the ECO.
 
+Release run with the new tests
+------------------------------
+
+From a clean checkout at ``c348f2e``, placed beside the locked limits,
+``make signoff SIGNOFF_ARGS=--record`` ran on four threads under signoff
+1.6d, with the saturation case in the ECO's extra bench, the power-up reset
+check and the reset check on the routed netlist among the own checks, and
+the patched model that lets a time base set win over a write-back's age
+(run records, ECO 1.5). It took 3 hours 12 minutes, beside CI and two mutant
+draws for part of it, and ended without an error. Release 1.4's database
+was rebuilt (DEF ``cddc6272dc8c``) and the ECO's again (``2874dca153a8``),
+and the recorded figures did not move, so the record file is unchanged.
+
+::
+
+   make signoff, release 1.4:   SIGNOFF PASS dogfish_beq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   make signoff, ECO:           SIGNOFF OPEN dogfish_beq-eco (not signed off): 27 passed; open: equiv; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+   OPEN  equiv        5 of 6 items passed, 1486 s
+           error registers: 9 of 5576 registers' next states are undecided: u_error.gen_output[1].error[10], ... and 4 more [open: tool: ...]
+   PASS  mutants      2 of 2 items passed, 2996 s  (survivors 1, 31 and 100, as in the run below)
+
+- The equivalence item, tried again, leaves the same nine registers
+  undecided, and ``make eco-equivalence`` proves the ECO netlist again. The
+  tool row stands.
+- Frozen 6 of 6, goals 6 of 6, bench 16 of 16, coverage 3 of 3, gate
+  simulation 24 of 24: the figures of the run below.
+- ``make eco-case``: the three cases pass on the patched RTL (213, 11 and 8
+  results checked), and ``invalidate_all`` fails on release 1.4's RTL at
+  result 64.
+- ``make powerup-check``: its bad input fails, and the eight start states
+  pass on the patched RTL. ``make xcheck-netlist``: the run without reset
+  fails on both netlists; the four-state run passes on release 1.4's netlist
+  and on the ECO netlist, and the eight start states pass on the ECO
+  netlist.
+- Every other own check on both databases passes and fails on its bad
+  input, the cell count by kind with 54,162 placed cells on the ECO
+  database.
+
+The ECO configuration was not run with ``--release``: its equivalence item
+is open, so it would fail there. The base was not run with ``--release``
+again; it passed at ``ff8a76b`` on the same DEF.
+
 Release run on signoff 1.6d
 ---------------------------
 

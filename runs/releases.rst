@@ -20,7 +20,8 @@ configuration.
 +------------+------------------------------------------------------------------+
 | Version    | 1.5 (not signed off)                                             |
 +------------+------------------------------------------------------------------+
-| Commit     | ``ff8a76b`` (``make signoff`` again, signoff 1.6d); first run    |
+| Commit     | ``c348f2e`` (third run, new tests), ``ff8a76b`` (signoff 1.6d);  |
+|            | first run                                                        |
 |            | ``88b48d8``, with ``55b1093`` and ``8b9f555`` (ECO own checks    |
 |            | and hand-off, after fixes to their targets)                      |
 +------------+------------------------------------------------------------------+

@@ -8,7 +8,7 @@ Dogfish-BEQ is the burst-mode blind equalizer acquirer of one PON port of a cohe
 
 ## Targets and results
 
-Release 1.5 adds MAC packet type 5 (invalidate all ONUs) as an ECO on the routed release 1.4 database. Its figures are from the ECO's sign-off configuration (`signoff/dogfish_beq_eco.toml`, run in the patched copy) on the ECO database (layout DEF sha256 `2874dca153a8`), in `make signoff` from a clean checkout at `ff8a76b` under signoff 1.6d (the same figures as the first release run, at `88b48d8`), both modes, SS and FF with extracted parasitics and 5% OCV, and from the project's scripts on the same database at `ff8a76b` (run records, Release 1.5). The block is one flat level with no partition, so the sign-off command's timing is the flat timing of the whole block. Every figure below equals release 1.4's unless the table gives both.
+Release 1.5 adds MAC packet type 5 (invalidate all ONUs) as an ECO on the routed release 1.4 database. Its figures are from the ECO's sign-off configuration (`signoff/dogfish_beq_eco.toml`, run in the patched copy) on the ECO database (layout DEF sha256 `2874dca153a8`), in `make signoff` from a clean checkout at `c348f2e` under signoff 1.6d (the same figures as the release runs at `88b48d8` and `ff8a76b`), both modes, SS and FF with extracted parasitics and 5% OCV, and from the project's scripts on the same database at `c348f2e` (run records, Release 1.5). The block is one flat level with no partition, so the sign-off command's timing is the flat timing of the whole block. Every figure below equals release 1.4's unless the table gives both.
 
 | Target (requirements item) | Limit | Measured | Source |
 |---|---|---|---|
@@ -38,13 +38,13 @@ Power at TT on the workload is 42.2 mW (42.155 mW, release 1.4 42.154 mW), of wh
 
 ## Status
 
-**Release 1.5 is not signed off; release 1.4 stays signed off.** From a clean checkout at `ff8a76b`, under signoff 1.6d, `make signoff` rebuilt release 1.4's database (layout DEF sha256 `cddc6272dc8c`, as released), gave SIGNOFF PASS for it (28 checks, and 29 with `--release`), applied the ECO (DEF `2874dca153a8`, as in the first release run at `88b48d8`) and ran the ECO's own configuration: SIGNOFF OPEN, 27 checks passed, with one item open. That item is the equivalence check, which leaves 9 of 5,576 registers undecided under signoff 1.6d (6 in the first run; bits of the error unit's CMA product, which the ECO does not touch) and stands in `signoff/pending` as a fault of the command. `make eco-equivalence` stands in for it and proves the ECO netlist equal, register by register, to the patched RTL's word-level reference. With `--release` the ECO configuration fails on that item (run at `88b48d8`), since a release allows nothing open. Every own check passes on the ECO database at `ff8a76b`, and the hand-off targets on it at `8b9f555`. CI passed at `d5696ae`. The record is `runs/release_1_5.rst`, the ECO's `runs/eco_1_5.rst`.
+**Release 1.5 is not signed off; release 1.4 stays signed off.** From a clean checkout at `c348f2e` (and before at `ff8a76b`), under signoff 1.6d, `make signoff` rebuilt release 1.4's database (layout DEF sha256 `cddc6272dc8c`, as released), gave SIGNOFF PASS for it (28 checks, and 29 with `--release`), applied the ECO (DEF `2874dca153a8`, as in the first release run at `88b48d8`) and ran the ECO's own configuration: SIGNOFF OPEN, 27 checks passed, with one item open. That item is the equivalence check, which leaves 9 of 5,576 registers undecided under signoff 1.6d (6 in the first run; bits of the error unit's CMA product, which the ECO does not touch) and stands in `signoff/pending` as a fault of the command. `make eco-equivalence` stands in for it and proves the ECO netlist equal, register by register, to the patched RTL's word-level reference. With `--release` the ECO configuration fails on that item (run at `88b48d8`), since a release allows nothing open. Every own check passes on the ECO database at `c348f2e`, the new reset checks among them, and the hand-off targets on it at `8b9f555`. CI passed at `2adb2b3`. The record is `runs/release_1_5.rst`, the ECO's `runs/eco_1_5.rst`.
 
 ## Releases
 
 | Release | Commit | Layout DEF sha256 | Change | Record |
 |---|---|---|---|---|
-| 1.5 (not signed off: one tool item open) | `ff8a76b` (first run `88b48d8`), hand-off at `8b9f555` | `2874dca153a8` | packet type 5, invalidate all, as an ECO of 73 cells on release 1.4 | `runs/releases.rst`, `runs/release_1_5.rst`, `runs/eco_1_5.rst` |
+| 1.5 (not signed off: one tool item open) | `c348f2e` (earlier runs `88b48d8`, `ff8a76b`), hand-off at `8b9f555` | `2874dca153a8` | packet type 5, invalidate all, as an ECO of 73 cells on release 1.4 | `runs/releases.rst`, `runs/release_1_5.rst`, `runs/eco_1_5.rst` |
 | 1.4 | `56f92df` | `cddc6272dc8c` | PLL keep-out left to the top in the abstract and GDS, PLL placeholders in the trial, SLVT share 7.2% | `runs/releases.rst`, `runs/release_1_4.rst` |
 | 1.3 | `3e66285` | `e5a0219041c4` | views agree with flat timing at every port, port cells, drop at SS | `runs/releases.rst`, `runs/release_1_3.rst` |
 | 1.2 | `5ab30b0` | `fb936755aa1a` | power grid rebuilt where the drop arose | `runs/releases.rst`, `runs/release_1_2.rst` |
