@@ -38,7 +38,7 @@ Power at TT on the workload is 42.2 mW (42.155 mW, release 1.4 42.154 mW), of wh
 
 ## Status
 
-**Release 1.5 is not signed off; release 1.4 stays signed off.** From a clean checkout at `c348f2e` (and before at `ff8a76b`), under signoff 1.6d, `make signoff` rebuilt release 1.4's database (layout DEF sha256 `cddc6272dc8c`, as released), gave SIGNOFF PASS for it (28 checks, and 29 with `--release`), applied the ECO (DEF `2874dca153a8`, as in the first release run at `88b48d8`) and ran the ECO's own configuration: SIGNOFF OPEN, 27 checks passed, with one item open. That item is the equivalence check, which leaves 9 of 5,576 registers undecided under signoff 1.6d (6 in the first run; bits of the error unit's CMA product, which the ECO does not touch) and stands in `signoff/pending` as a fault of the command. `make eco-equivalence` stands in for it and proves the ECO netlist equal, register by register, to the patched RTL's word-level reference. With `--release` the ECO configuration fails on that item (run at `88b48d8`), since a release allows nothing open. Every own check passes on the ECO database at `c348f2e`, the new reset checks among them, and the hand-off targets on it at `8b9f555`. CI passed at `2adb2b3`. The record is `runs/release_1_5.rst`, the ECO's `runs/eco_1_5.rst`.
+**Release 1.5 is not signed off; release 1.4 stays signed off.** From a clean checkout at `c348f2e` (and before at `ff8a76b`), under signoff 1.6d, `make signoff` rebuilt release 1.4's database (layout DEF sha256 `cddc6272dc8c`, as released), gave SIGNOFF PASS for it (28 checks, and 29 with `--release`), applied the ECO (DEF `2874dca153a8`, as in the first release run at `88b48d8`) and ran the ECO's own configuration: SIGNOFF OPEN, 27 checks passed, with one item open. That item is the equivalence check, which leaves 9 of 5,576 registers undecided under signoff 1.6d (6 in the first run; bits of the error unit's CMA product, which the ECO does not touch) and stands in `signoff/pending` as a fault of the command. `make eco-equivalence` stands in for it and proves the ECO netlist equal, register by register, to the patched RTL's word-level reference. With `--release` the ECO configuration fails on that item (run at `88b48d8`), since a release allows nothing open. Every own check passes on the ECO database at `c348f2e`, the new reset checks among them, and the hand-off targets on it at `8b9f555`. CI passed at `6db5004` (23 minutes; the later commits change only records). The record is `runs/release_1_5.rst`, the ECO's `runs/eco_1_5.rst`.
 
 ## Releases
 
