@@ -570,10 +570,15 @@ def packet_invalidate(onu):
     return (4 << 60) | ((onu & 0x3F) << 48)
 
 
+def packet_invalidate_all():
+    return 5 << 60
+
+
 class System:
     """Block behaviour at the ports for one bench run under one timing corner."""
 
-    def __init__(self, events, preambles, timing, taps=TAPS, cache=None, bank_cycle_expiry=False):
+    def __init__(self, events, preambles, timing, taps=TAPS, cache=None, bank_cycle_expiry=False,
+                 discard_invalidate_all=False):
         self.events = events
         self.preambles = preambles
         self.timing = timing
@@ -582,9 +587,13 @@ class System:
         # Lets the head expire in a cycle that finds an unmatched bank, which
         # the interface forbids. Cases use it to show that a run tells the two apart.
         self.bank_cycle_expiry = bank_cycle_expiry
+        # Discards type 5 as an unused type, as release 1.4 does. Cases use it
+        # to show that a run tells the two releases apart.
+        self.discard_invalidate_all = discard_invalidate_all
         self.results = []
         self.trace = []
         self.store = {}
+        self.set_cycle = None
         self.window_margins = []
 
     # bench side
@@ -756,10 +765,15 @@ class System:
                 elif kind == 3:
                     time_base = packet & TIME_MASK
                     age = [AGE_LONG] * ONUS
+                    self.set_cycle = x
                 elif kind == 4:
                     onu = (packet >> 48) & 0x3F
                     valid[onu] = False
                     if engine is not None and engine["onu"] == onu:
+                        engine["cancelled"] = True
+                elif kind == 5 and not self.discard_invalidate_all:
+                    valid = [False] * ONUS
+                    if engine is not None:
                         engine["cancelled"] = True
                 self.trace.append((x, "packet", hex(packet)))
 
@@ -862,7 +876,8 @@ class System:
             self.store[onu] = StoreWord(acquisition.taps, engine["time"],
                                         max(acquisition.mse_x, acquisition.mse_y))
             valid[onu] = True
-            age[onu] = 0
+            # a time base set in the same cycle wins (release 1.5)
+            age[onu] = AGE_LONG if self.set_cycle == x else 0
         else:
             age[onu] = AGE_LONG
         header = header_word(onu, converged, acquisition, engine["stored_used"], engine["step"],

@@ -12,6 +12,7 @@ module beq_parser (
   output logic        descriptor_command,
   output logic        time_command,
   output logic        invalidate_command,
+  output logic        invalidate_all_command,
   output logic [5:0]  command_onu,
   output logic [23:0] command_time,
   output logic [11:0] config_modulus,
@@ -32,6 +33,7 @@ module beq_parser (
   localparam logic [3:0] TYPE_CONFIG     = 4'd2;
   localparam logic [3:0] TYPE_TIME       = 4'd3;
   localparam logic [3:0] TYPE_INVALIDATE = 4'd4;
+  localparam logic [3:0] TYPE_INVALIDATE_ALL = 4'd5;
 
   logic [35:0] port_data;                   // type, address, data
   logic        port_valid;
@@ -125,11 +127,13 @@ module beq_parser (
       config_command     <= 1'b0;
       time_command       <= 1'b0;
       invalidate_command <= 1'b0;
+      invalidate_all_command <= 1'b0;
     end else begin
       descriptor_command <= take & (head_type == TYPE_DESCRIPTOR);
       config_command     <= take & (head_type == TYPE_CONFIG);
       time_command       <= take & (head_type == TYPE_TIME);
       invalidate_command <= take & (head_type == TYPE_INVALIDATE);
+      invalidate_all_command <= take & (head_type == TYPE_INVALIDATE_ALL);
     end
   end
 

@@ -7,6 +7,7 @@ module beq_sequencer (
   input  logic        descriptor_command,
   input  logic        time_command,
   input  logic        invalidate_command,
+  input  logic        invalidate_all_command,
   input  logic [5:0]  command_onu,
   input  logic [23:0] command_time,
   output logic [2:0]  queue_count,
@@ -301,7 +302,7 @@ module beq_sequencer (
     if (start_burst) begin
       burst_onu         <= bank_onu[0];
       burst_time        <= bank_time[0];
-      stored_used       <= onu_valid[bank_onu[0]] & ~(invalidate_command & (command_onu == bank_onu[0]));
+      stored_used       <= onu_valid[bank_onu[0]] & ~(invalidate_command & (command_onu == bank_onu[0])) & ~invalidate_all_command;
       stored_age        <= onu_age[bank_onu[0]];
       shadow_threshold  <= config_mse_threshold;
       shadow_passes     <= ((config_passes == 4'd0) | (config_passes > 4'd8)) ? 4'd8 : config_passes;
@@ -353,9 +354,10 @@ module beq_sequencer (
   end
 
   // TAP STORE ACCESS
-  // A write-back is cancelled by an invalidate of the same ONU at any time
-  // after the tap load, including the cycle of the write-back itself.
-  assign cancel_now = invalidate_command & (command_onu == burst_onu);
+  // A write-back is cancelled by an invalidate of the same ONU, or by an
+  // invalidate of all ONUs, at any time after the tap load, including the
+  // cycle of the write-back itself.
+  assign cancel_now = invalidate_command & (command_onu == burst_onu) | invalidate_all_command;
   assign result_now = (state == STATE_RUN) & pass_done & last_pass & ~cap_reset_seen;
   assign write_back = result_now & mse_below & ~cancelled & ~cancel_now;
 
@@ -499,7 +501,7 @@ module beq_sequencer (
         onu_valid[onu] <= 1'b0;
         onu_age[onu]   <= 2'd2;
       end else begin
-        if (invalidate_command & (command_onu == 6'(onu))) begin
+        if (invalidate_command & (command_onu == 6'(onu)) | invalidate_all_command) begin
           onu_valid[onu] <= 1'b0;
         end else if (write_back & (burst_onu == 6'(onu))) begin
           onu_valid[onu] <= 1'b1;

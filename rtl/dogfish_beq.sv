@@ -51,6 +51,7 @@ module dogfish_beq #(
   logic        descriptor_command;
   logic        time_command;
   logic        invalidate_command;
+  logic        invalidate_all_command;
   logic [5:0]  command_onu;
   logic [23:0] command_time;
   logic [11:0] config_modulus;
@@ -311,6 +312,7 @@ module dogfish_beq #(
     .descriptor_command     (descriptor_command),
     .time_command           (time_command),
     .invalidate_command     (invalidate_command),
+    .invalidate_all_command (invalidate_all_command),
     .command_onu            (command_onu),
     .command_time           (command_time),
     .queue_count            (queue_count),
@@ -385,6 +387,7 @@ module dogfish_beq #(
     .descriptor_command     (descriptor_command),
     .time_command           (time_command),
     .invalidate_command     (invalidate_command),
+    .invalidate_all_command (invalidate_all_command),
     .command_onu            (command_onu),
     .command_time           (command_time),
     .config_modulus         (config_modulus),

@@ -7,6 +7,7 @@ module sequencer_load #(
   input logic        descriptor_command,
   input logic        time_command,
   input logic        invalidate_command,
+  input logic        invalidate_all_command,
   input logic [5:0]  command_onu,
   input logic [23:0] command_time,
   input logic [11:0] config_modulus,
