@@ -578,7 +578,7 @@ class System:
     """Block behaviour at the ports for one bench run under one timing corner."""
 
     def __init__(self, events, preambles, timing, taps=TAPS, cache=None, bank_cycle_expiry=False,
-                 discard_invalidate_all=False):
+                 discard_invalidate_all=False, keep_queue_at_set=False):
         self.events = events
         self.preambles = preambles
         self.timing = timing
@@ -590,6 +590,10 @@ class System:
         # Discards type 5 as an unused type, as release 1.4 does. Cases use it
         # to show that a run tells the two releases apart.
         self.discard_invalidate_all = discard_invalidate_all
+        # Keeps the queued descriptors at a time base set and lets a burst
+        # paired before the set write back age 0, as release 1.5 does. Cases
+        # use it to show that a run tells the two releases apart.
+        self.keep_queue_at_set = keep_queue_at_set
         self.results = []
         self.trace = []
         self.store = {}
@@ -752,8 +756,13 @@ class System:
             if time_base & ((1 << 23) - 1) == 0:
                 age = [min(AGE_LONG, a + 1) for a in age]
 
-            # packet execution, one per clk_quarter cycle
+            # packet execution, one per clk_quarter cycle. Pairing and expiry
+            # in a set's cycle are made on the time base before the set, and
+            # a tap load in it reads the ages before the set.
             entering = None
+            set_now = False
+            base_before = time_base
+            age_at_load = age
             if executing is not None:
                 packet = executing
                 executing = None
@@ -763,9 +772,15 @@ class System:
                 elif kind == 2:
                     config.write((packet >> 48) & 0xFF, packet & 0xFFFFFFFF)
                 elif kind == 3:
+                    set_now = True
                     time_base = packet & TIME_MASK
                     age = [AGE_LONG] * ONUS
                     self.set_cycle = x
+                    if not self.keep_queue_at_set:
+                        for bank in published:
+                            bank["stale"] = True
+                        if engine is not None:
+                            engine["stale"] = True
                 elif kind == 4:
                     onu = (packet >> 48) & 0x3F
                     valid[onu] = False
@@ -786,7 +801,7 @@ class System:
                     executing = rate_buffer.pop(0)[1]
 
             # pairing, then expiry
-            compared = (time_base + t.time_bias) & TIME_MASK
+            compared = (base_before + t.time_bias) & TIME_MASK
             paired = False
             matched = False
             for bank in published:
@@ -811,6 +826,7 @@ class System:
                         matched = True
                         missed = (missed + match) & 0xFF
                         bank["paired"] = queue[match]
+                        bank["stale"] = set_now and not self.keep_queue_at_set
                         self.trace.append((x, "paired", bank["index"], queue[match], estimate))
                         queue = queue[match + 1:]
                     break
@@ -820,6 +836,12 @@ class System:
                     queue.pop(0)
                     missed = (missed + 1) & 0xFF
                     self.trace.append((x, "expired", onu, start))
+            # A time base set empties the queue, whose times are in the old
+            # base, and counts what is left after the pairing as missed.
+            if set_now and not self.keep_queue_at_set and queue:
+                missed = (missed + len(queue)) & 0xFF
+                self.trace.append((x, "emptied", list(queue)))
+                queue = []
             if entering is not None:
                 queue.append(entering)
 
@@ -845,7 +867,8 @@ class System:
                 waiting = [bank for bank in published if bank["seen"] and not bank["done"]]
                 if waiting and waiting[0]["paired"] is not None:
                     bank = waiting[0]
-                    engine = self.start(bank, config, valid, age, x)
+                    engine = self.start(bank, config, valid, age_at_load, x)
+                    engine["stale"] = bank.get("stale", False) or (set_now and not self.keep_queue_at_set)
 
             x += 4
         return self.results
@@ -866,7 +889,7 @@ class System:
         return {"onu": onu, "time": burst_time, "bank": bank, "acquisition": self.cache[key],
                 "config": snapshot, "step": start_step, "stored_used": valid[onu],
                 "replay_end": x + 2 * replay, "end": x + 2 * service, "released": False,
-                "cancelled": False}
+                "cancelled": False, "stale": False}
 
     def finish(self, engine, valid, age, lost, missed, unmatched, x):
         acquisition = engine["acquisition"]
@@ -876,8 +899,9 @@ class System:
             self.store[onu] = StoreWord(acquisition.taps, engine["time"],
                                         max(acquisition.mse_x, acquisition.mse_y))
             valid[onu] = True
-            # a time base set in the same cycle wins (release 1.5)
-            age[onu] = AGE_LONG if self.set_cycle == x else 0
+            # A time base set in the same cycle wins, and one since the
+            # bank was paired leaves a burst time of the old base.
+            age[onu] = AGE_LONG if self.set_cycle == x or engine["stale"] else 0
         else:
             age[onu] = AGE_LONG
         header = header_word(onu, converged, acquisition, engine["stored_used"], engine["step"],

@@ -24,6 +24,7 @@ module beq_clocks (
   logic                   divider_started;
   logic                   reset_request;
   logic                   fast_enable;
+  logic                   fast_gate_enable;
   logic                   quarter_enable;
   logic                   cap_released;
 
@@ -70,20 +71,25 @@ module beq_clocks (
 
   // FAST BRANCH ENABLE
   // A register rather than a tie, so the timer passes clock edges through
-  // the fast gate. It is set straight from rst_n, so the port registers on
-  // the fast branch are clocked from the second edge after power-up.
+  // the fast gate. It has no reset and powers up in either state, so the
+  // gate is also enabled straight from rst_n: while rst_n is low the fast
+  // branch, and the port registers on it, take every clk_fast edge from the
+  // first. The register is set by the first edge with rst_n low and holds
+  // the gate open after the release.
   always_ff @(posedge clk_fast) begin
     if (!rst_n | !released) begin
       fast_enable <= 1'b1;
     end
   end
 
+  assign fast_gate_enable = fast_enable | ~rst_n;
+
   // DIVIDER GATES
   assign quarter_enable = (div_count == 2'd3);
 
   beq_clock_gate u_gate_fast (
     .clk         (clk_fast),
-    .enable      (fast_enable),
+    .enable      (fast_gate_enable),
     .test_enable (scan_mode),
     .gated_clk   (clk_fast_gated)
   );

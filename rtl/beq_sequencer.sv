@@ -101,6 +101,7 @@ module beq_sequencer (
   logic        bank_paired [2];
   logic [5:0]  bank_onu [2];
   logic [23:0] bank_time [2];
+  logic        bank_stale [2];    // a time base set since the bank was paired
   logic        bank_push;
   logic        bank_pop;
   logic [1:0]  bank_kept;
@@ -117,6 +118,7 @@ module beq_sequencer (
   logic [23:0] burst_time;
   logic        stored_used;
   logic [1:0]  stored_age;
+  logic        burst_stale;       // a time base set since the burst's bank was paired
   logic        cancelled;
   logic        cancel_now;
   logic [15:0] shadow_threshold;
@@ -220,8 +222,14 @@ module beq_sequencer (
     end
   end
 
+  // A time base set empties the queue: the times of the queued descriptors
+  // are in the old base. A pairing or expiry in the set's cycle is made on
+  // the old base first, and the descriptors left are counted as missed. No
+  // descriptor enters in that cycle, since one packet is executed at a time.
   always_ff @(posedge clk) begin
     if (rst) begin
+      queue_count <= 3'd0;
+    end else if (time_command) begin
       queue_count <= 3'd0;
     end else begin
       queue_count <= kept_count + {2'd0, descriptor_command};
@@ -234,7 +242,9 @@ module beq_sequencer (
       missed_count    <= 8'd0;
       unmatched_count <= 8'd0;
     end else begin
-      if (pairing) begin
+      if (time_command) begin
+        missed_count <= missed_count + {5'd0, queue_count - {2'd0, pairing}};
+      end else if (pairing) begin
         missed_count <= missed_count + {6'd0, match_index};
       end else if (expire) begin
         missed_count <= missed_count + 8'd1;
@@ -274,10 +284,14 @@ module beq_sequencer (
         bank_paired[j] <= any_match;
         bank_onu[j]    <= queue_onu[match_index];
         bank_time[j]   <= queue_time[match_index];
+        bank_stale[j]  <= time_command;
       end else if (bank_pop & (j == 0)) begin
         bank_paired[0] <= bank_paired[1];
         bank_onu[0]    <= bank_onu[1];
         bank_time[0]   <= bank_time[1];
+        bank_stale[0]  <= bank_stale[1] | time_command;
+      end else if (time_command) begin
+        bank_stale[j]  <= 1'b1;
       end
     end
   end
@@ -304,6 +318,7 @@ module beq_sequencer (
       burst_time        <= bank_time[0];
       stored_used       <= onu_valid[bank_onu[0]] & ~(invalidate_command & (command_onu == bank_onu[0])) & ~invalidate_all_command;
       stored_age        <= onu_age[bank_onu[0]];
+      burst_stale       <= bank_stale[0] | time_command;
       shadow_threshold  <= config_mse_threshold;
       shadow_passes     <= ((config_passes == 4'd0) | (config_passes > 4'd8)) ? 4'd8 : config_passes;
       shadow_dd_passes  <= config_dd_passes;
@@ -314,6 +329,8 @@ module beq_sequencer (
       cfg_modulus       <= config_modulus;
       cfg_amplitude     <= config_amplitude;
       cfg_mse_shift     <= (config_mse_shift == 4'd0) ? 4'd1 : config_mse_shift;
+    end else if (time_command) begin
+      burst_stale       <= 1'b1;
     end
   end
 
@@ -494,7 +511,9 @@ module beq_sequencer (
 
   // ONU STATE
   // A time base set wins over a write-back in the same cycle, and a
-  // write-back wins over the age tick.
+  // write-back wins over the age tick. A write-back after a time base set
+  // executed since its bank was paired (the tap load's cycle included)
+  // stores a burst time of the old base, so it leaves the age long.
   always_ff @(posedge clk) begin
     for (int onu = 0; onu < 64; onu++) begin
       if (rst) begin
@@ -510,7 +529,7 @@ module beq_sequencer (
         if (time_command) begin
           onu_age[onu] <= 2'd2;
         end else if (result_now & (burst_onu == 6'(onu))) begin
-          onu_age[onu] <= write_back ? 2'd0 : 2'd2;
+          onu_age[onu] <= (write_back & ~burst_stale) ? 2'd0 : 2'd2;
         end else if (age_tick & (onu_age[onu] != 2'd2)) begin
           onu_age[onu] <= onu_age[onu] + 2'd1;
         end

@@ -66,17 +66,16 @@ module beq_xcheck_tb;
     end
   end
 
-  // DURING RESET (release 1.5)
+  // DURING RESET
   // While rst_n is low, mac_ready is low and no result is sent. The first
-  // pulse starts with every register unknown and lasts RESET_CYCLES; from
-  // cycle RESET_KNOWN of it on, both outputs must be known and low.
-  localparam int RESET_KNOWN = 16;
+  // pulse starts with every register unknown and lasts RESET_CYCLES; both
+  // outputs must be known and low from its first rising clk_fast edge on.
   int reset_cycle = 0;
 
   always @(negedge clk_fast) begin
     if (!checking && rst_n === 1'b0) begin
       reset_cycle++;
-      if (reset_cycle > RESET_KNOWN && (mac_ready !== 1'b0 || tap_valid !== 1'b0)) begin
+      if (mac_ready !== 1'b0 || tap_valid !== 1'b0) begin
         $error("mac_ready %b, tap_valid %b in cycle %0d of reset", mac_ready, tap_valid, reset_cycle);
         errors++;
       end
@@ -156,7 +155,7 @@ module beq_xcheck_tb;
     if (results == 0)
       $error("no result within %0d cycles", RUN_CYCLES);
     else if (errors == 0)
-      $display("reset check passed: %0d result, mac_ready and tap_valid low from cycle %0d of reset and known after it", results, RESET_KNOWN + 1);
+      $display("reset check passed: %0d result, mac_ready and tap_valid low from the first edge of reset and known after it", results);
     $finish;
   end
 
