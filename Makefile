@@ -59,16 +59,6 @@ $(BUILD)/eco.stamp: FORCE $(BUILD)/route.odb
 $(BUILD)/final.stamp: FORCE $(BUILD)/eco.odb
 	$(call stamp,$(BUILD)/eco.odb $(BUILD)/eco.sdc flow/config.mk flow/final.tcl flow/scan.tcl flow/write_chains.tcl flow/gds_outline.py scripts/keepout.py $(FLOW_SDC),)
 
-# A build whose stages were made elsewhere (FROZEN_BUILD=1, as in the ECO's
-# patched copy, whose stages before the ECO are links to release 1.4's) must
-# remake none of them: each stage's output is then taken as it stands, or the
-# make stops. A command-line variable reaches every recursive make.
-FROZEN_BUILD ?=
-ifneq ($(FROZEN_BUILD),)
-$(addprefix $(BUILD)/,synth.v floorplan.odb place.odb place.def cts.odb grt.odb route.odb eco.odb 6_final.def):
-	@test -e $@ || { echo "$@ is missing, and this build's stages are not remade here"; exit 1; }
-else
-
 # SYNTHESIS
 .PHONY: synth
 synth: $(BUILD)/synth.v
@@ -185,7 +175,6 @@ $(BUILD)/6_final.def: $(BUILD)/final.stamp $(BUILD)/eco.odb
 	  || { tail -5 $(BUILD)/chains_final.log; exit 1; }
 
 gds: $(BUILD)/6_final.def
-endif
 
 # PICTURES
 # The router draws no picture: OpenROAD draws it from the DEF.
@@ -573,18 +562,16 @@ slvt-share-bad:
 
 # SIGN-OFF
 # The whole flow to GDS, then the sign-off command at four cores, then our own
-# checks; then the release 1.5 ECO on that database, its own sign-off in the
-# patched copy and our own checks on it (see FUNCTIONAL ECO below). It runs
-# for about 90 minutes and needs up to 36 GB. SIGNOFF_ARGS takes --record
-# after a change that moves the figures.
+# checks. SIGNOFF_ARGS takes --record after a change that moves the figures.
 SIGNOFF_ARGS ?=
+OWN_CHECKS   := layout-checks check-floorplan scan-sim xcheck powerup-check xcheck-netlist gate-enable-check \
+                prove-survivors cell-kinds ir-split ir-ss new-cases
 
 .PHONY: signoff
 signoff: $(BUILD)/6_final.def
 	@test -f $(SIGNOFF_CONFIG) || { echo "$(SIGNOFF_CONFIG) is missing"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS); status=$$?; \
-	  for check in layout-checks check-floorplan scan-sim xcheck xcheck-netlist gate-enable-check prove-survivors cell-kinds ir-split ir-ss; do $(MAKE) -k $$check || status=1; done; \
-	  $(MAKE) eco-signoff || status=1; $(MAKE) eco-equivalence || status=1; $(MAKE) eco-checks || status=1; exit $$status
+	  for check in $(OWN_CHECKS); do echo "own check $$check"; $(MAKE) -k $$check || status=1; done; exit $$status
 
 # DROP BY LAYER
 # The static drop of each rail, split by layer group: each run of the solver
@@ -753,16 +740,19 @@ xcheck-bad:
 # POWER-UP RESET CHECK
 # In four states an unknown clock still has rising edges, so the check above
 # cannot see a register that a gate with an unknown enable leaves unclocked
-# through the reset. The release 1.5 copy's bench (the patch) also requires
-# mac_ready and tap_valid low from cycle 17 of the first reset, and this check
-# runs it in two states from POWERUP_STATES random start states of the
-# design. Release 1.4's bench lacks that check, so it runs in the copy only.
-# The bad input is the RTL with the fast branch's enable set only once the
-# reset has ended (a mutant that the sign-off command's runs, which start
-# from all ones, cannot catch): from start state 1 it sends tap_valid high in
-# the reset.
-POWERUP_STATES ?= 1 2 3 4 5 6 7 8
-POWERUP_WORK   := build/verif/powerup
+# through the reset. The reset bench also requires mac_ready and tap_valid low
+# from the first clk_fast edge of the first reset, and this check runs it in
+# two states from POWERUP_STATES random start states of the design. The bad
+# input is release 1.5's RTL, whose fast gate is enabled only by its own
+# register, so that the first edge does not reach the port registers when the
+# register powers up low; from start state POWERUP_BAD_STATE it sends
+# tap_valid high at the first edge. The sign-off command's runs start from all
+# ones, so they cannot show it.
+POWERUP_STATES    ?= 1 2 3 4 5 6 7 8
+POWERUP_BAD_STATE ?= 1
+POWERUP_WORK      := build/verif/powerup
+POWERUP_GATE      := .enable      (fast_gate_enable),
+POWERUP_GATE_BAD  := .enable      (fast_enable),
 
 .PHONY: powerup-check powerup-check-bad
 powerup-check: powerup-check-bad
@@ -773,22 +763,21 @@ powerup-check: powerup-check-bad
 
 powerup-check-bad:
 	@mkdir -p $(POWERUP_WORK)/bad
-	@grep -qF "in cycle %0d of reset" tb/beq_xcheck_tb.sv || { echo "this bench has no check during reset (the release 1.5 copy has it)"; exit 1; }
-	@sed 's/if (!rst_n | !released) begin/if (rst_n \& released) begin/' rtl/beq_clocks.sv > $(POWERUP_WORK)/bad/beq_clocks.sv
+	@sed 's/$(POWERUP_GATE)/$(POWERUP_GATE_BAD)/' rtl/beq_clocks.sv > $(POWERUP_WORK)/bad/beq_clocks.sv
 	@test "$$(diff rtl/beq_clocks.sv $(POWERUP_WORK)/bad/beq_clocks.sv | grep -c '^>')" = 1 || \
-	  { echo "the bad RTL is not the RTL with the fast enable's condition inverted"; exit 1; }
-	@if $(call RTL_SIM_FROM_STATE,1) --top beq_xcheck_tb $(filter-out rtl/beq_clocks.sv,$(XCHECK_FILES)) \
+	  { echo "the bad RTL is not the RTL with the fast gate enabled by its register alone"; exit 1; }
+	@if $(call RTL_SIM_FROM_STATE,$(POWERUP_BAD_STATE)) --top beq_xcheck_tb $(filter-out rtl/beq_clocks.sv,$(XCHECK_FILES)) \
 	  $(POWERUP_WORK)/bad/beq_clocks.sv > $(POWERUP_WORK)/bad/run.log 2>&1; then \
-	  echo "the power-up reset check passed the RTL whose fast branch is not clocked in reset"; exit 1; fi
-	@grep -q "tap_valid 1 in cycle 17 of reset" $(POWERUP_WORK)/bad/run.log || \
+	  echo "the power-up reset check passed the RTL whose fast branch misses the first edge of reset"; exit 1; fi
+	@grep -q "mac_ready ., tap_valid . in cycle 1 of reset" $(POWERUP_WORK)/bad/run.log || \
 	  { echo "the power-up reset check failed the bad RTL for another reason"; tail -5 $(POWERUP_WORK)/bad/run.log; exit 1; }
-	@echo "the power-up reset check fails on the RTL whose fast branch is not clocked in reset, as it must"
+	@echo "the power-up reset check fails on the RTL whose fast branch misses the first edge of reset, as it must"
 
 # RESET CHECKS ON THE NETLIST
 # The reset bench also runs on the final routed netlist, with the kit's cell
 # models as the scan simulation sets them up, in function mode: the
-# four-state check, its run without reset as the bad case, and where the
-# bench has the check during reset (the release 1.5 copy) the power-up runs.
+# four-state check, its run without reset as the bad case, and the power-up
+# runs.
 XCHECK_NETLIST_WORK := build/verif/xcheck_netlist
 
 .PHONY: xcheck-netlist
@@ -805,11 +794,11 @@ xcheck-netlist:
 	$(NETLIST_SIM_RUN) -f $(XCHECK_NETLIST_WORK)/xcheck.f --top beq_xcheck_tb > $(XCHECK_NETLIST_WORK)/run.log 2>&1 || \
 	  { tail -5 $(XCHECK_NETLIST_WORK)/run.log; exit 1; }
 	@echo "$(BUILD)/6_final.v: $$(tail -1 $(XCHECK_NETLIST_WORK)/run.log)"
-	@if grep -qF "in cycle %0d of reset" tb/beq_xcheck_tb.sv; then for state in $(POWERUP_STATES); do \
+	@for state in $(POWERUP_STATES); do \
 	  $(call NETLIST_SIM_FROM_STATE,$$state) -f $(XCHECK_NETLIST_WORK)/xcheck.f --top beq_xcheck_tb \
 	    > $(XCHECK_NETLIST_WORK)/state$$state.log 2>&1 || \
 	    { echo "start state $$state:"; grep -m3 "ERROR" $(XCHECK_NETLIST_WORK)/state$$state.log; exit 1; }; \
-	  echo "start state $$state: $$(tail -1 $(XCHECK_NETLIST_WORK)/state$$state.log)"; done; fi
+	  echo "start state $$state: $$(tail -1 $(XCHECK_NETLIST_WORK)/state$$state.log)"; done
 
 # GATE ENABLE CHECK
 # The testbench runs with a checker bound to the FIR array, the error unit and
@@ -894,231 +883,95 @@ $(FORMAL_PROOFS): prove-%: formal-copies
 	      echo "$*: FAIL, $$(grep -o "DONE ([A-Z]*" $$name.prove.log | tail -1 | cut -c7-)"; exit 1; fi; \
 	    echo "$*: proved"; }
 
-# FUNCTIONAL ECO
-# Release 1.5 adds the invalidate-all packet as an ECO on the routed release
-# 1.4 database, which the stages above still build. The RTL, model and test
-# changes are ECO_PATCH, applied to a copy of the project's files in
-# ECO_SOURCE, where the ECO's own sign-off configuration runs. The copy's
-# build/ is ECO_DIR: flow/ holds the ECO database, synth/ the resynthesised
-# patched RTL and base/ links to release 1.4's database. The copy also gets
-# the bench of the new cases, made from the locked bench with their names
-# added, and the cases themselves, generated by the patched model: the
-# release 1.5 case and two cases of release 1.4's logic that the twelve runs
-# miss: the lost-preamble count, which they leave below 3, and stored taps at
-# the most negative value, whose mirror at the tap load saturates.
-ECO_DIR     := build/eco
-ECO_SOURCE  := $(ECO_DIR)/src
-ECO_BUILD   := $(ECO_DIR)/flow
-ECO_SYNTH   := $(ECO_DIR)/synth
-ECO_PATCH   := eco/invalidate_all.patch
-ECO_EDIT    := eco/invalidate_all.tcl
-ECO_CASE    := invalidate_all
-ECO_CONFIG  := signoff/dogfish_beq_eco.toml
-ECO_NAME    := dogfish_beq-eco
-ECO_SIGNOFF := $(ECO_DIR)/signoff/$(ECO_NAME)
-ECO_WORK    := $(abspath $(ECO_BUILD))/orfs
-ECO_RESULTS := $(ECO_WORK)/results/asap7/dogfish_beq/base
-ORFS_ECO     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-               DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_HOME=$(FLOW_HOME) \
-               WORK_HOME=$(ECO_WORK) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
-               SDC_FILE=$(abspath $(FLOW_SDC))
-ECO_BENCH_LIST    := "failure", "registers": ;
-ECO_BENCH_ADDED   := "failure", "registers", "$(ECO_CASE)", "lost_count", "saturation": ;
+# ADDED CASES
+# The locked testbench knows only its twelve runs, so the cases added since
+# release 1.4 run in a copy of it with their names added to its list. The
+# copy is committed (tb/beq_added_tb.sv); added-bench writes it again, and
+# added-bench-check fails unless the committed copy is what the locked bench
+# gives. The sign-off configuration runs it as its extra bench. new-cases
+# runs every added case here too, and each change's case also on the RTL of
+# the release before the change, on which it must fail at the result named:
+# invalidate_all on release 1.4's RTL, time_base_back and age_after_set on
+# release 1.5's. An older release's RTL is the present RTL with
+# tests/cases/rtl_1_4.patch or rtl_1_5.patch applied (old-rtl-patches).
+ADDED_CASES  := invalidate_all lost_count saturation time_base_back age_after_set
+BENCH_LIST   := "failure", "registers": ;
+BENCH_ADDED  := "failure", "registers", "invalidate_all", "lost_count", "saturation", "time_base_back", "age_after_set": ;
+ADDED_BENCH  := tb/beq_added_tb.sv
+ADDED_FILES   = $(ADDED_BENCH) sim/fakeram7_64x256.sv sim/fakeregfile_128x64.sv \
+                $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+                $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+ADDED_WORK   := build/verif/added
+# case:release:message of its first failure on the older RTL
+ADDED_BAD    := invalidate_all:1_4:result_64_differs_from_the_model \
+                time_base_back:1_5:0_of_6_results_seen_by_the_end \
+                age_after_set:1_5:result_2_differs_from_the_model
 
-.PHONY: eco-source eco-synth eco-layout eco-final eco-signoff eco-ci
-eco-source: $(ECO_DIR)/source.stamp
+.PHONY: added-bench added-bench-check new-cases new-cases-bad old-rtl-patches
+added-bench:
+	@grep -qF '$(BENCH_LIST)' tb/beq_tb.sv || { echo "the locked bench has no run list to extend"; exit 1; }
+	@{ echo "// Written by make added-bench from tb/beq_tb.sv, with the added cases in its run list."; \
+	  sed -e 's/^module beq_tb/module beq_added_tb/' -e 's/$(BENCH_LIST)/$(BENCH_ADDED)/' tb/beq_tb.sv; } > $(ADDED_BENCH)
+	@echo "$(ADDED_BENCH) written"
 
-$(ECO_DIR)/source.stamp: FORCE
-	$(call stamp,$$(git ls-files --cached --others --exclude-standard | sort),)
-	@test -f $(ECO_SOURCE)/source.done -a $(ECO_SOURCE)/source.done -nt $@ && exit 0; \
-	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && \
-	git ls-files --cached --others --exclude-standard | rsync -a --files-from=- ./ $(ECO_SOURCE)/ && \
-	patch -d $(ECO_SOURCE) -p1 --quiet < $(ECO_PATCH) && \
-	grep -qF '$(ECO_BENCH_LIST)' tb/beq_tb.sv && \
-	sed -e 's/^module beq_tb/module beq_eco_tb/' -e 's/$(ECO_BENCH_LIST)/$(ECO_BENCH_ADDED)/' \
-	  tb/beq_tb.sv > $(ECO_SOURCE)/tb/beq_eco_tb.sv && \
-	(cd $(ECO_SOURCE) && python3 model/make_cases.py $(ECO_CASE) lost_count saturation > /dev/null) && \
-	ln -sfn .. $(ECO_SOURCE)/build && ln -sfn ../flow $(ECO_DIR)/base && \
-	touch $(ECO_SOURCE)/source.done || { echo "the patched copy could not be made"; rm -rf $(ECO_SOURCE); exit 1; }
-	@echo "patched copy in $(ECO_SOURCE)"
+added-bench-check:
+	@mkdir -p $(ADDED_WORK)
+	@{ echo "// Written by make added-bench from tb/beq_tb.sv, with the added cases in its run list."; \
+	  sed -e 's/^module beq_tb/module beq_added_tb/' -e 's/$(BENCH_LIST)/$(BENCH_ADDED)/' tb/beq_tb.sv; } > $(ADDED_WORK)/beq_added_tb.sv
+	@cmp -s $(ADDED_WORK)/beq_added_tb.sv $(ADDED_BENCH) || \
+	  { echo "$(ADDED_BENCH) is not the locked bench with the added cases: run make added-bench"; exit 1; }
+	@grep -qF '$(BENCH_ADDED)' $(ADDED_BENCH) || { echo "$(ADDED_BENCH) lacks the added cases"; exit 1; }
+	@echo "$(ADDED_BENCH) is the locked bench with the added cases"
 
-# The patched RTL is synthesized with its operators built as in release 1.4's
-# synthesis, so that the ECO netlist, whose arithmetic is release 1.4's, can
-# be proved against it. The choices come from release 1.4's RTL synthesized
-# again, which must give its netlist byte for byte. Each synthesis also
-# writes its word-level reference for the equivalence check below.
-ECO_SYNTH_ENV = DESIGN_NAME=dogfish_beq SYNTH_SDC=$(FLOW_SDC) SYNTH_PARAMS="TAPS=$(TAPS)" SYNTH_THREADS=$(THREADS) \
-                FLOW_HOME=$(FLOW_HOME)
-
-eco-synth: $(ECO_SYNTH)/synth.v
-
-$(ECO_SYNTH)/base/synth_choices.txt: $(BUILD)/synth.v
-	@mkdir -p $(ECO_SYNTH)/base
-	$(ECO_SYNTH_ENV) SYNTH_DIR=$(ECO_SYNTH)/base SYNTH_SOURCES="$(RTL_FILES)" SYNTH_CHOICES=$@ \
-	  SYNTH_WORDS=$(ECO_SYNTH)/base/words.v $(SYNTH_ECO_RUN) > $(ECO_SYNTH)/base/synth.log 2>&1 \
-	  || { tail -20 $(ECO_SYNTH)/base/synth.log; rm -f $@; exit 1; }
-	@cmp -s $(ECO_SYNTH)/base/synth.v $(BUILD)/synth.v || \
-	  { echo "release 1.4's RTL synthesized again differs from the netlist of its layout"; rm -f $@; exit 1; }
-
-$(ECO_SYNTH)/synth.v: $(ECO_DIR)/source.stamp $(ECO_SYNTH)/base/synth_choices.txt
-	@mkdir -p $(ECO_SYNTH)
-	$(ECO_SYNTH_ENV) SYNTH_DIR=$(ECO_SYNTH) SYNTH_SOURCES="$$(ls $(ECO_SOURCE)/rtl/*.sv)" \
-	  SYNTH_LIKE=$(ECO_SYNTH)/base/synth_choices.txt SYNTH_WORDS=$(ECO_SYNTH)/words.v $(SYNTH_ECO_RUN) \
-	  > $(ECO_SYNTH)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
-	@$(SYNTH_SUMMARY) $(ECO_SYNTH)/synth.log
-
-# EQUIVALENCE OF THE ECO
-# The ECO netlist against the word-level reference of the patched RTL's
-# synthesis, in which the arithmetic is still in words. The sign-off
-# command's equivalence check compares it with the synthesized netlist and
-# leaves six bits of the error unit's CMA product undecided, because the ECO
-# keeps release 1.4's adder tree and the new synthesis draws its own; this
-# check stands in for those (signoff/pending). The bad case is a copy of the
-# ECO netlist in which the gate at valid flop 5 passes the old next state, as
-# if the change had missed that flop; the check must find the difference.
-.PHONY: eco-equivalence eco-equivalence-bad
-eco-equivalence: $(ECO_BUILD)/6_final.def $(ECO_SYNTH)/synth.v eco-equivalence-bad
-	THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(EQUIV_WORDS_RUN) $(ECO_BUILD)/6_final.v $(ECO_SYNTH)/words.v $(ECO_DIR)/equiv
-
-eco-equivalence-bad: $(ECO_BUILD)/6_final.def $(ECO_SYNTH)/synth.v
-	@mkdir -p $(ECO_DIR)/equiv_bad
-	@sed "/ eco_valid_clear_5 (/{n;s/\.B([^)]*)/.B(1'b1)/}" $(ECO_BUILD)/6_final.v > $(ECO_DIR)/equiv_bad/missed.v
-	@test "$$(diff $(ECO_BUILD)/6_final.v $(ECO_DIR)/equiv_bad/missed.v | grep -c '^>')" = 1 || \
-	  { echo "the bad netlist is not the ECO netlist with one pin tied"; exit 1; }
-	@if THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) $(EQUIV_WORDS_RUN) $(ECO_DIR)/equiv_bad/missed.v $(ECO_SYNTH)/words.v \
-	  $(ECO_DIR)/equiv_bad/run > $(ECO_DIR)/equiv_bad/check.log 2>&1; then \
-	  echo "the ECO's equivalence check passed a netlist that misses valid flop 5"; exit 1; fi
-	@grep -q "^equivalence: FAILED, the designs differ$$" $(ECO_DIR)/equiv_bad/check.log || \
-	  { echo "the ECO's equivalence check failed on the bad netlist for another reason"; tail -5 $(ECO_DIR)/equiv_bad/check.log; exit 1; }
-	@echo "the ECO's equivalence check fails on a netlist that misses valid flop 5, as it must"
-
-# The netlist change, placement and routing on the final release 1.4
-# database. The script stops if any cell that it follows is not of the kind
-# it expects, and if any start cell moves.
-$(ECO_BUILD)/function.stamp: FORCE $(BUILD)/6_final.def
-	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.sdc flow/config.mk flow/function_eco.tcl flow/clock_util.tcl $(ECO_EDIT) $(FLOW_SDC),)
-
-eco-layout: $(ECO_BUILD)/function.odb
-
-$(ECO_BUILD)/function.odb: $(ECO_BUILD)/function.stamp $(BUILD)/6_final.def
-	@echo "ECO start: DEF sha256 $$(sha256sum $(BUILD)/6_final.def | cut -c1-12)"
-	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/function_eco.tcl) RUN_LOG_NAME_STEM=function_eco \
-	  ECO_SDC=$(abspath $(FLOW_SDC)) ECO_EDIT=$(abspath $(ECO_EDIT)) \
-	  ODB_IN=$(abspath $(BUILD)/6_final.odb) ODB_OUT=$(abspath $@) > $(ECO_BUILD)/function.log 2>&1 \
-	  || { tail -20 $(ECO_BUILD)/function.log; exit 1; }
-	@grep -E "^ECO (before|after|netlist|scan|buffer|fillers|[0-9]+ nets)" $(ECO_BUILD)/function.log
-
-eco-final: $(ECO_BUILD)/6_final.def
-
-$(ECO_BUILD)/6_final.def: $(ECO_BUILD)/function.odb
-	rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS)
-	cp $(ECO_BUILD)/function.odb $(ECO_RESULTS)/5_route.odb
-	cp $(BUILD)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ORFS_ECO) do-finish
-	$(ORFS_ECO) do-gds
-	for file in 6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef; do \
-	  cp $(ECO_RESULTS)/$$file $(ECO_BUILD)/$$file; done
-	python3 flow/gds_outline.py --def $(ECO_BUILD)/6_final.def --gds $(ECO_RESULTS)/6_final.gds --out $(ECO_BUILD)/6_final.gds
-	ODB_FILE=$(ECO_BUILD)/6_final.odb CHAIN_FILE=$(ECO_BUILD)/chains_final.txt SDC_FILE=$(FLOW_SDC) FLOW_HOME=$(FLOW_HOME) \
-	  FLOW_SCRIPTS=$(abspath flow) SCAN_CHAINS=16 $(PNR_RUN) flow/write_chains.tcl > $(ECO_BUILD)/chains_final.log 2>&1 \
-	  || { tail -5 $(ECO_BUILD)/chains_final.log; exit 1; }
-	for file in synth.v floorplan.def scan.def place.def cts.def grt.def route.def eco.def chains.txt; do \
-	  ln -sfn ../../flow/$$file $(ECO_BUILD)/$$file; done
-
-# The ECO's sign-off configuration, run in the patched copy. With --record
-# the ECO's rows of the copy's record are taken into runs/signoff.csv.
-eco-signoff: $(ECO_BUILD)/6_final.def $(ECO_SYNTH)/synth.v $(ECO_DIR)/source.stamp
-	(cd $(ECO_SOURCE) && signoff run $(ECO_CONFIG) -j 4 $(SIGNOFF_ARGS)); status=$$?; \
-	  if echo "$(SIGNOFF_ARGS)" | grep -q -- --record; then \
-	    { grep -v "^$(ECO_NAME)," runs/signoff.csv; grep "^$(ECO_NAME)," $(ECO_SOURCE)/runs/signoff.csv; } > runs/signoff.csv.new \
-	    && mv runs/signoff.csv.new runs/signoff.csv; fi; exit $$status
-
-# Our own checks on the ECO database and the patched RTL, by the copy's own
-# make, whose build/flow is the ECO's: the stages before the ECO are links to
-# release 1.4's, on which the bad cases of the layout checks stand, and the
-# copy's make must remake none of them (FROZEN_BUILD, which reaches every
-# recursive make), or it would write through the links. The cell count by
-# kind runs here, on release 1.4's stages with the ECO database as one more
-# stage (eco-cell-kinds). The floorplan and scan check is left out: it judges
-# the placement, which the ECO does not change, and runs on the base. ECO_VIEWS makes the hand-off views, the crossing reports, the views
-# check and the top trial from the ECO database.
-ECO_CHECKS ?= layout-checks scan-sim xcheck powerup-check xcheck-netlist gate-enable-check prove-survivors ir-split ir-ss eco-case
-ECO_VIEWS  ?= handoff check-views top-trial
-ECO_MAKE    = $(MAKE) --no-print-directory -C $(ECO_SOURCE) FROZEN_BUILD=1 \
-              THREADS=$(THREADS) IR_SIGNOFF=build/signoff/$(ECO_NAME) SIGNOFF_FINAL=build/signoff/$(ECO_NAME) \
-              ECO_BASE_RTL="$(abspath $(RTL_FILES))"
-
-.PHONY: eco-checks eco-views eco-docs eco-ci
-# In CI, the ECO configuration's design and bench in the patched copy, the
-# new cases and the power-up reset check.
-eco-ci: $(ECO_DIR)/source.stamp
-	cd $(ECO_SOURCE) && signoff run $(ECO_CONFIG) --only design,bench -j $(THREADS) --out build/signoff/ci-eco
-	$(ECO_MAKE) eco-case
-	$(ECO_MAKE) powerup-check
-
-eco-checks: $(ECO_BUILD)/6_final.def $(ECO_DIR)/source.stamp
-	@status=0; for check in $(ECO_CHECKS); do echo "ECO check $$check"; $(ECO_MAKE) -k $$check || status=1; done; \
-	  echo "ECO check eco-cell-kinds"; $(MAKE) --no-print-directory eco-cell-kinds || status=1; exit $$status
-
-# The cells by kind through release 1.4's stages and then the function ECO,
-# whose cells are those that its netlist change names.
-.PHONY: eco-cell-kinds
-eco-cell-kinds: $(ECO_BUILD)/6_final.def cell-kinds-bad
-	@mkdir -p $(ECO_DIR)/cell_kinds
-	ODB_FILE=$(BUILD)/eco_func.odb DEF_FILE=$(ECO_DIR)/cell_kinds/eco_func.def \
-	  $(PNR_RUN) flow/write_def.tcl > $(ECO_DIR)/cell_kinds/eco_func_def.log 2>&1 || { tail -5 $(ECO_DIR)/cell_kinds/eco_func_def.log; exit 1; }
-	$(CELL_KINDS) --netlist $(BUILD)/synth.v \
-	  $(foreach stage,floorplan scan place cts grt route,--stage $(stage)=$(BUILD)/$(stage).def) \
-	  --stage eco_func=$(ECO_DIR)/cell_kinds/eco_func.def --stage eco_shift=$(BUILD)/eco.def \
-	  --stage final=$(BUILD)/6_final.def --stage function_eco=$(ECO_BUILD)/6_final.def > $(ECO_DIR)/cell_kinds/cell_kinds.txt; \
-	  status=$$?; cat $(ECO_DIR)/cell_kinds/cell_kinds.txt; exit $$status
-
-eco-views: $(ECO_BUILD)/6_final.def $(ECO_DIR)/source.stamp
-	@for target in $(ECO_VIEWS); do $(ECO_MAKE) $$target || exit 1; done
-
-# The crossing table, the layout picture and the drop map of the documents,
-# from the ECO database, which is what the top receives.
-eco-docs: eco-views
-	$(ECO_MAKE) crossings-doc picture ir-map
-	cp $(ECO_SOURCE)/doc/crossings.rst doc/crossings.rst
-	cp $(ECO_SOURCE)/doc/layout.png doc/layout.png
-	cp $(ECO_SOURCE)/doc/ir_drop.png doc/ir_drop.png
-
-# THE NEW CASE
-# The release 1.5 case, then the lost-preamble count and saturation cases, in
-# the bench made from the locked one, on the patched RTL of the copy. The
-# sign-off command's bench check runs only the locked bench, so CI runs all
-# three here. The bad case runs the first on release 1.4's RTL, which discards
-# type 5 as an unused type, and must fail at the first burst after the first
-# invalidate-all. ECO_BASE_RTL names release 1.4's RTL, which the copy
-# does not hold.
-ECO_BASE_RTL  ?=
-ECO_CASE_FILES = tb/beq_eco_tb.sv sim/fakeram7_64x256.sv sim/fakeregfile_128x64.sv \
-                 $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
-                 $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-ECO_CASE_WORK := build/verif/eco_case
-
-.PHONY: eco-case eco-case-bad
-eco-case: eco-case-bad
-	@mkdir -p $(ECO_CASE_WORK)
-	@test -f tb/beq_eco_tb.sv -a -d tests/cases/$(ECO_CASE) || { echo "run eco-case in the patched copy"; exit 1; }
-	$(RTL_SIM_RUN) --top beq_eco_tb $(ECO_CASE_FILES) $(RTL_FILES) +test=$(ECO_CASE) > $(ECO_CASE_WORK)/run.log 2>&1; \
-	  tail -4 $(ECO_CASE_WORK)/run.log; test "$$(tail -1 $(ECO_CASE_WORK)/run.log)" = "BENCH PASS"
-	@for case in lost_count saturation; do \
+new-cases: added-bench-check new-cases-bad
+	@for case in $(ADDED_CASES); do \
 	  test -d tests/cases/$$case || { echo "the case $$case is missing"; exit 1; }; \
-	  echo "case $$case"; $(RTL_SIM_RUN) --top beq_eco_tb $(ECO_CASE_FILES) $(RTL_FILES) +test=$$case > $(ECO_CASE_WORK)/$$case.log 2>&1; \
-	  tail -4 $(ECO_CASE_WORK)/$$case.log; test "$$(tail -1 $(ECO_CASE_WORK)/$$case.log)" = "BENCH PASS" || exit 1; done
+	  start=$$(date +%s); \
+	  $(RTL_SIM_RUN) --top beq_added_tb $(ADDED_FILES) $(RTL_FILES) +test=$$case > $(ADDED_WORK)/$$case.log 2>&1; \
+	  if [ "$$(tail -1 $(ADDED_WORK)/$$case.log)" != "BENCH PASS" ]; then \
+	    echo "case $$case: FAIL"; grep -m3 "^ERROR" $(ADDED_WORK)/$$case.log; tail -3 $(ADDED_WORK)/$$case.log; exit 1; fi; \
+	  echo "case $$case: $$(grep -m1 " results checked$$" $(ADDED_WORK)/$$case.log), BENCH PASS, $$(( $$(date +%s) - start )) s"; done
 
-eco-case-bad:
-	@mkdir -p $(ECO_CASE_WORK)
-	@test -f tb/beq_eco_tb.sv -a -d tests/cases/$(ECO_CASE) || { echo "run eco-case in the patched copy"; exit 1; }
-	@test -n "$(ECO_BASE_RTL)" || { echo "no release 1.4 RTL given in ECO_BASE_RTL"; exit 1; }
-	@$(RTL_SIM_RUN) --top beq_eco_tb $(ECO_CASE_FILES) $(ECO_BASE_RTL) \
-	  +test=$(ECO_CASE) > $(ECO_CASE_WORK)/bad.log 2>&1; \
-	  if [ "$$(tail -1 $(ECO_CASE_WORK)/bad.log)" = "BENCH PASS" ]; then echo "the release 1.5 case passed release 1.4's RTL"; exit 1; fi
-	@grep -q "^ERROR at .*: result 64 differs from the model" $(ECO_CASE_WORK)/bad.log || \
-	  { echo "the release 1.5 case failed release 1.4's RTL for another reason"; tail -5 $(ECO_CASE_WORK)/bad.log; exit 1; }
-	@echo "the release 1.5 case fails on release 1.4's RTL at result 64, as it must"
+new-cases-bad: added-bench-check
+	@for bad in $(ADDED_BAD); do \
+	  case=$${bad%%:*}; release=$$(echo $$bad | cut -d: -f2); message=$$(echo $$bad | cut -d: -f3 | tr _ ' '); \
+	  old=$(ADDED_WORK)/rtl_$$release; rm -rf $$old && mkdir -p $$old && cp -r rtl $$old/ && \
+	  patch -d $$old -p1 --quiet < tests/cases/rtl_$$release.patch || { echo "release $$release's RTL could not be made"; exit 1; }; \
+	  $(RTL_SIM_RUN) --top beq_added_tb $(ADDED_FILES) $(addprefix $$old/,$(RTL_FILES)) +test=$$case \
+	    > $(ADDED_WORK)/$$case.bad.log 2>&1; \
+	  if [ "$$(tail -1 $(ADDED_WORK)/$$case.bad.log)" = "BENCH PASS" ]; then \
+	    echo "the case $$case passed release $$(echo $$release | tr _ .)'s RTL"; exit 1; fi; \
+	  grep -q "^ERROR at .*: $$message" $(ADDED_WORK)/$$case.bad.log || \
+	    { echo "the case $$case failed release $$(echo $$release | tr _ .)'s RTL for another reason"; tail -5 $(ADDED_WORK)/$$case.bad.log; exit 1; }; \
+	  echo "the case $$case fails on release $$(echo $$release | tr _ .)'s RTL ($$message), as it must"; done
+
+# The patches are made from the project's history: release 1.4's RTL is that
+# of RELEASE_1_4, and release 1.5's is it with the release 1.5 patch applied.
+RELEASE_1_4 ?= e019ddf
+
+old-rtl-patches:
+	@rm -rf $(ADDED_WORK)/history && mkdir -p $(ADDED_WORK)/history/1_4 $(ADDED_WORK)/history/now
+	@git archive $(RELEASE_1_4) rtl model tb tests/cases/README.rst | tar -x -C $(ADDED_WORK)/history/1_4
+	@cp -r $(ADDED_WORK)/history/1_4 $(ADDED_WORK)/history/1_5
+	@git show $(RELEASE_1_4):eco/invalidate_all.patch | patch -d $(ADDED_WORK)/history/1_5 -p1 --quiet
+	@cp -r rtl $(ADDED_WORK)/history/now/
+	@for release in 1_4 1_5; do \
+	  { echo "Release $$release's RTL as a change to the present RTL, written by make old-rtl-patches"; \
+	    (cd $(ADDED_WORK)/history && diff -ru now/rtl $$release/rtl) | \
+	    sed -e "s|^--- now/\([^[:space:]]*\).*|--- a/\1|" -e "s|^+++ $$release/\([^[:space:]]*\).*|+++ b/\1|" -e "/^diff -ru/d"; \
+	  } | sed "1s/_/./" > tests/cases/rtl_$$release.patch; \
+	  echo "tests/cases/rtl_$$release.patch: $$(grep -c '^+++' tests/cases/rtl_$$release.patch) files"; done
+
+# HAND-OFF AND DOCUMENTS
+# The hand-off views with the item 9 reports, the views check and the top
+# trial, then the crossing table, the layout picture and the drop map of the
+# documents, all from the final database and its last sign-off run.
+.PHONY: docs
+docs: $(BUILD)/6_final.def
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory top-trial
+	$(MAKE) --no-print-directory crossings-doc picture ir-map
 
 # EARLY SIGN-OFF
 .PHONY: early
@@ -1141,4 +994,5 @@ ci:
 	$(MAKE) xcheck
 	$(MAKE) gate-enable-check
 	$(MAKE) prove-survivors
-	$(MAKE) eco-ci
+	$(MAKE) powerup-check
+	$(MAKE) new-cases

@@ -1301,6 +1301,140 @@ def saturation():
     run.checks.append(mirrored_load)
     return run
 
+
+def every_timing(run, **options):
+    """Model runs of `run` at the nominal timing and every corner."""
+    systems = []
+    for timing in [model.NOMINAL] + model.CORNERS:
+        system = model.System(run.ordered(), run.preambles, timing, run.taps, run.cache, **options)
+        system.run()
+        systems.append(system)
+    return systems
+
+
+def time_base_back():
+    """A time base set 200000 counts back while four descriptors of the old base are queued."""
+    run = Run("time_base_back", seed=1616)
+    stations = onus(run.rng, range(10, 16))
+    spacing = 7119                  # 6.7 us
+    lead = 2019                     # 1.9 us
+    run.set_time(0, 0x300000)
+    run.write(0, "window", 100)
+
+    # four descriptors 2000 to 3500 counts ahead fill the queue
+    sent = 200
+    now = int(run.count_at(sent))
+    stale = [(onu, now + 2000 + 500 * onu & model.TIME_MASK) for onu in range(4)]
+    for onu, start in stale:
+        run.descriptor(sent, onu, start)
+
+    # base moved back behind them, then a PON-wide invalidate
+    moved = 400
+    run.set_time(moved, int(run.count_at(moved + model.NOMINAL.mac_latency)) - 200000 & model.TIME_MASK)
+    run.invalidate_all(moved)
+
+    first = moved + 50 + lead
+    bursts = []
+    for k, onu in enumerate(range(10, 16)):
+        time = first + k * spacing
+        bursts.append((onu, run.burst(time, onu, with_phase(stations[onu], run.rng), lead=lead, offset=0)[1]))
+    run.end(time + SERVICE_FAST + 200)
+    run.contrasts.append(("queue kept at a set", {"keep_queue_at_set": True}))
+
+    def emptied(system):
+        flushed = [rest[0] for x, kind, *rest in system.trace if kind == "emptied"]
+        expect(flushed == [stale], f"queue emptied by the set: {flushed}")
+        expect([(r.onu, r.burst_time) for r in system.results] == bursts, "every burst after the set pairs")
+        counts = [(r.header >> 88 & 0xFF, r.header >> 96 & 0xFF) for r in system.results]
+        expect(counts == [(4, 0)] * len(bursts), f"missed and unmatched counts {counts}")
+        for onu, start in bursts:
+            packet = model.packet_descriptor(onu, start)
+            offered = next(e.time for e in run.events if e.kind == model.KIND_MAC and e.data == packet)
+            expect(executed(system, packet) - offered < 32, f"descriptor of ONU {onu} taken at once")
+
+    def release_15(system):
+        for old in every_timing(run, keep_queue_at_set=True):
+            unmatched = [x for x, kind, *rest in old.trace if kind == "unmatched"]
+            expect(not old.results and len(unmatched) == len(bursts),
+                   "release 1.5: the old descriptors hold the queue and every bank is unmatched")
+
+    run.checks.extend([emptied, release_15])
+    return run
+
+
+def age_after_set():
+    """Age left long by a write-back whose bank was paired before a time base set."""
+    run = Run("age_after_set", seed=1717)
+    stations = onus(run.rng, (3, 5, 6))
+    run.set_time(0, 0x400000)
+    run.write(0, "window", 400)
+    run.write(0, "gap_limit0", 3000)
+
+    def burst(time, onu):
+        return onu, run.burst(time, onu, with_phase(stations[onu], run.rng))[1]
+
+    def set_ahead(time):
+        value = int(run.count_at(time + model.NOMINAL.mac_latency)) + 100000 & model.TIME_MASK
+        run.set_time(time, value)
+        return model.packet_time(value)
+
+    # set three passes into the second burst of ONU 3
+    time = 2000
+    written = burst(time, 3)
+    time += SERVICE_FAST
+    during = burst(time, 3)
+    last_beat = next_edge_time(model.first_cap_edge_at_or_after(time) + 63)
+    set_in_burst = set_ahead(last_beat + 1594)
+    time += 4250
+    after_burst = burst(time, 3)
+
+    # Set between the pairing and the tap load of ONU 5. Its bank pairs while
+    # ONU 6 is in acquisition and waits for the engine.
+    time += 2 * SERVICE_FAST
+    prepared = burst(time, 5)
+    time += SERVICE_FAST
+    burst(time, 6)
+    waiting = burst(time + 1500, 5)
+    system = run.nominal()
+    paired = next(x for x, kind, *rest in system.trace if kind == "paired" and rest[1] == waiting)
+    loaded = tap_load_at(system, *waiting)
+    set_in_wait = set_ahead((paired + loaded) // 2 - model.NOMINAL.mac_latency)
+    time += 1500 + 2 * SERVICE_FAST
+    after_wait = burst(time, 5)
+    run.end(time + SERVICE_FAST + 1000)
+    run.contrasts.append(("age 0 after a set", {"keep_queue_at_set": True}))
+
+    def ordering(system):
+        for each in every_timing(run):
+            in_burst = executed(each, set_in_burst)
+            in_wait = executed(each, set_in_wait)
+            paired_at = next(x for x, kind, *rest in each.trace if kind == "paired" and rest[1] == waiting)
+            expect(tap_load_at(each, *during) < in_burst < result_of(each, *during).time,
+                   "first set during the second burst of ONU 3")
+            expect(paired_at < in_wait < tap_load_at(each, *waiting),
+                   "second set between the pairing and the tap load of ONU 5")
+
+    def long_age(system):
+        for key in (written, during, prepared, waiting):
+            expect(result_of(system, *key).converged, f"burst of ONU {key[0]} at {key[1]:#x} writes back")
+        expect(result_of(system, *during).start_step == DEFAULTS.step_code(0), "second burst of ONU 3 in class 0")
+        expect(result_of(system, *waiting).start_step == DEFAULTS.step_code(3), "ONU 5 loads after the set")
+        for key in (after_burst, after_wait):
+            result = result_of(system, *key)
+            expect(result.stored_used and result.start_step == DEFAULTS.step_code(3),
+                   f"ONU {key[0]} starts from its stored taps in class 3")
+
+    def release_15(system):
+        for old in every_timing(run, keep_queue_at_set=True):
+            for key in (after_burst, after_wait):
+                result = result_of(old, *key)
+                expect(result.stored_used and result.start_step == DEFAULTS.step_code(2),
+                       f"release 1.5: ONU {key[0]} takes class 2 from a gap across the set")
+
+    run.checks.extend([ordering, long_age, release_15])
+    return run
+
+
 RUNS = {
     "workload": workload,
     "reset_fast": reset_fast,
@@ -1317,6 +1451,8 @@ RUNS = {
     "invalidate_all": invalidate_all,
     "lost_count": lost_count,
     "saturation": saturation,
+    "time_base_back": time_base_back,
+    "age_after_set": age_after_set,
 }
 
 

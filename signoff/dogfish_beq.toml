@@ -70,3 +70,11 @@ reason = "the capture side's domain reset, seen by the read side so that both po
 what = "unread_input"
 names = ["mac_data[24]", "mac_data[25]", "mac_data[26]", "mac_data[27]", "mac_data[28]", "mac_data[29]", "mac_data[30]", "mac_data[31]", "mac_data[32]", "mac_data[33]", "mac_data[34]", "mac_data[35]", "mac_data[36]", "mac_data[37]", "mac_data[38]", "mac_data[39]", "mac_data[40]", "mac_data[41]", "mac_data[42]", "mac_data[43]", "mac_data[44]", "mac_data[45]", "mac_data[46]", "mac_data[47]", "mac_data[56]", "mac_data[57]", "mac_data[58]", "mac_data[59]"]
 reason = "no packet type uses mac_data bits 47:24 or 59:56, so the parser drops them at the port register"
+
+# ADDED CASES
+# The locked testbench knows only its twelve runs, so the cases added since
+# release 1.4 run in a copy of it with their names added to its list.
+[[extra_bench]]
+top = "beq_added_tb"
+files = ["tb/beq_added_tb.sv"]
+plusargs = ["+test=invalidate_all", "+test=lost_count", "+test=saturation", "+test=time_base_back", "+test=age_after_set"]
