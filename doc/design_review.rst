@@ -53,8 +53,8 @@ First review
    * - L3
      - A gate with its enable tied high passes no edge in the timer, so clk_fast registers were unclocked, and with scan_mode held at 1 the chains were too.
      - high
-     - The fast gate's enable comes from a register that reset sets. The flow reads one SDC with scan_en and scan_mode free, and the sign-off modes hold them by case analysis.
-     - CI flow run (no unconstrained endpoint after placement) and ``signoff run --early`` in both modes
+     - The fast gate's enable comes from a register that reset sets, ORed with the inverted ``rst_n`` so that the gate is open from the first edge of reset whatever the register's power-up state. The flow reads one SDC with scan_en and scan_mode free, and the sign-off modes hold them by case analysis.
+     - CI flow run (no unconstrained endpoint after placement) and ``signoff run --early`` in both modes, and the power-up reset check from eight random start states for the first edge
    * - L4
      - ONU valid bits in the tap-store macro powered up with any content, so a first burst loaded garbage taps.
      - medium
@@ -341,8 +341,8 @@ Release 1.5 adds packet type 5 as an ECO on the routed release 1.4 database. The
    * - E10
      - A burst that writes back after a time base set stores its old-base burst time with age 0, so the next gap of that ONU is taken across two time bases as exact.
      - low
-     - No change: this is release 1.4's behaviour and outside the change, and a fix would be a functional change of its own. It stays listed as open.
-     - none (open item)
+     - Fixed in release 1.6. A write-back after a time base set executed since its bank was paired, the cycles of the pairing and the tap load included, still sets the valid bit and writes the tap store, but leaves the ONU's age long. A set in the cycle of the tap load counts as later, so the burst takes its step from the age before the set.
+     - case ``age_after_set``: a set three passes into a burst, and a set between a pairing and its tap load (a set in the tap load's own cycle is not driven)
    * - E11
      - The reason given for type 5 spoke of bursts "paired in between", while the exposure is at the tap load, and a type 5 also waits behind a full descriptor queue.
      - low

@@ -1,7 +1,7 @@
 Dogfish-BEQ integration notes
 =============================
 
-Dogfish-BEQ is one flat hard block, ``dogfish_beq``, placed eight times in the OLT DSP, once per PON port. Every instance uses the same views. The instances share nothing but the resets and the supply, and each takes ``clk_fast`` from the PLL that the top places in the instance's own keep-out, so each can be placed and timed on its own.
+Dogfish-BEQ is one flat hard block, ``dogfish_beq``, placed eight times in the OLT DSP, once per PON port. Every instance uses the same views. The instances share nothing but the chip reset and the supply, and each takes ``clk_fast`` from the PLL that the top places in the instance's own keep-out, so each can be placed and timed on its own.
 
 Figures in these notes come from the release 1.4 run at commit ``56f92df``, whose DEF has sha256 ``cddc6272dc8c``, unless a figure names another run. Release 1.5 (ECO database, DEF sha256 ``2874dca153a8``) changes what the section Release 1.5 lists. A few figures come from earlier layouts, release 1.3 (DEF sha256 ``e5a0219041c4``), release 1.2 (DEF sha256 ``fb936755aa1a``), the release 1.1 closure run (DEF sha256 ``37474722cbaf``) and the final route (DEF sha256 ``d62f4460f0ca``), and say so.
 
@@ -152,7 +152,7 @@ Each instance takes the pins below. ``clk_fast`` enters on the south edge beside
      - west
    * - ``rst_n``
      - the chip's reset, timed to clk_fast
-     - may be
+     - only through a synchronizer per instance onto that instance's ``clk_fast``, since the eight PLLs need not be aligned
      - south
    * - ``cap_rst_n``
      - the port's capture reset, timed to clk_cap
@@ -193,7 +193,7 @@ Clock latency inside the block, from the pin to the registers, as the functional
 
 The port budgets count from the mean clock arrival at the registers of the port's clock, so a top register that talks to the block meets its budget when it is clocked near that arrival, not near the pin. In the clock report of the release 1.4 run the mean arrival at the clk_fast registers is 235.7 ps at SS, 177.1 ps at TT and 145.3 ps at FF, and at the clk_cap registers 162.4, 115.7 and 90.2 ps.
 
-``rst_n`` and ``cap_rst_n`` are sampled by port logic directly, so that ``mac_ready`` and the capture port are off from the next edge. The top must therefore deliver both as inputs timed to their own clock, within 30% of its period. Their release is synchronized inside the block. Each reset must stay low for at least 16 cycles of its own clock (15.1 ns for ``rst_n``, 20.5 ns for ``cap_rst_n``), with both clocks running, because each reset also reaches the other side of the burst buffer through a synchronizer.
+``rst_n`` and ``cap_rst_n`` are sampled by port logic directly, so that ``mac_ready``, ``tap_valid`` and the capture port are off from the next edge. The top must therefore deliver both as inputs timed to their own clock, within 30% of its period, for assertion and release alike. Their release is synchronized again inside the block. Each reset must stay low for at least 16 cycles of its own clock (15.1 ns for ``rst_n``, 20.5 ns for ``cap_rst_n``), with both clocks running, because each reset also reaches the other side of the burst buffer through a synchronizer.
 
 Timing at the boundary
 ----------------------

@@ -24,7 +24,7 @@ Ports
    * - ``rst_n``
      - 1
      - in
-     - asynchronous assert, synchronized release
+     - clk_fast, assertion and release alike (release synchronized again inside)
      - south
      - 30% of clk_fast
    * - ``scan_en``, ``scan_mode``
@@ -48,7 +48,7 @@ Ports
    * - ``cap_rst_n``
      - 1
      - in
-     - asynchronous assert, synchronized release
+     - clk_cap, assertion and release alike (release synchronized again inside)
      - west
      - 30% of clk_cap
    * - ``cap_data``
@@ -99,7 +99,7 @@ Budgets count from the mean clock arrival at the port registers. Inputs are driv
 Sample and symbol format
 ------------------------
 
-Samples are 8-bit two's complement, two samples per symbol, for the in-phase (I) and quadrature (Q) parts of both polarizations (x and y). One symbol occupies one 64-bit word. Sample 0 is the earlier of the two.
+Samples are 8-bit two's complement, two samples per symbol, for the in-phase (I) and quadrature (Q) parts of both polarizations (x and y). One symbol occupies one 64-bit word. Sample 0 is the earlier of the two and lies at the symbol centre.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +151,7 @@ Banks are filled and replayed in order. The lost-preamble count is 8 bits wide a
 MAC port
 --------
 
-The MAC port is a 64-bit valid/ready interface on ``clk_fast``. A packet is transferred at a rising edge where ``mac_valid`` and ``mac_ready`` are both high. ``mac_ready`` is a registered output. It is low while the logic behind the port is in reset and whenever the rate buffer cannot take another packet. ``mac_data`` and ``mac_valid`` must hold while ``mac_valid`` is high and ``mac_ready`` is low.
+The MAC port is a 64-bit valid/ready interface on ``clk_fast``. A packet is transferred at a rising edge where ``mac_valid`` and ``mac_ready`` are both high. ``mac_ready`` is a registered output. It is low while the logic behind the port is in reset (see Resets) and whenever the rate buffer cannot take another packet. ``mac_data`` and ``mac_valid`` must hold while ``mac_valid`` is high and ``mac_ready`` is low.
 
 The packet type is ``mac_data[63:60]``. Bits not listed are ignored.
 
@@ -173,7 +173,7 @@ The packet type is ``mac_data[63:60]``. Bits not listed are ignored.
    * - 3
      - Time base set
      - time ``[23:0]``
-     - Loads the time base, which then counts on from this value. Every ONU's age is set to "long".
+     - Loads the time base, which then counts on from this value. Every ONU's age is set to "long". The descriptor queue is emptied, and its descriptors are counted as missed (see Pairing).
    * - 4
      - ONU invalidate
      - ONU ``[53:48]``
@@ -189,12 +189,12 @@ The packet type is ``mac_data[63:60]``. Bits not listed are ignored.
 
 Type 5 was added in release 1.5. After a PON-wide event, such as a protection switch to the standby feeder or a re-ranging of the port, every stored tap set is stale at once. Sixty-four type 4 packets take at least 64 ``clk_quarter`` cycles and can wait behind a full descriptor queue, and bursts whose tap load falls in between would start from stale taps for the ONUs not yet reached. One type 5 packet invalidates the whole table in one cycle.
 
-Packets are executed in order of arrival, at most one per ``clk_quarter`` cycle. The rate buffer holds four packets, so a MAC that sends one packet every fourth ``clk_fast`` cycle is never held off by the buffer itself.
+Packets are executed in order of arrival, at most one per ``clk_quarter`` cycle. A packet is executed in the ``clk_quarter`` cycle that ends 6 to 9 ``clk_fast`` cycles after its transfer, when no packet waits ahead of it (and, for a descriptor, the queue has room). The rate buffer holds four packets, so a MAC that sends one packet every fourth ``clk_fast`` cycle is never held off by the buffer itself.
 
 Time base
 ---------
 
-The time base is a 24-bit counter that advances by one every ``clk_quarter`` cycle (3.765 ns) and wraps. Descriptor times, burst times and gaps are in these units. All time comparisons are made on the signed 24-bit difference, so two times are compared correctly while they lie less than 2^23 counts apart.
+The time base is a 24-bit counter that advances by one every ``clk_quarter`` cycle (3.765 ns) and wraps. Descriptor times, burst times and gaps are in these units. All time comparisons are made on the signed 24-bit difference, so two times are compared correctly while they lie less than 2^23 counts apart. It is 0 after ``rst_n``.
 
 Pairing of descriptors and preambles
 ------------------------------------
@@ -206,10 +206,11 @@ Preambles are paired with descriptors by time, when the read side sees the bank 
 - A bank that pairs with no descriptor is released unused and counted as unmatched. The queue is left as it is.
 - A descriptor whose window has passed leaves the queue, counted as missed, without waiting for a preamble: the head of the queue is removed in any ``clk_quarter`` cycle without a pairing in which ``t - T > W + L``.
 - A descriptor that enters the queue in the same cycle as a pairing takes no part in that pairing.
+- A time base set empties the queue and counts the queued descriptors as missed, because their times are in the old base. Pairing and expiry in the set's own cycle are made on the old base first, and from the next cycle on the new base.
 
 The missed and unmatched counts are 8 bits wide and wrap. The arrival of a bank is seen through a clock-domain crossing, so ``t`` can vary by one count from one run to another. Tests place descriptors at least two counts inside or outside their windows.
 
-Pairing takes place when the bank is published, whether or not the engine is busy. A cycle in which a bank is found unmatched counts as a pairing cycle, so no descriptor expires in it. Paired bursts are served in the order of their banks, and a burst that finds the engine busy waits in its bank. Banks are released in order, so an unmatched bank that follows a bank in acquisition is released together with it.
+Pairing takes place when the bank is published, whether or not the engine is busy. A bank is paired in the ``clk_quarter`` cycle that ends 7 to 12 ``clk_fast`` cycles after the ``clk_cap`` edge of its last beat. Its tap load is in the next ``clk_quarter`` cycle, or, if the engine is busy, in the cycle after the previous burst's result. A cycle in which a bank is found unmatched counts as a pairing cycle, so no descriptor expires in it. Paired bursts are served in the order of their banks, and a burst that finds the engine busy waits in its bank. Banks are released in order, so an unmatched bank that follows a bank in acquisition is released together with it.
 
 Configuration registers
 -----------------------
@@ -299,6 +300,9 @@ The block keeps two things for each of the 64 ONUs in flip-flops: a valid bit an
    * - Write-back of a converged burst
      - set
      - 0
+   * - Write-back of a converged burst after a time base set executed since its bank was paired, the cycles of the pairing and the tap load included (release 1.6)
+     - set
+     - long (2)
    * - Burst that did not converge
      - unchanged
      - long (2)
@@ -349,7 +353,7 @@ Filters are numbered xx (0), xy (1), yx (2) and yy (3). Filter xy takes the y in
 Tap output port
 ---------------
 
-A result is five consecutive ``clk_fast`` cycles with ``tap_valid`` high: a header word, then the filters xx, xy, yx and yy. In a filter word tap k stands in bits ``20k+19`` to ``20k`` with I in the lower ten bits. Bits above ``20*TAPS-1`` are zero. The port has no flow control. ``tap_valid`` stays low between results, and at least one idle cycle separates two results.
+A result is five consecutive ``clk_fast`` cycles with ``tap_valid`` high: a header word, then the filters xx, xy, yx and yy. In a filter word tap k stands in bits ``20k+19`` to ``20k`` with I in the lower ten bits. Bits above ``20*TAPS-1`` are zero. The port has no flow control. A burst's result, its write-back included, is made in the ``clk_quarter`` cycle that ends one ``clk_fast`` cycle before its header appears on the port. ``tap_valid`` stays low between results, and at least one idle cycle separates two results.
 
 .. list-table:: Header word
    :header-rows: 1
@@ -427,27 +431,33 @@ Where two requests meet on one resource, the outcome is fixed as follows.
      - While ``rst_n`` is low no packet is taken, and the reset clears every valid bit itself. An invalidate-all taken in the first cycle in which ``mac_ready`` is high after the reset is executed like any other packet and finds every valid bit already clear.
    * - Configuration registers
      - Write during an acquisition
-     - Takes effect from the next burst.
+     - Takes effect from the next burst, as does a write in the same ``clk_quarter`` cycle as a tap load.
    * - Burst buffer banks
      - Capture of a new preamble and replay of an older one
      - Never the same bank. A preamble that finds both banks full is dropped.
    * - Descriptor queue
      - New descriptor, pairing and expiry in one cycle
-     - Pairing first. Expiry only in cycles without a pairing. The new descriptor enters at the end of the cycle.
+     - Pairing first. Expiry only in cycles without a pairing. The new descriptor enters at the end of the cycle. No descriptor enters in the cycle of a time base set, and a descriptor behind the set that finds the queue full is executed once the set has emptied it.
+   * - Descriptor queue (release 1.6)
+     - Time base set and a pairing or expiry in the same ``clk_quarter`` cycle
+     - The pairing or expiry is made first, on the old time base. A pairing stands, and the descriptors older than the paired one count as missed as usual. An expiry removes the head as usual. The descriptors left after it then count as missed, and the queue is empty at the end of the cycle.
    * - Time base
      - Set packet and an acquisition in progress
-     - The set takes effect at once for pairing and expiry. The burst in progress keeps its burst time.
+     - Pairing and expiry use the new base from the next ``clk_quarter`` cycle, and the set's own cycle uses the old base. The burst in progress keeps its burst time.
    * - ONU age (written down in release 1.5)
      - Result of a burst and an age tick (the time base counting across a multiple of 2^23) in the same ``clk_quarter`` cycle
      - The result sets the age of the burst's ONU (0 after a write-back, long otherwise), and the tick does not count for that ONU. The other ONUs' ages count as usual.
    * - ONU age (written down in release 1.5)
      - Result of a burst and a time base set in the same ``clk_quarter`` cycle
      - The set wins: every age becomes long, that of the burst's ONU too. A write-back in that cycle still sets the valid bit and writes the tap store, with the burst time of the old time base.
+   * - ONU age (release 1.6)
+     - Time base set and tap load in the same ``clk_quarter`` cycle
+     - The set counts as later, and the burst takes its step from the age before the set. Its write-back leaves the age long.
 
 Resets
 ------
 
-``rst_n`` resets the three synchronous clock domains (``clk_fast``, ``clk_half`` and ``clk_quarter``). ``cap_rst_n`` resets the ``clk_cap`` domain. Each must stay low for at least 16 cycles of its clock. Both are asserted asynchronously and released through synchronizers.
+``rst_n`` resets the three synchronous clock domains (``clk_fast``, ``clk_half`` and ``clk_quarter``). ``cap_rst_n`` resets the ``clk_cap`` domain. Each must stay low for at least 16 cycles of its clock. Each is an input timed to its own clock, for assertion and release alike, and its release is synchronized again inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -455,13 +465,13 @@ Resets
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Configuration registers, time base, counts, ONU valid bits and ages, descriptor queue and rate buffer return to their reset values. A burst in acquisition is abandoned with no result and no write-back. ``mac_ready`` is low. The capture side sees the reset through a synchronizer, abandons a preamble in progress, empties both banks and ignores the capture port until it has seen ``rst_n`` released. The lost-preamble count is cleared.
+     - Configuration registers, time base, counts, ONU valid bits and ages, descriptor queue and rate buffer return to their reset values. A burst in acquisition is abandoned with no result and no write-back. ``mac_ready`` and ``tap_valid`` are low from the first rising ``clk_fast`` edge with ``rst_n`` low, whatever the power-up state. The capture side sees the reset through a synchronizer, abandons a preamble in progress, empties both banks and ignores the capture port until it has seen ``rst_n`` released. The lost-preamble count is cleared.
    * - ``cap_rst_n`` alone
-     - The capture side abandons a preamble in progress, empties both banks and clears the lost-preamble count. The read side sees the reset through a synchronizer, abandons a burst whose bank is being replayed (no result, no write-back) and drops published bursts that wait for the engine. Queued descriptors stay in the queue. The read side does not look at the capture side's pointer until it has seen ``cap_rst_n`` released.
+     - The capture side abandons a preamble in progress, empties both banks and clears the lost-preamble count. The read side sees the reset through a synchronizer, abandons a burst whose bank is being replayed (no result, no write-back) and drops published bursts that wait for the engine. Queued descriptors stay in the queue. A ``cap_rst_n`` that is low at the ``clk_cap`` edge after a preamble's last beat leaves its descriptor queued. After that edge the bank may already be paired, and its descriptor is then spent. The burst gives no result either way. The read side does not look at the capture side's pointer until it has seen ``cap_rst_n`` released.
    * - Both
      - The union of the above.
 
-After ``rst_n`` rises, ``mac_ready`` goes high within 16 ``clk_fast`` cycles, and a packet offered in the first cycle with ``mac_ready`` high is taken. After ``cap_rst_n`` rises (with ``rst_n`` high for at least 16 ``clk_cap`` cycles), a ``cap_start`` is accepted from the sixth rising ``clk_cap`` edge on, and never before the second. A preamble that begins before the sixth edge may be ignored or captured, so tests start one at the sixth edge or later.
+After ``rst_n`` rises, ``mac_ready`` goes high within 16 ``clk_fast`` cycles, and a packet offered in the first cycle with ``mac_ready`` high is taken. After ``cap_rst_n`` rises (with ``rst_n`` high for at least 16 ``clk_cap`` cycles), a ``cap_start`` is accepted from the sixth rising ``clk_cap`` edge on, and never before the second. A preamble that begins before the sixth edge may be ignored or captured, so tests start one at the sixth edge or later. After ``rst_n`` rises (with ``cap_rst_n`` high), a ``cap_start`` is accepted from the twelfth rising ``clk_cap`` edge on, and one before it may be ignored or captured.
 
 No result is sent while ``rst_n`` is low, and no capture takes place while either reset is low.
 

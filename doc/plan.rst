@@ -225,7 +225,7 @@ Burst sequence
 1. Tap load. If the ONU is valid, the taps come from its stored word (``acc = tap << 10``). Otherwise xx and yy hold 1.0 (256) at the centre tap (TAPS-1)/2 and every other tap is 0, as in the constrained CMA paper (section 4). The mirror writes above are then applied to every k, so that the y filters start as the mirror of the x filters.
 2. Starting step. If the ONU is not valid or its age is long, the gap class is 3. Otherwise the gap is the burst time less the stored time, modulo 2^24, and the class is the first of 0, 1, 2 whose limit is above the gap, else 3. The starting step code s0 is that class's code. Pass p uses ``s = min(s0 + p, 15)``, so the step halves every pass.
 3. Passes p = 0 to P-1, with P the passes register. The mode of pass 0 is constrained. After pass p (p >= 1, p < P-1) in constrained mode, the equalizer switches when the MSE of both outputs is below the threshold (strictly less). No switch is made after the last pass. The mode of every later pass is decision-directed if p >= P - dd_passes and free CMA otherwise. An equalizer that never switches stays constrained to the end.
-4. Result. The burst has converged when the final MSE of both outputs is below the threshold (strictly less), in whatever mode the last pass ran. The result goes to the east port. A converged burst writes back its taps (``acc >>> 10``), burst time and final MSE, and sets its ONU valid with age 0. A burst that did not converge leaves the stored word as it was and sets the age to long, so the next burst starts with the largest step from the last good taps.
+4. Result. The burst has converged when the final MSE of both outputs is below the threshold (strictly less), in whatever mode the last pass ran. The result goes to the east port. A converged burst writes back its taps (``acc >>> 10``), burst time and final MSE, and sets its ONU valid with age 0, or with age long after a time base set (Dogfish-BEQ interface, ONU state). A burst that did not converge leaves the stored word as it was and sets the age to long, so the next burst starts with the largest step from the last good taps.
 
 Because the mirror is applied at every tap load, the stored y filters are never used by the next burst. The store keeps them so that it holds the whole result, as sent on the east port. The mirror is exact on the 20-bit accumulators, so a negated 10-bit tap reads -w or -w-1.
 
@@ -521,7 +521,7 @@ Clocks and resets
      - 300 / 8 ps
      - every register
 
-The dividers are integrated clock gates on the root, enabled from a 2-bit counter on clk_fast, so each divided clock is a pulse of the root and its rising edge is the root's edge through one gate cell. The fast branch passes through the same kind of gate, enabled by a register that reset sets, because the timer passes no clock edge through a gate whose enable is a constant. The divided clocks are generated clocks on the gate outputs.
+The dividers are integrated clock gates on the root, enabled from a 2-bit counter on clk_fast, so each divided clock is a pulse of the root and its rising edge is the root's edge through one gate cell. The fast branch passes through the same kind of gate, enabled by a register that reset sets, because the timer passes no clock edge through a gate whose enable is a constant. That register powers up in either state and is set only at an edge, so the gate is also enabled straight from ``rst_n`` while it is low, and the port registers on the fast branch take every ``clk_fast`` edge from the first. The divided clocks are generated clocks on the gate outputs.
 
 ``rst_n`` is synchronized in clk_fast. The divider counter leaves reset first, and the clk_half and clk_quarter domains leave reset together on a common rising edge a few cycles later, so the divided clocks run throughout reset. ``cap_rst_n`` has its own synchronizer in clk_cap. Registers have synchronous resets because no ASAP7 scan flop has an asynchronous one. Every functional clock gate is forced open while its domain is in reset, so that the registers behind it see their reset. Each reset is also synchronized into the other side of the burst buffer.
 
