@@ -73,6 +73,10 @@ export CLOCK_TREE_CELLS         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_AS
                                   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CLOCK_MAX_SKEW           = 40
 export CLOCK_BALANCE_TOLERANCE  = 12
+# The routed port register branches arrive 20 to 27 ps later against the
+# clk_fast mean than the placement estimate that balances them (release 1.4
+# and the first release 1.6 build), so they are balanced this much early.
+export CLOCK_BRANCH_ALLOWANCE   = 20
 export MACRO_CLOCK_LEVELS       = 2
 export MACRO_READ_CLOCK_LEVELS  = 1
 

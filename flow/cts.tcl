@@ -183,10 +183,12 @@ foreach entry $macro_pins {
 # Clock arrivals at the registers of every crossing between the three
 # synchronous clocks are brought together by delay ahead of the centre buffer
 # of the earlier trunks, one delay cell (about 25 ps at SS) at a time. The
-# root and port register branches then follow the array mean. Arrivals are the
+# root and port register branches then follow the array mean, the port
+# branches less CLOCK_BRANCH_ALLOWANCE for their routed wires. Arrivals are the
 # late ones at the slow corner, in functional mode.
 set delay_cell $::env(CLOCK_DELAY_CELL)
 set tolerance $::env(CLOCK_BALANCE_TOLERANCE)
+set allowance $::env(CLOCK_BRANCH_ALLOWANCE)
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports { scan_en scan_mode }]
@@ -217,8 +219,9 @@ foreach { name branch pins } [list root $root_branch $root_pins \
   for { set round 0 } { $round < 24 } { incr round } {
     set reference [dict get $targets $name]
     set target [clock_mean [expr { $reference eq "all" ? $fast_pins : $array_pins }]]
+    if { $name ne "root" } { set target [expr { $target - $allowance }] }
     set mean [clock_mean $pins]
-    utl::info FLW 934 [format "Branch %s: %.1f ps against the %s mean %.1f" $name $mean $reference $target]
+    utl::info FLW 934 [format "Branch %s: %.1f ps against %.1f, from the %s mean" $name $mean $target $reference]
     if { $reference eq "all" && $mean >= $target - 2 * $tolerance } { break }
     if { $reference eq "all" } {
       clock_delay_before $branch $delay_cell clk_${name}_balance [list [expr { $corner_x - 4.0 }] [expr { $corner_y + 1.0 }]]

@@ -44,7 +44,7 @@ KINDS = [
     Kind("scan hop buffers", {"cts"}, r"scan_hop\d*$", ANY, True, "SCAN_HOP_LENGTH, SCAN_HOP_CELL"),
     Kind("setup repair", {"cts", "grt"}, r"(rebuffer|load_slew)\d+$", ANY, True, "SETUP_SLACK_MARGIN"),
     Kind("setup repair, rebuilt logic", {"cts", "grt"}, r"remap\d+$", ANY, True, "SETUP_SLACK_MARGIN"),
-    Kind("hold repair", {"cts", "grt"}, r"hold\d+$", ANY, True,
+    Kind("hold repair", {"floorplan", "cts", "grt"}, r"hold\d+$", ANY, True,
          "HOLD_SLACK_MARGIN, memory clock pins, MACRO_CLOCK_LEVELS, chains ordered by clock leaf"),
     Kind("ECO setup and slew repair", {"eco_func", "eco_shift"}, r"(rebuffer|remap|load_slew)\d+$", ANY, True,
          "ECO setup margin"),
@@ -336,7 +336,8 @@ def main():
                         resized += 1
             for name in previous:
                 if name not in cells:
-                    removed[origin.pop(name)] += 1
+                    # a cell of no kind is failed below, wherever it went
+                    removed[origin.pop(name, "no kind")] += 1
             rows.append((stage, added, removed, resized))
             previous = cells
         final_cells = cells
