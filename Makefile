@@ -476,7 +476,7 @@ CLOCK_REPORT = FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads $(THREADS) -e
 
 .PHONY: layout-checks clock-report clock-report-bad crossing-report slvt-share slvt-share-bad port-cells port-cells-bad \
         gds-keepout gds-keepout-bad
-layout-checks: clock-report clock-report-bad clock-report-shift-bad crossing-report slvt-share slvt-share-bad \
+layout-checks: clock-report clock-report-bad clock-report-shift-bad crossing-report crossing-report-bad slvt-share slvt-share-bad \
                port-cells port-cells-bad gds-keepout gds-keepout-bad
 
 # Every cell on a data port's net within PORT_CELL_DISTANCE of its pin, as the
@@ -548,6 +548,21 @@ clock-report-shift-bad: $(BUILD)/6_final.def
 crossing-report: $(BUILD)/6_final.def
 	FLOW_HOME=$(FLOW_HOME) scripts/crossing_reports.sh $(BUILD)/6_final.def $(BUILD)/crossing \
 	  $(BUILD)/6_final.spef $(BUILD)/6_final.spef
+
+# One tree sum register gets its clock 100 ps late at SS. No endpoint's worst
+# path starts at it, so only the measurement of every pair can fail on it.
+.PHONY: crossing-report-bad
+crossing-report-bad: $(BUILD)/6_final.def
+	@mkdir -p $(BUILD)/crossing_bad
+	@if DESIGN=$(BUILD)/6_final.def CORNER=slow OUT=$(BUILD)/crossing_bad SPEF=$(BUILD)/6_final.spef \
+	  SDC=tests/cases/crossing_bad/skewed.sdc FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/crossing_report.tcl > $(BUILD)/crossing_bad/slow.log 2>&1; then \
+	  echo "crossing report passed a launch register 100 ps late"; exit 1; fi
+	@grep -q "^CROSSING REPORT FAIL: skew over 80.0 ps" $(BUILD)/crossing_bad/slow.log && \
+	  grep -q '^  clk_fast to clk_half: 1 of [0-9]* pairs, worst -[0-9.]* ps from u_fir.u_tree_real.sum\[3\]' $(BUILD)/crossing_bad/slow.log || \
+	  { echo "crossing report failed on the bad input for another reason"; tail -5 $(BUILD)/crossing_bad/slow.log; exit 1; }
+	@grep -A1 "^CROSSING REPORT FAIL" $(BUILD)/crossing_bad/slow.log
+	@echo "crossing report fails on a launch register 100 ps late, as it must"
 
 slvt-share: $(BUILD)/6_final.def
 	python3 scripts/slvt_share.py $(BUILD)/6_final.v

@@ -111,7 +111,7 @@ foreach clock $synchronous {
 # EXCEPTIONS ON SYNCHRONOUS CROSSINGS
 # A clock group between two synchronous clocks cuts every path between them.
 set cut {}
-set excepted {}
+set covering {}
 foreach exception $exceptions {
     lassign $exception command place arguments reason
     if {$command eq "set_clock_groups"} {
@@ -144,137 +144,327 @@ foreach exception $exceptions {
     }
     # An exception whose objects matched nothing covers no path.
     if {[lsearch -exact [lmap {option value} $query { llength $value }] 0] >= 0} continue
-    set covered 0
-    foreach check $checks {
-        foreach end [find_timing_paths {*}$query -path_delay $check -group_path_count 1000000 -endpoint_path_count 1] {
-            set launch [get_name [get_property $end startpoint_clock]]
-            set capture [get_name [get_property $end endpoint_clock]]
-            if {$launch ni $synchronous || $capture ni $synchronous} continue
-            incr covered
-            dict set excepted $check,[get_full_name [get_property $end endpoint]] "$command: $reason"
+
+    # The timer loses paths when a -from of clocks meets a -through, so the
+    # clocks of a -from are replaced by their registers and the input ports,
+    # and a path from a port is then kept by its launch clock.
+    set from {}
+    set from_clocks {}
+    set from_pins {}
+    set rest {}
+    foreach {option value} $query {
+        if {![string match -*from $option]} {
+            lappend rest $option $value
+            continue
+        }
+        set from [list $option {}]
+        foreach object $value {
+            switch [sta::object_type $object] {
+                Clock { lappend from_clocks [get_name $object] }
+                Instance {
+                    lset from 1 end+1 $object
+                    lappend from_pins {*}[lmap pin [get_pins -of_objects $object] { get_full_name $pin }]
+                }
+                default {
+                    lset from 1 end+1 $object
+                    lappend from_pins [get_full_name $object]
+                }
+            }
         }
     }
-    if {$covered && $command eq "set_false_path"} { lappend cut "$place cuts $covered synchronous crossing paths" }
-    if {$covered && $reason eq ""} { lappend cut "$place has no written reason and covers $covered synchronous crossing paths" }
+    if {[llength $from_clocks]} {
+        lset from 1 [concat [lindex $from 1] [all_registers -clock [get_clocks $from_clocks] -clock_pins] [all_inputs]]
+    }
+
+    set covered 0
+    foreach check $checks {
+        set found {}
+        foreach end [find_timing_paths {*}$from {*}$rest -path_delay $check -group_path_count 1000000 -endpoint_path_count 1] {
+            lappend found [list [get_name [get_property $end startpoint_clock]] [get_name [get_property $end endpoint_clock]] \
+                               [get_property $end startpoint] [get_property $end endpoint]]
+        }
+        set ends {}
+        foreach row $found {
+            lassign $row launch capture first finish
+            if {$launch ni $synchronous || $capture ni $synchronous || $launch eq $capture} continue
+            if {[llength $from_clocks] && [get_property $first is_port] && $launch ni $from_clocks
+                && [get_full_name $first] ni $from_pins} continue
+            incr covered
+            lappend ends [get_full_name $finish]
+        }
+        if {[llength $ends]} { lappend covering [list $check $from $from_clocks $from_pins $rest $ends "$command: $reason"] }
+    }
+    if {$covered && $command eq "set_false_path"} { lappend cut "$place cuts $covered checks of synchronous crossing endpoints" }
+    if {$covered && $reason eq ""} { lappend cut "$place has no written reason and covers $covered checks of synchronous crossing endpoints" }
 }
 
-# PATHS AND SKEW
+# REGISTERS
 # A register's clock latency is taken midway between its early and late arrival,
 # so that the derates do not count as skew.
 # A two-clock buffer macro has a clock pin for each side, so the pin is the one
-# that carries the path's own clock.
+# that carries the path's own clock. A port stands for itself.
 proc clock_pin {pin clock} {
-    if {[get_property $pin is_port]} { return "" }
-    foreach candidate [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
-        if {$clock in [lmap found [get_property $candidate clocks] { get_name $found }]} { return $candidate }
+    set key [get_full_name $pin],$clock
+    if {[info exists ::clock_pins($key)]} { return $::clock_pins($key) }
+    set found ""
+    if {[get_property $pin is_port]} {
+        set found [get_full_name $pin]
+        set ::ports($found) 1
+    } else {
+        foreach candidate [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+            if {$clock in [lmap clocks [get_property $candidate clocks] { get_name $clocks }]} {
+                set found [get_full_name $candidate]
+                break
+            }
+        }
     }
-    return ""
+    set ::clock_pins($key) $found
+    return $found
 }
 
 proc is_clock_gate {pin} {
     string match ICG* [get_property [get_cells -of_objects $pin] ref_name]
 }
 
-proc latency {pin} {
+proc latency {name} {
+    set pin [get_pins $name]
     expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
 }
 
+proc slower {table key slack} {
+    upvar 1 $table worst
+    if {![info exists worst($key)] || $slack < $worst($key)} { set worst($key) $slack }
+}
+
+# CROSSING ENDPOINTS
 # Path ends last only until the next query, so each is read out at once.
-set rows {}
+set started [clock seconds]
+set endpoint_count 0
+set crossing_ends {}
 foreach launch $synchronous {
     foreach capture $synchronous {
         if {$launch eq $capture} continue
         foreach check {max min} {
             foreach end [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $check \
-                             -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
-                lappend rows [list $launch $capture $check [get_property $end startpoint] [get_property $end endpoint] \
-                                  [expr {[$end slack] * 1e12}]]
+                             -group_path_count 1000000 -endpoint_path_count 1] {
+                set finish [get_full_name [get_property $end endpoint]]
+                slower endpoint_slack $launch,$check,$finish [expr {[$end slack] * 1e12}]
+                if {![info exists crossing($launch,$finish)]} {
+                    set crossing($launch,$finish) 1
+                    set endpoint_pin($finish) [get_property $end endpoint]
+                    lappend crossing_ends [list $launch $capture $finish]
+                    incr endpoints_by_clocks([list $launch $capture])
+                    incr endpoint_count
+                }
             }
         }
     }
 }
+if {!$endpoint_count} { fail "no path between the synchronous clocks was found" }
 
-set paths [open $out/paths_$corner.tsv w]
-puts $paths "corner\tcheck\tlaunch\tcapture\tstartpoint\tendpoint\tslack_ps\texception"
-set skew [open $out/skew_$corner.tsv w]
-puts $skew "corner\tlaunch\tcapture\tlaunch_register\tcapture_register\tkind\tlaunch_latency_ps\tcapture_latency_ps\tskew_ps"
-set count {}
-set worst_slack {}
-set worst_skew {}
-set worst_register {}
-set worst_gate {}
-foreach row $rows {
-    lassign $row launch capture check start finish slack
-    set exception none
-    if {[dict exists $excepted $check,[get_full_name $finish]]} { set exception [dict get $excepted $check,[get_full_name $finish]] }
-    puts $paths [format "%s\t%s\t%s\t%s\t%s\t%s\t%.1f\t%s" $corner $check $launch $capture \
-                     [get_full_name $start] [get_full_name $finish] $slack $exception]
-    set key [list $launch $capture $check]
-    dict incr count $key
-    if {![dict exists $worst_slack $key] || $slack < [dict get $worst_slack $key]} { dict set worst_slack $key $slack }
-
-    # Ideal clocks have no skew to measure, ports have no register of their own,
-    # and hold paths repeat the setup rows.
-    if {$ideal || $check eq "min"} continue
-    set from [clock_pin $start $launch]
-    set to [clock_pin $finish $capture]
-    if {$from eq "" || $to eq ""} continue
-    set difference [expr {[latency $to] - [latency $from]}]
-
-    # A clock gate's latch captures its enable, so the gate is a register of
-    # the crossing and the limit applies to it too. It is listed by kind, and
-    # the summary shows the worst of either kind beside each kind's own.
-    set kind register
-    set table worst_register
-    if {[is_clock_gate $finish]} {
-        set kind gate
-        set table worst_gate
-    }
-    puts $skew [format "%s\t%s\t%s\t%s\t%s\t%s\t%.1f\t%.1f\t%.1f" $corner $launch $capture \
-                    [get_full_name $from] [get_full_name $to] $kind [latency $from] [latency $to] $difference]
-    set pair [list $launch $capture]
-    foreach worst [list $table worst_skew] {
-        if {![dict exists [set $worst] $pair] || abs($difference) > abs([dict get [set $worst] $pair])} {
-            dict set $worst $pair $difference
-        }
+# LAUNCH CANDIDATES
+# Every startpoint in the fan-in of a crossing endpoint that runs on the
+# endpoint's launch clock, and every port there, is timed to the endpoint.
+# The fan-in follows every timing arc, so it holds every start of a timed path.
+foreach {launch capture finish} [concat {*}$crossing_ends] {
+    foreach start [get_fanin -to $endpoint_pin($finish) -startpoints_only -flat] {
+        if {![get_property $start is_port] && $launch ni [lmap clock [get_property $start clocks] { get_name $clock }]} continue
+        set name [get_full_name $start]
+        set start_pin($name) $start
+        lappend targets($name) $finish
     }
 }
-close $paths
-close $skew
+
+# PAIRS
+# One query from each start times the worst setup and hold path to each of its
+# endpoints, so every pair of launch and capture register gets its own slack.
+set pair_count 0
+foreach start [lsort [array names targets]] {
+    set to [lmap finish [lsort -unique $targets($start)] { set endpoint_pin($finish) }]
+    # Pin queries free the path ends, so they wait until all are read.
+    set found {}
+    foreach end [find_timing_paths -from $start_pin($start) -to $to -path_delay min_max -group_path_count 1000000 -endpoint_path_count 1] {
+        lappend found [list [get_name [get_property $end startpoint_clock]] [get_name [get_property $end endpoint_clock]] \
+                           [$end min_max] [get_property $end startpoint] [get_property $end endpoint] [$end slack]]
+    }
+    foreach row $found {
+        lassign $row launch capture check first finish slack
+        if {$launch ni $synchronous || $capture ni $synchronous || $launch eq $capture} continue
+        set launch_register [clock_pin $first $launch]
+        set capture_register [clock_pin $finish $capture]
+        if {$launch_register eq "" || $capture_register eq ""} {
+            fail "no clock pin of $launch at [get_full_name $first] or of $capture at [get_full_name $finish]"
+        }
+        set slack [expr {$slack * 1e12}]
+        set pair [list $launch $capture $launch_register $capture_register]
+        if {![info exists pairs($pair)]} {
+            set pairs($pair) 1
+            incr pair_count
+        }
+        slower pair_slack $pair,$check $slack
+        slower found_slack $launch,$check,[get_full_name $finish] $slack
+    }
+}
+puts [format "pairs: %d timed from %d starts to %d endpoints in %d s" $pair_count [array size targets] \
+          $endpoint_count [expr {[clock seconds] - $started}]]
+
+# Each endpoint's worst path must be among its pairs, at the same slack.
+set missed {}
+foreach key [array names endpoint_slack] {
+    if {![info exists found_slack($key)] || abs($found_slack($key) - $endpoint_slack($key)) > 0.05} {
+        lappend missed [format "%s at %.1f ps" $key $endpoint_slack($key)]
+    }
+}
+if {[llength $missed]} {
+    fail "[llength $missed] endpoint checks have no pair at their worst slack, first [lrange [lsort $missed] 0 4]"
+}
+
+# EXCEPTIONS BY PAIR
+# An exception is traced from each launch register of the endpoints that it
+# covers, with the register's clock pin in place of the exception's -from.
+foreach entry $covering {
+    lassign $entry check from from_clocks from_pins rest ends label
+    set from_option [expr {[llength $from] ? [lindex $from 0] : "-from"}]
+    set any_start [expr {![llength $from]}]
+    array unset traced
+
+    set starts {}
+    foreach start [array names targets] {
+        if {!$any_start && ![llength $from_clocks] && $start ni $from_pins} continue
+        foreach finish $targets($start) {
+            if {$finish in $ends} {
+                lappend starts $start
+                break
+            }
+        }
+    }
+    foreach start $starts {
+        set found {}
+        foreach end [find_timing_paths $from_option $start_pin($start) {*}$rest -path_delay $check \
+                         -group_path_count 1000000 -endpoint_path_count 1] {
+            lappend found [list [get_name [get_property $end startpoint_clock]] [get_name [get_property $end endpoint_clock]] \
+                               [get_property $end startpoint] [get_property $end endpoint]]
+        }
+        foreach row $found {
+            lassign $row launch capture first finish
+            if {$launch ni $synchronous || $capture ni $synchronous || $launch eq $capture} continue
+            if {!$any_start && $start ni $from_pins && $launch ni $from_clocks} continue
+            set pair [list $launch $capture [clock_pin $first $launch] [clock_pin $finish $capture]]
+            if {![info exists pairs($pair)]} continue
+            if {![info exists excepted($pair,$check)] || $label ni $excepted($pair,$check)} { lappend excepted($pair,$check) $label }
+            set traced($check,[get_full_name $finish]) 1
+        }
+    }
+    set lost [llength [lmap finish $ends { if {[info exists traced($check,$finish)]} continue; set finish }]]
+    if {$lost} { fail "$lost endpoints under $label ($check) have no pair traced to them" }
+}
+
+# SKEW
+set table [open $out/pairs_$corner.tsv w]
+puts $table [join {corner launch capture launch_register capture_register kind launch_latency_ps capture_latency_ps skew_ps
+    setup_slack_ps hold_slack_ps setup_exception hold_exception} \t]
+set measured 0
+set port_pairs 0
+foreach pair [lsort [array names pairs]] {
+    lassign $pair launch capture launch_register capture_register
+    set clocks [list $launch $capture]
+    incr pairs_by_clocks($clocks)
+
+    set shown {}
+    set reasons {}
+    foreach check {max min} {
+        if {[info exists pair_slack($pair,$check)]} {
+            lappend shown [format %.1f $pair_slack($pair,$check)]
+            slower worst_slack $clocks,$check $pair_slack($pair,$check)
+        } else {
+            lappend shown -
+        }
+        lappend reasons [expr {[info exists excepted($pair,$check)] ? [join $excepted($pair,$check) " | "] : "none"}]
+    }
+
+    # A clock gate's latch captures its enable, so the gate is a register of
+    # the crossing and the limit applies to it too. A port has no clock pin,
+    # and ideal clocks have no skew to measure.
+    set latencies {- - -}
+    if {[info exists ports($launch_register)] || [info exists ports($capture_register)]} {
+        set kind port
+        incr port_pairs
+    } else {
+        set kind [expr {[is_clock_gate [get_pins $capture_register]] ? "gate" : "register"}]
+        lappend launch_registers($clocks) $launch_register
+        lappend capture_registers($clocks) $capture_register
+    }
+    if {$kind ne "port" && !$ideal} {
+        set early [latency $launch_register]
+        set late [latency $capture_register]
+        set difference [expr {$late - $early}]
+        set latencies [list [format %.1f $early] [format %.1f $late] [format %.1f $difference]]
+        incr measured
+        if {abs($difference) > $skew_limit_ps} { incr over_by_clocks($clocks) }
+        foreach worst [list worst_$kind worst_skew] {
+            if {![info exists ${worst}($clocks)] || abs($difference) > abs([lindex [set ${worst}($clocks)] 0])} {
+                set ${worst}($clocks) [list $difference $launch_register $capture_register]
+            }
+        }
+    }
+    puts $table [join [list $corner $launch $capture $launch_register $capture_register $kind {*}$latencies {*}$shown {*}$reasons] \t]
+}
+close $table
 
 # SUMMARY
+proc shown {table key {format %.1f}} {
+    upvar 1 $table values
+    if {![info exists values($key)]} { return - }
+    return [format $format [lindex $values($key) 0]]
+}
+
 set over {}
-puts [format "%-12s %-12s %8s %14s %14s %12s %14s %12s" launch capture paths worst_setup worst_hold worst_skew register_skew gate_skew]
+puts [format "%-12s %-12s %9s %6s %11s %12s %11s %11s %10s %13s %9s" launch capture endpoints pairs launch_regs capture_regs \
+          worst_setup worst_hold worst_skew register_skew gate_skew]
 foreach launch $synchronous {
     foreach capture $synchronous {
         if {$launch eq $capture} continue
-        set shown {}
-        foreach check {max min} {
-            set key [list $launch $capture $check]
-            lappend shown [expr {[dict exists $worst_slack $key] ? [format %.1f [dict get $worst_slack $key]] : "-"}]
+        set clocks [list $launch $capture]
+        set counts [list [shown endpoints_by_clocks $clocks %d] [shown pairs_by_clocks $clocks %d]]
+        foreach registers {launch_registers capture_registers} {
+            lappend counts [expr {[info exists ${registers}($clocks)] ? [llength [lsort -unique [set ${registers}($clocks)]]] : 0}]
         }
-        set pair [list $launch $capture]
-        set found [expr {[dict exists $count [list {*}$pair max]] ? [dict get $count [list {*}$pair max]] : 0}]
-        set difference -
-        if {[dict exists $worst_skew $pair]} {
-            set difference [format %.1f [dict get $worst_skew $pair]]
-            if {abs($difference) > $skew_limit_ps} { lappend over "$launch to $capture: $difference ps" }
+        set figures [list [shown worst_slack $clocks,max] [shown worst_slack $clocks,min]]
+        foreach worst {worst_skew worst_register worst_gate} { lappend figures [shown $worst $clocks] }
+        puts [format "%-12s %-12s %9s %6s %11d %12d %11s %11s %10s %13s %9s" $launch $capture {*}$counts {*}$figures]
+        if {[info exists over_by_clocks($clocks)]} {
+            lassign $worst_skew($clocks) difference from to
+            lappend over [format "%s to %s: %d of %d pairs, worst %.1f ps from %s to %s" $launch $capture \
+                              $over_by_clocks($clocks) $pairs_by_clocks($clocks) $difference $from $to]
         }
-        set by_kind {}
-        foreach table {worst_register worst_gate} {
-            lappend by_kind [expr {[dict exists [set $table] $pair] ? [format %.1f [dict get [set $table] $pair]] : "-"}]
-        }
-        puts [format "%-12s %-12s %8d %14s %14s %12s %14s %12s" $launch $capture $found {*}$shown $difference {*}$by_kind]
     }
 }
-puts "paths: $out/paths_$corner.tsv"
-puts "skew: $out/skew_$corner.tsv"
 
-if {![llength $rows]} { fail "no path between the synchronous clocks was found" }
+# Worst of each kind over all clock pairs
+foreach kind {register gate} {
+    set worst {}
+    foreach {clocks value} [array get worst_$kind] {
+        if {![llength $worst] || abs([lindex $value 0]) > abs([lindex $worst 1])} { set worst [list $clocks {*}$value] }
+    }
+    if {[llength $worst]} {
+        lassign $worst clocks difference from to
+        puts [format "worst %s skew: %.1f ps, %s to %s, from %s to %s" $kind $difference {*}$clocks $from $to]
+    } else {
+        puts "worst $kind skew: no $kind pair measured"
+    }
+}
+set launch_count [llength [lsort -unique [concat {*}[lmap {key value} [array get launch_registers] { set value }]]]]
+set capture_count [llength [lsort -unique [concat {*}[lmap {key value} [array get capture_registers] { set value }]]]]
+puts "pair list: $out/pairs_$corner.tsv"
+
+if {!$pair_count} { fail "no pair of launch and capture register was timed" }
+if {!$ideal && !$measured} { fail "no pair of launch and capture register has clock pins to measure" }
 if {[llength $cut]} { fail "crossings left untimed or without a reason:\n  [join $cut "\n  "]" }
 if {[llength $over]} { fail "skew over $skew_limit_ps ps at the crossing registers and gates:\n  [join $over "\n  "]" }
+set timed [format "%d pairs timed for setup and hold at %s, %d of two registers (%d launch, %d capture) and %d with a port" \
+               $pair_count $corner [expr {$pair_count - $port_pairs}] $launch_count $capture_count $port_pairs]
 if {$ideal} {
-    puts "CROSSING REPORT PARTIAL: [llength $rows] crossing checks timed at $corner, none cut and every exception with a reason; clocks ideal, so skew is not measured"
+    puts "CROSSING REPORT PARTIAL: $timed; none cut and every exception with a reason; clocks ideal, so skew is not measured"
 } else {
-    puts "CROSSING REPORT PASS: [llength $rows] crossing checks timed at $corner, none cut and every exception with a reason; skew within $skew_limit_ps ps"
+    puts "CROSSING REPORT PASS: $timed; none cut and every exception with a reason; skew within $skew_limit_ps ps at every register pair"
 }

@@ -19,7 +19,7 @@ for corner in slow fast; do
     DESIGN=$design CORNER=$corner OUT=$out SPEF=$spef IDEAL_CLOCKS=$ideal \
         openroad -no_init -no_splash -threads 4 -exit scripts/crossing_report.tcl > "$out/$corner.log" 2>&1
     result=$?
-    sed -n '/^launch /,/^skew: /p' "$out/$corner.log"
+    sed -n '/^pairs: /,/^pair list: /p' "$out/$corner.log"
     grep '^CROSSING REPORT' "$out/$corner.log" || echo "CROSSING REPORT FAIL: no verdict at $corner, see $out/$corner.log"
     if [ $result -ne 0 ]; then status=1; fi
 done
