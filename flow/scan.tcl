@@ -374,6 +374,26 @@ proc scan_restitch_by_leaf { chain_count } {
     }
     set chain [concat [scan_order_by_leaf $rising] [scan_order_by_leaf $falling]]
     set length [llength $chain]
+
+    # A chain of the synchronous clocks starts at a clk_fast flop. Its scan
+    # input is timed as a clk_fast input, and a divided clock's larger setup
+    # uncertainty at the first flop would not reach the timing views. The
+    # latest clocked rising clk_fast flop goes first.
+    if { $c != 0 && [dict get $domain_of [[lindex $chain 0] getName]] ne "clk_fast" } {
+      set best -1
+      set best_time -1e30
+      for { set k 0 } { $k < $length } { incr k } {
+        set inst [lindex $chain $k]
+        if { [dict get $domain_of [$inst getName]] ne "clk_fast" || [string match SDFL* [[$inst getMaster] getName]] } { continue }
+        set time [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        if { $time > $best_time } {
+          set best $k
+          set best_time $time
+        }
+      }
+      if { $best < 0 } { utl::error FLW 912 "Scan chain $c has no rising clk_fast flop to start at" }
+      set chain [concat [list [lindex $chain $best]] [lreplace $chain $best $best]]
+    }
     for { set k [expr { $length - 1 }] } { $k > 0 && [scan_first_stage [lindex $chain $k] $domain_of] } { incr k -1 } {}
     if { $k != $length - 1 } {
       set chain [concat [lrange $chain 0 [expr { $k - 1 }]] [lrange $chain [expr { $k + 1 }] end] [list [lindex $chain $k]]]
