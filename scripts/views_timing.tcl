@@ -121,7 +121,7 @@ proc time_flat {} {
     read_spef $spef
 
     set ::recorded {}
-    foreach command {create_clock set_clock_uncertainty set_input_delay set_output_delay set_driving_cell set_load set_timing_derate} {
+    foreach command {create_clock set_clock_uncertainty set_input_delay set_output_delay set_driving_cell set_load set_timing_derate set_case_analysis} {
         rename ::$command ::sdc_$command
         proc ::$command {args} [string map [list COMMAND $command] {
             lappend ::recorded [list COMMAND $args]
@@ -135,9 +135,13 @@ proc time_flat {} {
     set file [open $out w]
     set port_clocks {}
     set delayed {}
+    set constant {}
     foreach entry $::recorded {
         lassign $entry command arguments
         switch $command {
+            set_case_analysis {
+                foreach port [port_names [lindex $arguments end]] { dict set constant $port 1 }
+            }
             create_clock {
                 set targets [port_names [lindex $arguments end]]
                 if {![llength $targets]} continue
@@ -184,10 +188,13 @@ proc time_flat {} {
         }
     }
     # Only ports with a delay are timed. A port without one (clk_cap in shift)
-    # may reach the clock network as data, where a path search never ends.
+    # may reach the clock network as data, where a path search never ends. A
+    # port held by case analysis carries no path either, and the search from
+    # scan_mode in shift at FF did not end on release 1.6's layout, so it is
+    # not searched.
     foreach port [concat [all_inputs] [all_outputs]] {
         set name [get_full_name $port]
-        if {[dict exists $delayed $name] && [chosen $name]} {
+        if {[dict exists $delayed $name] && [chosen $name] && ![dict exists $constant $name]} {
             puts $file [join [list slack $name [slack_of $name max] [slack_of $name min]] \t]
         } else {
             puts $file [join [list slack $name inf inf] \t]
