@@ -3,12 +3,12 @@ Dogfish-BEQ integration notes
 
 Dogfish-BEQ is one flat hard block, ``dogfish_beq``, placed eight times in the OLT DSP, once per PON port. Every instance uses the same views. The instances share nothing but the chip reset and the supply, and each takes ``clk_fast`` from the PLL that the top places in the instance's own keep-out, so each can be placed and timed on its own.
 
-Figures in these notes come from the release 1.4 run at commit ``56f92df``, whose DEF has sha256 ``cddc6272dc8c``, unless a figure names another run. Release 1.5 (ECO database, DEF sha256 ``2874dca153a8``) changes what the section Release 1.5 lists. A few figures come from earlier layouts, release 1.3 (DEF sha256 ``e5a0219041c4``), release 1.2 (DEF sha256 ``fb936755aa1a``), the release 1.1 closure run (DEF sha256 ``37474722cbaf``) and the final route (DEF sha256 ``d62f4460f0ca``), and say so.
+Figures in these notes come from the release 1.6 run unless a figure names another run. That run is ``make signoff`` at commit ``18d9321``, whose layout DEF has sha256 ``9888731e268a``, with ``make docs`` at commit ``e3aabee`` on the same database for the hand-off views, the views check, the top trial and the crossing reports. A few figures come from earlier layouts and say so. These are release 1.4 (commit ``56f92df``, DEF sha256 ``cddc6272dc8c``), release 1.3 (DEF sha256 ``e5a0219041c4``), release 1.2 (DEF sha256 ``fb936755aa1a``), the release 1.1 closure run (DEF sha256 ``37474722cbaf``) and the final route (DEF sha256 ``d62f4460f0ca``).
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/`` from the final database and the sign-off run of that database, whose DEF it must match. It also writes the crossing reports of requirements item 9 (see "Crossings" below).
+``make handoff`` writes the views into ``build/handoff/`` from the final database and the sign-off run of that database, whose DEF it must match. It also writes the crossing reports of requirements item 9 (see "Crossings" below). ``make docs`` runs it and then the views check and the top trial described below.
 
 .. list-table::
    :header-rows: 1
@@ -47,16 +47,20 @@ Views
      - ``crossings/``
      - requirements item 9 at SS and FF, with the table ``crossings.rst``
 
-Release 1.5
+Release 1.6
 -----------
 
-Release 1.5 adds MAC packet type 5, which invalidates every ONU at once (Dogfish-BEQ interface, MAC port). It was made as an ECO on the routed release 1.4 database, so the top receives the same block with 73 cells added in the sequencer and parser area and 150 nets routed again (run records, ECO 1.5). For the top it changes:
+Release 1.6 was built from its RTL through the whole flow and signed off (run records, Release 1.6). Release 1.5 was an ECO on the routed release 1.4 database (DEF sha256 ``2874dca153a8``). Against release 1.5 the top sees the following changes:
 
-- the MAC that drives the north port may send type 5, which release 1.4 accepted and discarded;
-- the layout, netlist and parasitics (``dogfish_beq.gds``, ``dogfish_beq.v``, ``dogfish_beq_ss.spef``, ``dogfish_beq_ff.spef``);
-- the chain list: chain 1 has one register more (335), and its ``scan_out[1]`` is now inverted (see "Scan" below).
+- Packet type 5, which invalidates every ONU at once, is part of the RTL. The MAC that drives the north port may send it as before (Dogfish-BEQ interface, MAC port).
+- A time base set empties the descriptor queue and counts the queued descriptors as missed (Dogfish-BEQ interface, Pairing).
+- A write-back of a converged burst after a time base set that was executed since its bank was paired leaves the ONU's age long (Dogfish-BEQ interface, ONU state).
+- ``mac_ready`` and ``tap_valid`` are low from the first ``clk_fast`` edge of reset, whatever state the block powered up in (Dogfish-BEQ interface, Resets).
+- The layout is new, and so is every view written from it: ``dogfish_beq.gds``, ``dogfish_beq.lef``, the four timing views, ``dogfish_beq.v``, both SPEF files, ``dogfish_beq.pins`` and ``dogfish_beq_chains.txt``. The top must take all of them from release 1.6's hand-off and must not mix them with release 1.5's.
 
-The abstract (``dogfish_beq.lef``), the pin order (``dogfish_beq.pins``) and the constraints are the same as release 1.4's, byte for byte, so the top's floorplan, pin placement, supply and PLL keep-out need no change. The timing views were written again from the ECO database. Every port's slack through them, and flat, moved by at most 0.46 ps from release 1.4's (``mac_ready`` at SS, in both modes), and the views check and the trial of eight instances pass as before. The clock tree has one more sink, on a clk_quarter leaf, and the clock report's figures are unchanged. Figures elsewhere in these notes that name the release 1.4 run hold for release 1.5 too, except for the chain list and the cell counts.
+The constraints are the same as release 1.5's, byte for byte. The abstract keeps release 1.5's size, symmetry, obstructions and M9 supply pins, and every signal pin stays on its edge and layer, so the top's floorplan, orientations, supply and PLL keep-out need no change. The signal pins were placed again along their edges, however. Release 1.5 kept release 1.4's abstract and pin order byte for byte, and against release 1.4's DEF, 491 of release 1.6's 543 signal pins have moved, by up to 105 um, so the order differs on every edge. ``clk_fast``, ``scan_en`` and ``scan_mode`` have not moved, ``rst_n`` has moved 0.4 um and ``cap_rst_n`` 3.6 um, and ``clk_cap`` has moved 86 um south along the west edge, to y = 5.196 um. The top must place its ports and route its wires to the new ``dogfish_beq.pins``. Release 1.5's own hand-off files were not available for this comparison, so we compared the PINS sections of the two DEFs.
+
+The chain list differs as well (see "Scan" below). Chains 6 and 11 hold 335 registers and their ``scan_out`` is inverted, and chain 15 holds 336 and its ``scan_out`` is not inverted. The mean clock arrivals from which the port budgets count are 2.2 to 2.6 ps later at the clk_fast registers and 6.5 to 7.7 ps later at the clk_cap registers than in release 1.5, whose clock report gave release 1.4's figures (see "Clocks and resets").
 
 Placement and orientation
 -------------------------
@@ -176,24 +180,24 @@ Clock latency inside the block, from the pin to the registers, as the functional
      - Latest (ps)
    * - clk_fast
      - SS
-     - 177.3
-     - 242.4
+     - 189.9
+     - 242.5
    * - clk_fast
      - FF
-     - 113.2
-     - 147.0
+     - 119.3
+     - 144.7
    * - clk_cap
      - SS
-     - 144.6
-     - 167.8
+     - 155.2
+     - 170.8
    * - clk_cap
      - FF
-     - 81.0
-     - 95.3
+     - 88.9
+     - 102.3
 
-The port budgets count from the mean clock arrival at the registers of the port's clock, so a top register that talks to the block meets its budget when it is clocked near that arrival, not near the pin. In the clock report of the release 1.4 run the mean arrival at the clk_fast registers is 235.7 ps at SS, 177.1 ps at TT and 145.3 ps at FF, and at the clk_cap registers 162.4, 115.7 and 90.2 ps.
+The port budgets count from the mean clock arrival at the registers of the port's clock, so a top register that talks to the block meets its budget when it is clocked near that arrival, not near the pin. In the clock report of the release 1.6 run the mean arrival at the clk_fast registers is 238.3 ps at SS, 179.3 ps at TT and 147.5 ps at FF, and at the clk_cap registers 168.9, 123.4 and 97.9 ps.
 
-``rst_n`` and ``cap_rst_n`` are sampled by port logic directly, so that ``mac_ready``, ``tap_valid`` and the capture port are off from the next edge. The top must therefore deliver both as inputs timed to their own clock, within 30% of its period, for assertion and release alike. Their release is synchronized again inside the block. Each reset must stay low for at least 16 cycles of its own clock (15.1 ns for ``rst_n``, 20.5 ns for ``cap_rst_n``), with both clocks running, because each reset also reaches the other side of the burst buffer through a synchronizer.
+``rst_n`` and ``cap_rst_n`` are sampled by port logic directly, so that ``mac_ready`` and ``tap_valid`` are low from the first ``clk_fast`` edge of reset, whatever state the block powered up in, and the capture port is off from the next ``clk_cap`` edge. The top must therefore deliver both as inputs timed to their own clock, within 30% of its period, for assertion and release alike. Their release is synchronized again inside the block. Each reset must stay low for at least 16 cycles of its own clock (15.1 ns for ``rst_n``, 20.5 ns for ``cap_rst_n``), with both clocks running, because each reset also reaches the other side of the burst buffer through a synchronizer.
 
 Timing at the boundary
 ----------------------
@@ -215,199 +219,201 @@ We compared each view with flat timing of the routed block on the same parasitic
      - At the pin, flat / view (ps)
    * - north inputs
      - functional, SS
-     - 109.1 / 109.8
-     - 117.9 / 118.7
+     - 162.1 / 162.7
+     - 58.9 / 59.8
      - 1.0 / 0.9
-     - setup 77.7 / 77.0, hold 89.4 / 88.6
+     - setup 21.6 / 20.9, hold 150.4 / 149.5
    * - north output
      - functional, SS
-     - 243.0 / 243.3
-     - 156.0 / 156.8
-     - 0.3 / 0.9
-     - clock-to-output 456.1 / 455.8 max, 379.3 / 380.1 min
+     - 222.5 / 222.8
+     - 173.0 / 173.7
+     - 0.3 / 0.7
+     - clock-to-output 479.8 / 479.5 max, 398.3 / 399.0 min
    * - east outputs
      - functional, SS
-     - 199.3 / 199.9
-     - 140.2 / 141.2
-     - 0.6 / 1.2
-     - clock-to-output 594.8 / 594.2 max, 363.5 / 364.5 min
+     - 198.8 / 198.8
+     - 147.4 / 148.4
+     - 0.6 / 1.1
+     - clock-to-output 598.5 / 598.4 max, 372.7 / 373.7 min
    * - west inputs
      - functional, SS
-     - 337.1 / 337.2
-     - 126.3 / 127.3
-     - 0.3 / 1.4
-     - setup 146.8 / 146.6, hold 12.7 / 11.7
+     - 481.3 / 481.6
+     - 42.5 / 43.3
+     - 0.4 / 1.1
+     - setup -2.5 / -2.7, hold 104.5 / 103.7
    * - resets
      - functional, SS
-     - 85.1 / 86.1
-     - 98.1 / 98.8
-     - 1.0 / 1.1
-     - setup 371.0 / 370.9, hold 109.2 / 108.5
+     - 149.1 / 149.5
+     - 38.6 / 39.5
+     - 0.4 / 0.8
+     - setup 248.4 / 250.6, hold 150.6 / 149.7
    * - scan inputs
      - functional, SS
-     - 344.4 / 345.4
-     - 113.1 / 113.9
-     - 1.0 / 1.0
-     - setup 114.1 / 114.0, hold 94.2 / 93.4
+     - 330.4 / 331.5
+     - 61.3 / 62.2
+     - 1.2 / 0.9
+     - setup 40.9 / 39.7, hold 148.0 / 147.1
    * - scan outputs
      - functional, SS
-     - 309.0 / 309.4
-     - 154.2 / 155.2
-     - 0.8 / 1.2
-     - clock-to-output 577.8 / 577.4 max, 377.5 / 378.5 min
+     - 282.6 / 282.6
+     - 147.8 / 147.8
+     - 0.5 / 1.1
+     - clock-to-output 607.4 / 607.3 max, 310.7 / 310.8 min
    * - north inputs
      - functional, FF
-     - 280.2 / 280.8
-     - 47.6 / 47.6
+     - 298.9 / 299.5
+     - 20.7 / 20.8
      - 0.7 / 0.1
-     - setup 6.0 / 5.5, hold 78.3 / 78.2
+     - setup -15.3 / -15.9, hold 107.0 / 106.9
    * - north output
      - functional, FF
-     - 349.3 / 349.0
-     - 73.7 / 74.2
+     - 347.3 / 347.0
+     - 75.6 / 76.2
      - -0.3 / 0.6
-     - clock-to-output 250.3 / 250.6 max, 215.6 / 216.1 min
+     - clock-to-output 255.0 / 255.2 max, 219.3 / 219.8 min
    * - east outputs
      - functional, FF
-     - 367.2 / 367.1
-     - 64.9 / 65.5
+     - 379.0 / 378.7
+     - 63.0 / 63.6
      - -0.1 / 0.8
-     - clock-to-output 327.4 / 327.6 max, 206.8 / 207.4 min
+     - clock-to-output 318.2 / 318.5 max, 206.6 / 207.3 min
    * - west inputs
      - functional, FF
-     - 510.6 / 510.6
-     - 52.1 / 52.5
-     - 0.1 / 0.6
-     - setup 52.8 / 52.8, hold 22.1 / 21.6
+     - 570.5 / 570.5
+     - 13.6 / 13.9
+     - 0.1 / 0.5
+     - setup -13.3 / -13.4, hold 68.0 / 67.7
    * - resets
      - functional, FF
-     - 334.1 / 334.8
-     - 47.5 / 47.4
-     - 0.6 / 0.4
-     - setup 174.3 / 174.3, hold 78.4 / 78.4
+     - 348.6 / 349.3
+     - 14.3 / 14.6
+     - 0.7 / 0.3
+     - setup 125.0 / 127.3, hold 101.2 / 101.2
    * - scan inputs
      - functional, FF
-     - 488.0 / 488.6
-     - 48.3 / 48.4
-     - 0.8 / 0.4
-     - setup 42.2 / 42.1, hold 77.5 / 77.5
+     - 483.1 / 483.8
+     - 15.4 / 15.7
+     - 0.8 / 0.3
+     - setup -11.8 / -12.5, hold 102.7 / 102.6
    * - scan outputs
      - functional, FF
-     - 477.8 / 477.3
-     - 63.2 / 63.8
+     - 478.3 / 477.9
+     - 62.4 / 62.4
      - 0.0 / 0.7
-     - clock-to-output 309.5 / 310.0 max, 197.7 / 197.8 min
+     - clock-to-output 311.6 / 312.0 max, 160.0 / 160.0 min
    * - north inputs
      - shift, SS
-     - 6369.2 / 6369.9
-     - 114.8 / 115.6
+     - 6419.9 / 6420.6
+     - 59.0 / 59.8
      - 1.0 / 0.9
-     - setup 77.7 / 77.0, hold 89.4 / 88.6
+     - setup 21.6 / 20.9, hold 150.4 / 149.5
    * - north output
      - shift, SS
-     - 6497.0 / 6497.3
-     - 159.1 / 159.9
-     - 0.3 / 0.8
-     - clock-to-output 456.1 / 455.8 max, 379.3 / 380.1 min
+     - 6478.7 / 6479.0
+     - 173.0 / 173.7
+     - 0.3 / 0.7
+     - clock-to-output 479.8 / 479.5 max, 398.3 / 399.0 min
    * - east outputs
      - shift, SS
-     - 6358.3 / 6358.9
-     - 143.3 / 144.3
-     - 0.6 / 1.2
-     - clock-to-output 594.8 / 594.2 max, 363.5 / 364.5 min
+     - 6360.0 / 6360.1
+     - 147.4 / 148.4
+     - 0.6 / 1.1
+     - clock-to-output 598.5 / 598.4 max, 372.7 / 373.7 min
    * - west inputs
      - shift, SS
-     - 6394.9 / 6395.9
-     - 78.2 / 79.9
-     - 1.1 / 2.1
-     - setup 51.9 / 51.0, hold 126.0 / 124.3
+     - 6511.3 / 6512.2
+     - 22.5 / 24.1
+     - 1.1 / 1.9
+     - setup -69.8 / -70.8, hold 186.8 / 185.3
    * - resets
      - shift, SS
-     - 6157.6 / 6158.6
-     - 95.0 / 95.8
-     - 1.0 / 1.8
-     - setup 289.3 / 288.3, hold 109.2 / 108.5
+     - 6219.3 / 6219.7
+     - 18.7 / 20.2
+     - 0.4 / 1.6
+     - setup 222.1 / 221.7, hold 190.7 / 189.1
    * - scan inputs
      - shift, SS
-     - 6416.8 / 6417.8
-     - 110.0 / 110.8
-     - 1.0 / 1.7
-     - setup 30.0 / 29.1, hold 94.2 / 93.4
+     - 6402.0 / 6402.9
+     - 42.5 / 44.0
+     - 1.2 / 1.6
+     - setup 39.5 / 38.6, hold 166.9 / 165.3
    * - scan outputs
      - shift, SS
-     - 6375.4 / 6375.7
-     - 157.2 / 158.2
-     - 1.2 / 1.2
-     - clock-to-output 577.8 / 577.4 max, 377.5 / 378.5 min
+     - 6351.2 / 6351.2
+     - 152.8 / 153.6
+     - 0.9 / 1.1
+     - clock-to-output 607.4 / 607.3 max, 378.1 / 378.9 min
    * - north inputs
      - shift, FF
-     - 6539.4 / 6539.9
-     - 44.8 / 44.9
+     - 6558.3 / 6558.9
+     - 18.6 / 18.7
      - 0.7 / 0.1
-     - setup 6.0 / 5.5, hold 78.3 / 78.2
+     - setup -15.3 / -15.8, hold 107.0 / 106.9
    * - north output
      - shift, FF
-     - 6604.3 / 6604.0
-     - 76.5 / 77.0
+     - 6602.0 / 6601.7
+     - 77.7 / 78.2
      - -0.3 / 0.6
-     - clock-to-output 250.3 / 250.6 max, 215.6 / 216.1 min
+     - clock-to-output 254.9 / 255.2 max, 219.2 / 219.8 min
    * - east outputs
      - shift, FF
-     - 6527.2 / 6527.1
-     - 67.7 / 68.3
+     - 6538.8 / 6538.5
+     - 65.0 / 65.7
      - -0.1 / 0.8
-     - clock-to-output 327.4 / 327.6 max, 206.8 / 207.4 min
+     - clock-to-output 318.2 / 318.5 max, 206.6 / 207.3 min
    * - west inputs
      - shift, FF
-     - 6555.4 / 6556.0
-     - 27.7 / 28.2
-     - 0.7 / 0.7
-     - setup -10.0 / -10.6, hold 95.4 / 94.9
+     - 6597.4 / 6598.0
+     - 8.7 / 9.1
+     - 0.7 / 0.5
+     - setup -54.4 / -55.0, hold 116.9 / 116.5
    * - resets
      - shift, FF
-     - 6405.7 / 6406.3
-     - 44.7 / 44.7
-     - 0.6 / 0.5
-     - setup 139.7 / 139.1, hold 78.4 / 78.4
+     - 6420.4 / 6421.0
+     - 9.5 / 9.8
+     - 0.7 / 0.4
+     - setup 122.6 / 122.0, hold 116.1 / 115.8
    * - scan inputs
      - shift, FF
-     - 6559.5 / 6560.1
-     - 45.0 / 45.4
-     - 0.8 / 0.4
-     - setup -14.1 / -14.7, hold 78.2 / 77.7
+     - 6554.9 / 6555.5
+     - 10.6 / 10.9
+     - 0.8 / 0.3
+     - setup -11.8 / -12.5, hold 115.0 / 114.7
    * - scan outputs
      - shift, FF
-     - 6545.1 / 6544.6
-     - 66.0 / 66.6
+     - 6545.4 / 6545.0
+     - 59.5 / 60.1
      - -0.1 / 0.7
-     - clock-to-output 309.5 / 310.0 max, 205.1 / 205.7 min
+     - clock-to-output 311.6 / 312.0 max, 201.1 / 201.7 min
 
-Every port is within 2.1 ps of flat timing or pessimistic, in both modes and at both corners. The largest figures are in shift mode at SS: hold at the west inputs (2.1 ps), the resets (1.8 ps) and the scan inputs (1.7 ps), and setup at the scan outputs (1.2 ps). In release 1.2's views, compared the same way, ``scan_in[6]`` and ``scan_in[12]`` read hold 4.3 ps optimistic at SS and 3.5 ps at FF in both modes, and three west inputs 3.2 ps in shift at SS; the run records (Releases, Release 1.3) give the table of both releases. Part of what remains at each input comes from the clock pin: its first cells stand 12.8 um from it, and the view's clock pin, like its inputs, is one capacitance. On release 1.2's layout that term was 1.3 ps at ``scan_in[6]`` (run records, views 1.3); it was not split out again on this layout.
+Every port is within 1.9 ps of flat timing or pessimistic, in both modes and at both corners. The largest figures are in shift mode at SS, in hold at the west inputs (1.9 ps), the resets and the scan inputs (1.6 ps each). The largest in setup is 1.2 ps, at the scan inputs at SS in both modes. In release 1.2's views, compared the same way, ``scan_in[6]`` and ``scan_in[12]`` read hold 4.3 ps optimistic at SS and 3.5 ps at FF in both modes, and three west inputs 3.2 ps in shift at SS; the run records (Releases, Release 1.3) give the table of both releases. Part of what remains at each input comes from the clock pin: its first cells stand 12.8 um from it, and the view's clock pin, like its inputs, is one capacitance. On release 1.2's layout that term was 1.3 ps at ``scan_in[6]`` (run records, views 1.3); it was not split out again on release 1.6's layout.
 
 The scan inputs' paths in functional mode are false (scan_en is held low), but the scan flops' checks carry no condition on scan_en, so flat timing and the views both time them; they are compared like every other port.
 
-In shift mode the flat session reads the sequential cells with the clock gates' conditional arcs taken out. With scan_en held high the timer passes no clock edge through those arcs and would leave the registers behind the gates untimed; with the arcs as the kit gives them, the search from ``scan_mode``, held by case analysis, had not ended when the session's 15-minute time-out stopped it. Without them it ends at once and finds no path, and every port is timed.
+In shift mode the flat session reads the sequential cells with the clock gates' conditional arcs taken out. With scan_en held high the timer passes no clock edge through those arcs and would leave the registers behind the gates untimed. With the arcs as the kit gives them, the search from ``scan_mode``, held by case analysis, had not ended when the session's 15-minute time-out stopped it.
 
-The check fails, as it must, on a bad view written with the block's on-chip variation taken out, so that its checks are nominal. The north inputs then read 26.3 ps optimistic in setup and 22.9 ps in hold at SS. The views of release 1.2's layout, on its own sign-off parasitics, fail the check at 11 ports (runs, views 1.3).
+The flat session also does not search from a port held by case analysis (``scan_en`` and ``scan_mode``), since such a port carries no path. On release 1.6's layout the search from ``scan_mode`` in shift mode at FF had not ended after 30 minutes even without the gates' conditional arcs. Both ports therefore have no slack in either mode, flat or through the views, and every other port is timed.
+
+The check fails, as it must, on a bad view written with the block's on-chip variation taken out, so that its checks are nominal. The north inputs then read 22.1 ps optimistic in setup and 19.3 ps in hold at SS, and the resets up to 28.0 ps. The views of release 1.2's layout, on its own sign-off parasitics, fail the check at 11 ports (runs, views 1.3).
 
 Floorplan and supply
 --------------------
 
-Signals use M1 to M7. M8 and M9 carry the supply mesh, fed from the block's M9 pins: 17 straps of each rail, 1.6 um wide and 10.8 um apart, four of them shortened beside the keep-out. The static drop limit of 2% per rail is shared between the levels, because their drops add. The block keeps its own static drop at 1.0% per rail or less. On the release 1.4 layout it is 0.53% on VDD (3.74 mV of 0.7 V) and 0.48% on VSS (3.35 mV), at TT on the workload as sign-off measures it. At SS (0.63 V, 100 C), on the same workload with the instance power of that corner, the project's own solution of the grid gives 0.54% on VDD (3.40 mV of 0.63 V) and 0.48% on VSS (3.05 mV) (``make ir-ss``). The top's grid may therefore drop 1.47% on VDD (10.3 mV) and 1.52% on VSS (10.6 mV) at TT, and 1.46% (9.2 mV) and 1.52% (9.6 mV) at SS, at each instance's M9 pins, and at least 1.0% with any layout that keeps to the block's share.
+Signals use M1 to M7. M8 and M9 carry the supply mesh, fed from the block's M9 pins: 17 straps of each rail, 1.6 um wide and 10.8 um apart, four of them shortened beside the keep-out. The static drop limit of 2% per rail is shared between the levels, because their drops add. The block keeps its own static drop at 1.0% per rail or less. On the release 1.6 layout it is 0.69% on VDD (4.82 mV of 0.7 V) and 0.62% on VSS (4.31 mV), at TT on the workload as sign-off measures it. At SS (0.63 V, 100 C), on the same workload with the instance power of that corner, the project's own solution of the grid gives 0.69% on VDD (4.32 mV of 0.63 V) and 0.61% on VSS (3.85 mV) (``make ir-ss``). The top's grid may therefore drop 1.31% on VDD (9.2 mV) and 1.38% on VSS (9.7 mV) at TT, and 1.31% (8.3 mV) and 1.39% (8.8 mV) at SS, at each instance's M9 pins, and at least 1.0% with any layout that keeps to the block's share.
 
-The block's figure holds each M9 strap at the supply along its length. The top's grid must reach every M9 strap at points no more than about 35 um apart, and that drop is part of the top's share. Fed only at the block's edge, a strap would drop about 16 mV in its own middle.
+The block's figure holds each M9 strap at the supply along its length. The top's grid must reach every M9 strap at points no more than about 35 um apart, and that drop is part of the top's share. Fed only at the block's edge, a strap would drop about 16 mV in its own middle. These two figures were worked out on release 1.4's layout, whose grid and supply pins release 1.6 keeps, and were not worked out again.
 
-Each instance draws 60.2 mA per rail at TT on the workload (42.2 mW). Of that, 36.6 mA come from the macros as sign-off counts them (below). With the requirements' 8.4 mW for the seven macros in place of 25.6 mW, an instance draws about 36 mA per rail. At SS it draws 62.3 mA (30.8 mW of cells and the same 8.4 mW added to the macros, at 0.63 V).
+Each instance draws 60.3 mA per rail at TT on the workload (42.2 mW). Of that, 36.6 mA come from the macros as sign-off counts them (below). With the requirements' 8.4 mW for the seven macros in place of 25.6 mW, an instance draws about 36 mA per rail. At SS it draws 62.7 mA (31.1 mW of cells and the same 8.4 mW added to the macros, at 0.63 V).
 
 Power
 -----
 
-One instance takes 42.2 mW at TT on the bench's workload. Eight instances that all run that workload take 337 mW. The seven macros take 25.6 mW of each instance's 42.2 mW: 17.2 mW from their typical Liberty and 8.4 mW that the sign-off configuration adds per macro (1.5 mW for each register file, 0.8 mW for each RAM). The requirements give those 8.4 mW alone as the macros' power for IR analysis, so the figure overstates the memories by about 17 mW, and the drop above with them. The macros have typical views only, so their share, and with it the total, is an estimate. Leakage is 0.95 mW of the total at TT.
+One instance takes 42.2 mW at TT on the bench's workload. Eight instances that all run that workload take 338 mW. The seven macros take 25.6 mW of each instance's 42.2 mW: 17.2 mW from their typical Liberty and 8.4 mW that the sign-off configuration adds per macro (1.5 mW for each register file, 0.8 mW for each RAM). The requirements give those 8.4 mW alone as the macros' power for IR analysis, so the figure overstates the memories by about 17 mW, and the drop above with them. The macros have typical views only, so their share, and with it the total, is an estimate. Leakage is 0.97 mW of the total at TT.
 
 Scan
 ----
 
-The block has 16 chains of 5,574 registers in all (5,573 before release 1.5). In scan shift the top drives ``scan_mode`` and ``scan_en`` high and runs ``scan_clk`` on the ``clk_fast`` pin at 100 MHz (10 ns). The dividers pass the root, and the ``clk_cap`` registers take it through the block's clock mux. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and its registers are ordered by clock leaf after the clock tree is built. The scan flops have only an inverting output, so a bit is inverted at every stage, and ``dogfish_beq_chains.txt`` gives the polarity of each register and of each chain's output.
+The block has 16 chains of 5,577 registers in all. In scan shift the top drives ``scan_mode`` and ``scan_en`` high and runs ``scan_clk`` on the ``clk_fast`` pin at 100 MHz (10 ns). The dividers pass the root, and the ``clk_cap`` registers take it through the block's clock mux. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and its registers are ordered by clock leaf after the clock tree is built. Each chain of the synchronous clocks starts at a clk_fast register, because the views time every ``scan_in`` port against clk_fast. The scan flops have only an inverting output, so a bit is inverted at every stage, and ``dogfish_beq_chains.txt`` gives the polarity of each register and of each chain's output.
 
 .. list-table::
    :header-rows: 1
@@ -420,25 +426,21 @@ The block has 16 chains of 5,574 registers in all (5,573 before release 1.5). In
      - 551
      - clk_cap only
      - yes
-   * - 1 (334 and not inverted before release 1.5)
-     - 335
-     - the synchronous clocks
-     - yes
-   * - 6, 11
-     - 334 each
-     - the synchronous clocks
-     - no
-   * - 2 to 5, 7 to 10, 12 to 15
+   * - 1 to 14
      - 335 each
      - the synchronous clocks
      - yes
+   * - 15
+     - 336
+     - the synchronous clocks
+     - no
 
 The longest chain sets the shift length at 551 clocks. All 32 scan pins are on the south edge in R0.
 
 Burst spacing
 -------------
 
-The engine acquires one burst at a time. A burst that arrives while the engine is busy waits in the second bank. The figures below come from the bench's workload run.
+The engine acquires one burst at a time. A burst that arrives while the engine is busy waits in the second bank. The figures below come from the bench's workload run on release 1.4 and were not measured again on release 1.6. In the release 1.6 sign-off the workload run gives the same preamble-to-taps time (4430.3 ns) and cycle count (53,015) as release 1.4's.
 
 - A burst that finds the engine idle ends 4.00 us after the last beat of its preamble.
 - The engine's service time per burst of eight passes, 3.99 us (2118 clk_half cycles), is the minimum sustained spacing between the ends of two preambles. Bursts that keep to it each end within 4.5 us.
@@ -450,27 +452,34 @@ Crossings
 
 ``make handoff`` writes the crossing report of requirements item 9 into ``crossings/``, at SS and FF on the sign-off parasitics of each corner:
 
-- ``paths_slow.tsv`` and ``paths_fast.tsv``, every path between clk_fast, clk_half and clk_quarter with its slack and the reason of any exception
-- ``skew_slow.tsv`` and ``skew_fast.tsv``, the skew at the registers and clock-gate enables of those paths
-- ``slow.log`` and ``fast.log``, with each corner's verdict
+- ``pairs_slow.tsv`` and ``pairs_fast.tsv``, one row for each pair of launch and capture register on a path between clk_fast, clk_half and clk_quarter, with both registers' clock latencies, the skew, the setup and hold slack of the pair's worst path, and the exception on each check, if any
+- ``slow.log`` and ``fast.log``, with each corner's counts by clock pair and its verdict
 - ``crossings.rst``, a table of them by clock pair and corner, which ``make crossings-doc`` also writes into the documents
 
-No timing exception applies to a path between the synchronous clocks. The clock-gate enables of crossing paths are registered in the gate's own clock, and no crossing path ends at a gate. The report passes at SS and FF, with 6,986 crossing checks timed at each corner and none cut. Skew is the capture register's clock latency less the launch register's. The largest skew in magnitude at the crossing registers stays within the 80 ps limit:
+Skew is the capture register's clock latency less the launch register's, each latency taken midway between early and late arrival. A clock gate would count as a capture register, because its latch captures the enable. The clock-gate enables of crossing paths are registered in the gate's own clock, however, so no pair ends at a gate. No timing exception applies to a pair between the synchronous clocks.
+
+At each corner the report times 12,500 pairs for setup and hold and cuts none. Of these, 12,485 join two registers (1,258 launch and 2,732 capture registers), and 15 have a port at one end and therefore no skew. The report passes at SS and FF, and the skew largest in magnitude stays within the 80 ps limit:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
+     - Pairs
      - Worst register skew (ps)
      - Launch, capture
+     - Worst setup / hold slack (ps)
    * - SS
-     - 41.7
+     - 12,500
+     - -35.7
      - clk_quarter, clk_half
+     - 229.5 / 56.1
    * - FF
-     - 24.0
-     - clk_quarter, clk_fast
+     - 12,500
+     - 16.6
+     - clk_half, clk_quarter
+     - 478.3 / 23.9
 
-A release layout must pass at both corners.
+The layout checks of ``make signoff`` run the same report on the router's parasitics, where the worst skew is -34.5 ps at SS and 15.6 ps at FF. The report fails, as it must, when the clock of one sum register of the FIR tree is made 100 ps late (-94.5 ps at one clk_fast to clk_half pair). A release layout must pass at both corners.
 
 Top trial
 ---------
@@ -479,7 +488,7 @@ Top trial
 
 The router places the instances in one row in a die of 1660.0 x 182.3 um, with 20 um channels, in the orientations R0, MY, MX, R180, R0, MY, MX, R180, so that neighbours face each other mirrored and every edge of an instance faces the die's edge or a channel that runs to it. Each PLL is placed, fixed, in its instance's keep-out in the instance's orientation, flush with the block's outline and 2 um from the keep-out's inner edges, so that its clock output faces ``clk_fast``. The trial fails on any overlap of a PLL with an obstruction or pin shape of any block on any layer, on an instance whose ``clk_fast`` is not on its own PLL's output alone, and on a global route that overflows. It places the 4,336 top ports on the die's edges nearest their pins and routes the top's wires, the PLLs' clock wires among them, globally on M2 to M7. The wires' parasitics are the router's estimate from that route, with the platform's resistance and capacitance per layer. In two rows of four (release 1.3), the wires from the edges that faced the channel between the rows had to cross the other row, and the route overflowed.
 
-On the release 1.4 database the eight PLLs overlapped no block shape, the route did not overflow, and each PLL's wire to ``clk_fast`` was 8.55 to 9.69 um long (the router's global route length, which counts one gcell per wire): 8.55 to 9.12 um in R0 and MY, 9.12 to 9.69 um in MX and R180. The bad cases fail, as they must: release 1.3's abstract, which obstructed the keep-out (80 overlaps), a netlist that drives each ``clk_fast`` from the next instance's PLL, and a route with a twentieth of each layer's tracks.
+On the release 1.6 database the eight PLLs overlapped no block shape, the route did not overflow, and each PLL's wire to ``clk_fast`` was 8.55 to 9.69 um long (the router's global route length, which counts one gcell per wire): 8.55 to 9.12 um in R0 and MY, 9.12 to 9.69 um in MX and R180. The bad cases fail, as they must: release 1.3's abstract, which obstructed the keep-out (80 overlaps), a netlist that drives each ``clk_fast`` from the next instance's PLL, and a route with a twentieth of each layer's tracks.
 
 The top is then timed in both modes at SS and FF, each mode and corner in a session of its own, twice:
 
@@ -488,7 +497,7 @@ The top is then timed in both modes at SS and FF, each mode and corner in a sess
 
 Both sessions use the block's budgets on the top ports, with the budgets' reference latency added as in "Timing at the boundary", the block's drivers and loads, one clk_fast on the eight PLL outputs (in shift mode scan_clk, which the top brings through the PLL's bypass to the same pin), an asynchronous clk_cap for each instance, and the rule for on-chip variation above on the whole top, its wires included. The PLL's output is an ideal source, since the placeholder has no drive of its own. A port whose slack through the views is more than 3 ps above its flat slack fails. The check fails, as it must, when the top is timed at SS through the FF view.
 
-We ran it on the views, netlist and parasitics of the release 1.4 run. Each flat session read the eight netlists, about 430,000 cells, with their parasitics in 3.5 to 3.9 s and timed them in 1.9 to 2.2 s, in 1.5 GB. A session through the views took under half a second and 84 MB. All run in the router on four threads.
+We ran it on the views, netlist and parasitics of the release 1.6 run. Each flat session read the eight netlists, about 430,000 cells, with their parasitics in 4.6 to 5.4 s and timed them in 2.5 to 2.9 s, in 1.4 to 1.5 GB. A session through the views took about half a second and 75 to 84 MB. All run in the router on four threads.
 
 The table gives, for each group, the worst slack over the eight instances in each session and the largest optimism of the views at any port of the group. Each port is compared with itself, in the same instance.
 
@@ -504,173 +513,173 @@ The table gives, for each group, the worst slack over the eight instances in eac
    * - north inputs
      - functional, SS
      - 296
-     - 74.3 / 74.2
-     - 159.7 / 159.7
-     - -0.0 / 0.0
+     - 127.2 / 127.2
+     - 96.8 / 96.8
+     - -0.0 / 0.1
    * - north output
      - functional, SS
      - 8
-     - 257.4 / 256.5
-     - 143.3 / 143.4
-     - -0.6 / 0.4
+     - 236.9 / 236.1
+     - 160.3 / 160.3
+     - -0.5 / 0.4
    * - east outputs
      - functional, SS
      - 1448
-     - 174.4 / 172.4
-     - 132.7 / 132.7
-     - -0.2 / 1.6
+     - 155.4 / 153.5
+     - 138.8 / 138.8
+     - -0.1 / 1.2
    * - west inputs
      - functional, SS
      - 2064
-     - 262.8 / 262.7
-     - 117.9 / 117.9
+     - 375.6 / 375.5
+     - 49.1 / 49.1
      - 0.0 / 0.1
    * - resets
      - functional, SS
      - 16
-     - 51.9 / 51.9
-     - 138.2 / 138.2
-     - -0.0 / 0.0
+     - 114.2 / 114.2
+     - 42.2 / 42.2
+     - 0.0 / 0.0
    * - scan inputs
      - functional, SS
      - 128
-     - 309.9 / 309.8
-     - 126.0 / 126.1
-     - -0.0 / 0.1
+     - 294.3 / 294.2
+     - 52.4 / 52.5
+     - -0.0 / 0.0
    * - scan outputs
      - functional, SS
      - 128
-     - 324.4 / 324.2
-     - 140.0 / 139.9
-     - -0.1 / 0.2
+     - 300.1 / 299.7
+     - 157.5 / 157.6
+     - -0.1 / 0.1
    * - north inputs
      - functional, FF
      - 296
-     - 264.7 / 264.6
-     - 62.1 / 62.1
+     - 283.3 / 283.3
+     - 35.7 / 35.7
      - -0.0 / 0.1
    * - north output
      - functional, FF
      - 8
-     - 351.6 / 350.9
-     - 69.8 / 70.0
-     - -0.5 / 0.3
+     - 349.6 / 348.8
+     - 71.7 / 72.0
+     - -0.6 / 0.3
    * - east outputs
      - functional, FF
      - 1448
-     - 352.9 / 352.6
-     - 64.0 / 64.2
-     - 0.5 / 0.6
+     - 352.5 / 352.1
+     - 61.0 / 61.3
+     - 0.4 / 0.7
    * - west inputs
      - functional, FF
      - 2064
-     - 458.8 / 458.9
-     - 45.2 / 45.2
+     - 511.3 / 511.3
+     - 16.1 / 16.1
      - 0.1 / 0.1
    * - resets
      - functional, FF
      - 16
-     - 319.5 / 319.4
-     - 62.7 / 62.7
-     - -0.0 / 0.0
+     - 333.9 / 333.9
+     - 16.3 / 16.3
+     - 0.0 / 0.1
    * - scan inputs
      - functional, FF
      - 128
-     - 472.6 / 472.6
-     - 48.8 / 48.8
+     - 467.5 / 467.5
+     - 9.8 / 9.8
      - -0.0 / 0.1
    * - scan outputs
      - functional, FF
      - 128
-     - 481.6 / 481.2
-     - 58.5 / 58.4
-     - -0.1 / 0.4
+     - 482.2 / 481.8
+     - 70.9 / 71.0
+     - -0.1 / 0.1
    * - north inputs
      - shift, SS
      - 296
-     - 6334.4 / 6334.4
-     - 156.6 / 156.7
-     - -0.0 / 0.0
+     - 6385.1 / 6385.1
+     - 96.8 / 96.8
+     - -0.0 / 0.1
    * - north output
      - shift, SS
      - 8
-     - 6511.4 / 6510.5
-     - 146.4 / 146.4
+     - 6493.2 / 6492.3
+     - 160.3 / 160.3
      - -0.6 / 0.4
    * - east outputs
      - shift, SS
      - 1448
-     - 6333.4 / 6331.4
-     - 135.8 / 135.8
-     - -0.2 / 1.6
+     - 6316.7 / 6314.8
+     - 138.8 / 138.8
+     - -0.1 / 1.2
    * - west inputs
      - shift, SS
      - 2064
-     - 6266.6 / 6266.6
-     - 122.8 / 122.8
-     - 0.1 / 0.1
+     - 6368.3 / 6368.3
+     - 67.0 / 67.0
+     - 0.0 / 0.1
    * - resets
      - shift, SS
      - 16
-     - 6062.8 / 6062.8
-     - 135.1 / 135.1
-     - -0.0 / 0.0
+     - 6156.6 / 6156.7
+     - 60.0 / 60.0
+     - 0.0 / 0.0
    * - scan inputs
      - shift, SS
      - 128
-     - 6382.3 / 6382.3
-     - 148.5 / 148.5
-     - -0.0 / 0.1
+     - 6364.5 / 6364.4
+     - 82.1 / 82.1
+     - -0.0 / 0.0
    * - scan outputs
      - shift, SS
      - 128
-     - 6390.8 / 6390.6
-     - 143.1 / 143.0
+     - 6368.7 / 6368.3
+     - 141.2 / 141.1
      - -0.1 / 0.1
    * - north inputs
      - shift, FF
      - 296
-     - 6523.8 / 6523.8
-     - 59.3 / 59.4
-     - -0.0 / 0.1
+     - 6542.7 / 6542.7
+     - 33.6 / 33.6
+     - 0.0 / 0.1
    * - north output
      - shift, FF
      - 8
-     - 6606.6 / 6605.9
-     - 72.5 / 72.8
+     - 6604.4 / 6603.6
+     - 73.8 / 74.1
      - -0.5 / 0.3
    * - east outputs
      - shift, FF
      - 1448
-     - 6512.8 / 6512.6
-     - 66.8 / 66.9
-     - 0.5 / 0.6
+     - 6512.2 / 6511.8
+     - 63.1 / 63.4
+     - 0.4 / 0.7
    * - west inputs
      - shift, FF
      - 2064
-     - 6474.1 / 6474.1
-     - 47.2 / 47.3
+     - 6522.2 / 6522.2
+     - 26.2 / 26.2
      - 0.1 / 0.1
    * - resets
      - shift, FF
      - 16
-     - 6378.0 / 6378.1
-     - 59.9 / 59.9
-     - -0.0 / 0.0
+     - 6405.2 / 6405.3
+     - 26.3 / 26.4
+     - 0.0 / 0.1
    * - scan inputs
      - shift, FF
      - 128
-     - 6544.2 / 6544.1
-     - 59.5 / 59.5
+     - 6539.2 / 6539.2
+     - 25.7 / 25.7
      - -0.0 / 0.1
    * - scan outputs
      - shift, FF
      - 128
-     - 6549.0 / 6548.5
-     - 61.2 / 61.2
-     - -0.1 / 0.3
+     - 6549.3 / 6548.9
+     - 55.9 / 56.0
+     - -0.1 / 0.1
 
-Every port of every instance through the views is within 1.6 ps of its flat slack, or pessimistic: 32,704 slacks in the four runs, the largest optimism at the east outputs' hold at SS (u_port1). No slack is negative in either session: the worst is 51.9 ps in setup (the resets, functional mode at SS) and 45.2 ps in hold (the west inputs, functional mode at FF), both the same flat and through the views. Against the single instance of "Timing at the boundary" the top costs setup at every input, up to 74 ps at the west inputs and 35 ps at the north inputs and resets in functional mode at SS, and 25 ps at the east outputs. Each top port's budget driver drives an unbuffered wire from the die's edge, and the clock now reaches ``clk_fast`` from the PLL beside it, earlier than from the block's own budget driver.
+Every port of every instance through the views is within 1.2 ps of its flat slack, or pessimistic, over 32,704 slacks in the four runs. The largest optimism is at the east outputs' hold at SS, in both modes. No slack is negative in either session. The worst is 114.2 ps in setup (the resets, functional mode at SS) and 9.8 ps in hold (the scan inputs, functional mode at FF), both the same flat and through the views. Against the single instance of "Timing at the boundary", in functional mode at SS, the top costs setup at every input, up to 106 ps at the west inputs and 35 to 36 ps at the north, reset and scan inputs, and 43 ps at the east outputs. The north and scan outputs gain 14 and 18 ps. Each top port's budget driver drives an unbuffered wire from the die's edge, and the clock reaches ``clk_fast`` from the PLL beside it, earlier than from the block's own budget driver.
 
 A first trial on the final route's views tied the eight clk_fast pins to one top port, and so did rst_n, scan_en and scan_mode, each with the block's single driver. The clock then reached the instances late, and at SS hold fell to -79.4 ps at the north inputs. The netlist gives every pin its own port, and since release 1.4 each ``clk_fast`` its own PLL.
 
