@@ -215,8 +215,16 @@ placement parasitics and ideal clocks unless the record says otherwise.
      - not run (incremental route)
      - 0 (router), 0 beyond the stock classes (deck)
      - 54,162 placed cells, 7,341 um2; static drop 0.53% VDD, 0.48% VSS at TT, 0.54% and 0.48% at SS
+   * - `release_1_6 <release_1_6.rst>`_ (``18d9321``, hand-off at ``e3aabee``)
+     - release 1.6, built from RTL: SIGNOFF PASS, own checks, hand-off; three earlier builds that failed the clock report and the views check
+     - +112.4 (SS, sign-off)
+     - 0
+     - +13.6 at FF in function, +8.7 in scan shift; 2,484 hold cells
+     - none short of tracks
+     - 0 (router), 0 beyond the stock classes (deck)
+     - 53,528 placed cells, 7,283 um2; static drop 0.69% VDD, 0.62% VSS at TT, 0.69% and 0.61% at SS
    * - `releases <releases.rst>`_
-     - releases 1.0 to 1.5 side by side, each with its checks and its figures against the release before
+     - releases 1.0 to 1.6 side by side, each with its checks and its figures against the release before
      - as in the release rows
      - as in the release rows
      - as in the release rows

@@ -2,10 +2,37 @@ Releases
 ========
 
 Each release of Dogfish-BEQ was built to GDS from a clean checkout at its
-commit and judged there. Releases 1.0 to 1.4 were signed off; release 1.5
-was not, for one item that the sign-off command leaves open. Each run record
+commit and judged there. Releases 1.0 to 1.4 and 1.6 were signed off;
+release 1.5 was not, for one item that the sign-off command leaves open. Each run record
 holds the verdicts, the reports and what failed or went unchecked. The
 tables below compare each release with the one before it.
+
+Release 1.6
+-----------
+
+Release 1.6 is built from its RTL through the whole flow. The RTL carries
+release 1.5's packet type 5 and three mends: a time base set empties the
+descriptor queue, a write-back after a set since its bank was paired leaves
+the ONU's age long, and ``mac_ready`` and ``tap_valid`` are low from the
+first edge of reset. The crossing report times every pair of launch and
+capture register.
+
++------------+------------------------------------------------------------------+
+| Version    | 1.6                                                              |
++------------+------------------------------------------------------------------+
+| Commit     | ``18d9321`` (make signoff), ``e3aabee`` (hand-off, --release)    |
++------------+------------------------------------------------------------------+
+| Run record | ``runs/release_1_6.rst``                                         |
++------------+------------------------------------------------------------------+
+| Sign-off   | SIGNOFF PASS, 28 checks, and 29 with --release                   |
++------------+------------------------------------------------------------------+
+| Layout DEF | ``9888731e268a``                                                 |
++------------+------------------------------------------------------------------+
+| Against    | setup +70.1 to +112.4 ps, hold +13.8 to +8.7 ps (shift, FF),     |
+| release 1.5| 54,162 to 53,528 placed cells, drop 0.53% to 0.69% (VDD, TT),    |
+|            | SLVT 7.2% to 10.1%, crossing skew measured at 12,500 pairs,      |
+|            | signal pins placed again (491 of 543 moved)                      |
++------------+------------------------------------------------------------------+
 
 Release 1.5
 -----------

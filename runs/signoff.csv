@@ -1,19 +1,19 @@
 name,figure,value
 dogfish_beq,bench_cycles,53015
 dogfish_beq,bench_preamble_to_taps_ns,4430.28
-dogfish_beq,cell_area_um2,7334.19
+dogfish_beq,cell_area_um2,7282.88
 dogfish_beq,core_area_um2,24929
 dogfish_beq,die_area_um2,26324.2
 dogfish_beq,excepted_endpoints,28
 dogfish_beq,exceptions,8
-dogfish_beq,hold_slack_ns,0.013792
+dogfish_beq,hold_slack_ns,0.008721
 dogfish_beq,max_delays_ns,1.28
 dogfish_beq,period_ns,0.941176
-dogfish_beq,power_mw,42.1543
-dogfish_beq,setup_slack_ns,0.070109
-dogfish_beq,synth_cells,45406
-dogfish_beq,timed_endpoints,24504
-dogfish_beq,wire_length_um,442125
+dogfish_beq,power_mw,42.228
+dogfish_beq,setup_slack_ns,0.112383
+dogfish_beq,synth_cells,45689
+dogfish_beq,timed_endpoints,24520
+dogfish_beq,wire_length_um,431571
 dogfish_beq-eco,bench_cycles,53015
 dogfish_beq-eco,bench_preamble_to_taps_ns,4430.28
 dogfish_beq-eco,cell_area_um2,7340.93
