@@ -21,7 +21,8 @@ sha256 ``9888731e268a``. In the same checkout, after ``e3aabee`` (a change
 to the views check alone, below), ``make docs`` wrote the hand-off views,
 the item 9 reports, the views check, the top trial and the document figures,
 and ``signoff run --release`` ran against the figures that the first run had
-recorded. CI passed at ``249bca2`` (ten steps, 25 minutes).
+recorded. CI passed at ``249bca2`` (ten steps, 25 minutes) and at ``374defb``
+(ten steps, 12 minutes), on clean clones with an empty HOME.
 
 Verdicts
 --------
@@ -206,5 +207,9 @@ What was not run
 - No generated case places a time base set in the exact cycle of a tap
   load; the timing corners disagree on its side.
 - The survivors of the draws above have no new tests.
-- Release 1.5's ECO configuration was not run again; its scripts are kept
-  with the commit at which they run (``eco/README.rst``).
+- Release 1.5's ECO configuration was run again on its equivalence item
+  alone, with the Makefile of ``e019ddf`` (``make eco-final eco-synth``, then
+  ``signoff run signoff/dogfish_beq_eco.toml --only equiv -j 6`` in the
+  patched copy): it left 6 of 5,576 registers undecided
+  (``u_error.gen_output[1].error[12]`` and five more) in 592 s, so the
+  ``tool:`` row stands. Its other items were not run again.

@@ -36,7 +36,7 @@ Power at TT on the workload is 42.2 mW (42.228 mW), of which the macros take 25.
 
 ## Status
 
-**Release 1.6 is signed off: SIGNOFF PASS, 28 checks in `make signoff` and 29 with `--release`.** From a clean checkout at `18d9321`, under signoff 1.6d, `make signoff SIGNOFF_ARGS=--record` built the block from its RTL to GDS (layout DEF sha256 `9888731e268a`), gave SIGNOFF PASS with 28 checks, and ran every own check, all of which passed; `signoff run --release` then passed with 29 checks, its record check against the figures just recorded among them. `make docs` wrote the hand-off views, the item 9 reports, the views check and the top trial from that database. CI passed at `249bca2` (ten steps, 25 minutes, on a clean clone with an empty HOME); the later commits change the flow's tree and scan order, the views check and records, and CI ran again on the last of them (below). The record is `runs/release_1_6.rst`.
+**Release 1.6 is signed off: SIGNOFF PASS, 28 checks in `make signoff` and 29 with `--release`.** From a clean checkout at `18d9321`, under signoff 1.6d, `make signoff SIGNOFF_ARGS=--record` built the block from its RTL to GDS (layout DEF sha256 `9888731e268a`), gave SIGNOFF PASS with 28 checks, and ran every own check, all of which passed; `signoff run --release` then passed with 29 checks, its record check against the figures just recorded among them. `make docs` wrote the hand-off views, the item 9 reports, the views check and the top trial from that database. CI passed at `374defb` (ten steps, 12 minutes, on a clean clone with an empty HOME), and before at `249bca2`; the commits after `374defb` change only records. The record is `runs/release_1_6.rst`.
 
 Release 1.6 carries release 1.5's packet type 5 in its RTL, mends three defects of the RTL, and measures the item 9 skew at every pair of crossing registers:
 
@@ -71,7 +71,7 @@ Closed:
 - Own checks, each seen to fail on a bad input; the crossing report now fails on one tree register clocked 100 ps late, which the old report passed.
 
 Open:
-- Release 1.5's equivalence item (not release 1.6's): the sign-off command's check leaves six to nine product bits of the error unit undecided between the ECO netlist and the resynthesized patched RTL (`signoff/pending`, run records, ECO 1.5). The project's own proof stood in for it. Release 1.5 is not signed off.
+- Release 1.5's equivalence item (not release 1.6's): the sign-off command's check leaves six to nine product bits of the error unit undecided between the ECO netlist and the resynthesized patched RTL (`signoff/pending`, run records, ECO 1.5). Tried again under signoff 1.6d with the Makefile of `e019ddf` (six threads), it left six (run records, Release 1.6). The project's own proof stood in for it. Release 1.5 is not signed off.
 - Mutant draws other than the default one. On release 1.6's RTL seed 2 catches 26 of 30 by the locked bench alone and 27 with the added cases, 17 and 18 of 20 in control logic; seed 4 catches 25 of 30 by the locked bench alone (83.3%, under the bar of 26) and 27 with the added cases, 19 of 20 in control logic (run records, Release 1.6). Of release 1.5's thirteen open probe survivors none has a new test (run records, ECO 1.5).
 - Mutant survivors of the default draw (`tb/README.rst`). The error gate's settle term is proved unobservable at its unit's ports by a formal miter, under rules proved elsewhere or read from the RTL. The divider's reset hold and a tap accumulator's reset value stay written arguments, with only their parts inside one unit proved (`tb/formal/`), and the divider argument depends on the clk_cap frequency with a small margin.
 - The generated cases do not drive a time base set in the exact cycle of a tap load, whose side the timing corners disagree on; the interface note gives its outcome, and the RTL takes the age before the set and leaves the age long.
